@@ -1,0 +1,339 @@
+.. ----------------------------------------------------------------------
+.. spec.rst
+.. Kenitra-BVH block specification
+.. ----------------------------------------------------------------------
+
+==============================
+Kenitra-BVH specification
+==============================
+
+1 Design
+========
+
+Kenitra-BVH builds a binary bounding volume hierarchy from one job of up to
+2,048 primitive records that arrive sorted by a 30-bit Morton key. It is one
+of eight builders in the acceleration-structure engine of a data-centre GPU.
+The records are written into eight banks while the root's bins are
+accumulated. Ranges above 64 records are split by a binned surface-area
+heuristic that reads eight records a cycle, and ranges of 64 records or fewer
+are finished by a linear emitter that splits at the highest differing key
+bit. Every internal node leaves the block as one 256-bit beat.
+
+The block is flat, has one clock and is built in ASAP7 with 22 SRAM macros.
+It runs at 943 ps (1.06 GHz) at the slow corner (SS, 0.63 V, 100 C). Memory
+BIST and full scan with clock gating are part of the design from the first
+netlist.
+
+The ports, registers, data formats and tree rules are specified in the
+Kenitra-BVH interface document, which is the contract for verification. The
+units and their timing are given in the Kenitra-BVH microarchitecture
+document. This document gives the plan, the budgets, the memories, the
+clocking and the floorplan, with the main sizes derived.
+
+2 Targets
+=========
+
+The targets of the block are listed in the following table. The limits file
+of the sign-off configuration holds the same values.
+
+================================  ==============================================
+Item                              Target
+================================  ==============================================
+Clock                             943 ps at SS 0.63 V 100 C; setup uncertainty
+                                  28 ps, hold 8 ps
+Modes                             ``func``, ``shift`` (5 ns), ``mbist`` (943 ps)
+Setup                             closed at SS with 5% OCV in func and mbist
+Hold                              closed at SS and FF in every mode
+Port budgets                      377 ps north, 470 ps south, from the mean
+                                  clock arrival
+Job time                          at most 4,600 cycles, 2,048 uniform keys,
+                                  eight lanes, output always ready
+Split decision                    at most 40 cycles (section 5.1)
+Memory test                       March C- over 22 macros within 6,000 cycles
+Scan                              16 chains within 5% of each other in length
+SLVT share                        at most 25% of cells
+Static IR drop                    at most 3% per rail
+Cells                             about 50,000 (ceiling 100,000)
+Utilization at the floorplan      52%, outline 3:2 with the long edge north
+Signal layers                     M1 to M7; M8 and M9 for power
+================================  ==============================================
+
+3 Operation
+===========
+
+3.1 Job flow
+------------
+
+A job is armed by a write of ``CTRL.START`` after ``JOB_COUNT``. The ingest
+accepts one beat (two records) a cycle, checks the key order, clamps a key
+below its predecessor to it, and writes the records into the banks. For a
+job of more than 64 records it also feeds the root's bins on key bits 29:26
+as the records arrive. When the first and last keys differ in bit 29 this is
+exactly the binned rule for the root, and the root's split starts at the last
+beat. Otherwise the root is queued as an ordinary task and read again.
+
+Binned tasks wait on a stack and are read row by row, eight records a cycle.
+Each row passes a segmented min/max tree that merges records of equal bin,
+and the bins accumulate the row in one cycle. At a range's last row the split
+unit copies the bins, so that the next range can accumulate while the
+decision runs. The split unit sweeps the 16 bins from both ends, costs the 15
+boundaries, emits the node and writes the child tasks: ranges above 64
+records to the stack, ranges of 2 to 64 records to the linear FIFO, and single
+records as leaves in the node itself.
+
+The linear emitter takes ranges from the FIFO, reads them one row at a time
+with priority at the banks, and walks the gaps between records with a stack
+of open nodes ordered by each gap's common prefix length. The ingest stores
+that length with every record, so the emitter needs no keys. A node leaves
+when it is closed, and the emitter looks one gap ahead so that a node whose
+right child is a single record leaves without being pushed. Runs of equal
+keys are held as one stack entry and re-read afterwards to emit their midpoint
+subtrees.
+
+The node assembler takes the split unit's nodes first and the emitter's
+otherwise, stages them in a 64-entry FIFO of four macros, and sends them on
+the output port. It marks the job's last beat and ends the job.
+
+3.2 Deadlock and backpressure
+-----------------------------
+
+A binned range is read only when two stack entries, two FIFO entries and one
+staging entry are reserved for its decision. A decision therefore never waits
+on a full queue, and the split latency bound holds under any backpressure at
+the output port. The emitter never waits on the binned path, so the queues
+cannot deadlock. Tasks on the stack cover disjoint ranges of more than 64
+records, so the stack never holds more than 31 of them.
+
+A range's last row is issued only when the split unit's snapshot will be free
+as that row reaches the bins, and only one last row is in flight at a time.
+Rows of a later range may follow at once, since the bins clear in the edge
+that fills the snapshot.
+
+4 Tree rules
+============
+
+The tree depends only on the records, as given in the interface document
+(tree rules). Node indices follow the record order. The root is node 0, an
+internal left child takes the index of its last record and an internal right
+child the index of its first record, so every index from 0 to N-2 is used
+once and the output order is free.
+
+The SAH cost of a boundary is the left box's surface area times the left
+count plus the same for the right. The surface area is ex*ey + ey*ez + ez*ex
+on 12-bit extents, a 26-bit value. Multiplied by a count of up to 2,048 and
+summed it needs 39 bits, and the split unit carries exactly that width, so no
+cost saturates. Ties go to the lower boundary and a boundary with an empty
+side is never chosen. Because the binned prefix is that of the range's first
+and last keys, the first record falls in bins 0 to 7 and the last in bins 8
+to 15, and a valid boundary always exists.
+
+A range whose keys are all equal is split at its midpoint. In the binned path
+its records are sorted into bin 0 (first half) and bin 15 (second half), so
+the ordinary boundary search returns the midpoint. In the emitter each run of
+equal keys is re-read once its length and its side are known, and its
+subtree is emitted by the midpoint rule with a stack of at most 7 entries.
+
+5 Budgets
+=========
+
+5.1 Split decision latency
+--------------------------
+
+The latency of a binned decision counts the cycles from the one in which the
+read scheduler issues the range's last row (counted as 1) to the one in which
+the last child task is written, inclusive. For the root binned on arrival it
+starts in the cycle in which the ingest sends the end of the root range. The
+split unit measures it for every task, keeps the worst value of the job in
+``SPLIT_MAX`` and asserts the bound of 40 cycles. The planned stages are given
+in the following table.
+
+=================================================  ======
+Step                                               Cycles
+=================================================  ======
+issue, bank channel, macro, read register          3
+transport register at the merge tree               1
+segmented min/max tree                             3
+bin accumulate and snapshot                        1
+sweeps from both ends, one boundary a cycle        15
+cost pipeline, compare and child tasks             8
+two queue writes                                   2
+Total (40 allowed)                                 33
+=================================================  ======
+
+5.2 Job time
+------------
+
+The job time for 2,048 uniformly distributed keys at eight lanes, with the
+output always ready, is planned in the following table. SAH splits on 16 bins
+are not exact halves, so about 45 tasks are binned and about 45 ranges go to
+the emitter. The emitter sets the pace once the first range of 64 or fewer is
+reached, and the binned path works beside it.
+
+==========================================================  ======
+Phase                                                       Cycles
+==========================================================  ======
+ingest, one beat a cycle                                    1,024
+root decision                                               33
+descent to the first linear range                           360
+linear emission of about 2,000 nodes at 0.86 a cycle        2,330
+emitter waits for ranges and banks                          150
+output drain                                                20
+Total (4,600 allowed)                                       3,917
+==========================================================  ======
+
+The reference model gives its own estimate for each test case, and the
+testbench prints the measured figure.
+
+5.3 Lanes
+---------
+
+``LANES`` is 8 by default. With 4 lanes a binned row is merged in two halves,
+the binned reads take twice as long and the binned path sets the pace. The
+value is set from the cell counts of the first synthesis (section 9).
+
+6 Memories and memory test
+==========================
+
+The 22 macros are listed in the following table. The kit's access time is
+218 ps and its views are typical only, so sign-off derates the macros by 10%.
+
+=============================  =========================  =====  =========================  ==================
+Use                            Kit macro                  Count  Wrapper                    Test controller
+=============================  =========================  =====  =========================  ==================
+record banks, low/high halves  ``fakeram_256x64``         16     ``sram_sp_256x64``         ``u_mbist_bank``
+binned stack, linear FIFO      ``fakeregfile_128x64``     2      ``sram_1r1w_128x64``       ``u_mbist_queue``
+node staging                   ``fakeregfile_64x64``      4      ``sram_1r1w_64x64``        ``u_mbist_queue``
+=============================  =========================  =====  =========================  ==================
+
+Every macro input is registered in the macro's own channel and passes the
+collar's multiplexer after that register, and every read is captured by the
+collar. The project's own simulation models replace the kit's, which OR new
+data into the old word and give the 1R1W macros the wrong ports. They take a
+stuck-at fault from a testbench package, so that memory test failures can be
+tested.
+
+Each collar registers the controller's broadcast (operation, address and one
+background bit), drives its macro in test mode, blocks its enables at
+addresses beyond its own depth and while ``scan_en`` is high, compares its
+read data locally and returns one registered fail bit. The two controllers run
+March C- (10 operations a word) in parallel. The bank controller takes 2,560
+operations for 256 words and the queue controller 1,280 for 128 words, so a
+test takes about 2,600 cycles against 6,000 allowed. The first fault is kept
+with its macro number and address.
+
+7 Clock, reset and test
+=======================
+
+7.1 Clock
+---------
+
+One clock tree serves all flip-flops, the clock gates and the 22 macros. A
+macro's hold requirement is a flat 50 ps at every corner, and the channel
+register to macro pin path is short, so each macro's clock must arrive at
+least 45 ps before the clock of its channel registers at FF. The offset shrinks
+with the buffers' delay from SS to FF, so it is set at FF, about 75 ps at SS.
+The macro input paths keep about 650 ps of setup slack at SS, which pays for
+the early macro clock. Port registers lie within 30 ps of the mean clock
+arrival, and the tree's skew, insertion delay and macro offsets are reported
+by the project's own script.
+
+Clock gates are ICG cells behind the ``cell_clock_gate`` wrapper, with
+``scan_en`` as test enable.
+
+7.2 Reset
+---------
+
+``rst_n`` is registered twice and then fans out as a synchronous reset. The
+ports follow it with the latency given in the interface document (clock and
+reset), and the minimum reset length is one cycle. The ASAP7 scan flip-flop
+has no asynchronous reset, so every reset in the block is synchronous.
+
+7.3 Modes
+---------
+
+The timing modes are defined in the following table.
+
+========  ========  ==========================================  ======================
+Mode      Clock     Case analysis                               Checks
+========  ========  ==========================================  ======================
+func      943 ps    ``scan_en`` 0, collar selects at function    setup SS, hold SS, FF
+mbist     943 ps    ``scan_en`` 0, collar selects free           setup SS, hold SS, FF
+shift     5 ns      none, ``scan_en`` free with its input delay  hold SS and FF, setup
+========  ========  ==========================================  ======================
+
+``scan_en`` is left free in ``shift``, so its own net, the shift paths and
+every gated register are timed. An ICG whose test enable is held at 1 passes
+no clock edge in the timer, so holding it would leave the gated registers
+untimed. The collar selects are free in ``mbist``, so both the function and
+test paths to the macros are timed there. The flow repairs with one
+constraint file at 943 ps with ``scan_en`` and the collar selects free.
+
+7.4 Scan
+--------
+
+Flip-flops are replaced by scan flip-flops after the floorplan and stitched
+by location after global placement into 16 chains whose lengths lie within
+5% of each other. The ASAP7 scan flip-flop has only an inverted output, so
+the chain order file records each inversion.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a 3:2 rectangle with the long edge north, sized for 52%
+utilization of standard cells and macros at the floorplan. The 22 macros
+cover 12,734 um2 (16 x 702.2, 2 x 280.9 and 4 x 234.1). With the plan's
+8,500 um2 of cells the core is (8,500 + 12,734) / 0.52 = 40,834 um2, about
+247 um by 165 um. The outline is recomputed from the first synthesis and
+fixed at RTL freeze.
+
+8.2 Placement of the units
+--------------------------
+
+Each record bank is a unit of two macros facing each other across a 20 um
+channel. The low half is mirrored so that both pin edges face the channel,
+and the channel holds the bank's registers and collars. A unit is 2 x 16.72 +
+20 = 53.4 um wide and 42 um tall. The first placement of the units is given
+in the following table.
+
+===================================  ==============================================
+Region                               Contents
+===================================  ==============================================
+south row, west and east of centre   banks 0, 1 (west) and 6, 7 (east), flush with
+                                     the south edge
+south centre gap                     south pins, register block, memory test
+                                     controllers
+west column above the south row      banks 2, 3
+east column above the south row      banks 4, 5
+centre                               read scheduler, merge tree, bins, split unit,
+                                     task queue macros, emitter
+north band                           ingest under the ``in_data`` pins (west half),
+                                     node staging macros and output slice under
+                                     the ``out_data`` pins (east half)
+===================================  ==============================================
+
+The eight lane buses, 128 bits each, run from the bank channels to the merge
+tree in one registered cycle, over the macros on M5 to M7. The write bus from
+the ingest to the banks has one register stage in the centre. Macros keep R0
+or MY, sit on the placement grid, have halos, and leave no channel under
+14 um, since rows there get no taps.
+
+8.3 Pins and power
+------------------
+
+The north edge carries the 516 stream pins in the interconnect's fixed order,
+about 0.48 um apart over the 247 um edge. The register port, scan and memory
+test pins, clock and reset sit on the south edge in the centre gap.
+
+Signals use M1 to M7. The power grid uses M1 and M2 rails, M5 and M6 straps
+(also over the macros, to reach their M4 supply pins), and M8 and M9 straps
+that carry the block's supply pins. Static IR drop is held to 3% per rail. The
+macros account for 16 x 1.2 + 6 x 0.8 = 24 mW in the analysis.
+
+9 Implementation status
+=======================
+
+The status of the implementation, the measured figures and the runs that
+produced them are kept in the README and the run records.

@@ -116,7 +116,7 @@ The register port is a four-phase handshake on ``clk``:
 The block is armed (ready to take a request) after reset and after it has
 sampled ``reg_req`` low following an acknowledge. With a requester that
 lowers ``reg_req`` in the cycle after ``reg_ack`` and raises it again one
-cycle later, one access takes five cycles.
+cycle later, one access takes four cycles.
 
 ``reg_rdata`` is 0 while ``reg_ack`` is low and for writes.
 

@@ -1,0 +1,20 @@
+// ----------------------------------------------------------------------
+// cell_clock_gate.sv
+// Integrated clock gate of the kit
+// ----------------------------------------------------------------------
+
+module cell_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .ENA  (en),
+    .SE   (test_en),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,1 @@
+tb/unit/bvh_regs_tb.sv

@@ -289,8 +289,11 @@ staging FIFO in four ``fakeregfile_64x64`` macros (macros 18 to 21), and
 reads them out through a registered output slice. It sets the last-node flag
 on the job's final beat (``NODE_COUNT`` reaching max(N-1, 1)), pulses
 ``node_sent`` and ``job_done``, and gives ``stg_space_ok`` (free minus
-reserved entries at least 1, with ``rsv_take`` adding one and ``split_done``
-removing it).
+reserved entries at least 1, with ``rsv_take`` adding one and the split's
+node write removing it). The emitter writes only while free minus reserved
+entries are at least 2, so that a reservation and an emitter write in the
+same cycle both fit. A job is never armed while a memory test is pending or
+running, so the ingest does not look at ``mbist_busy``.
 
 4.11 Memory test (``mbist_ctrl``, ``mbist_collar``)
 ---------------------------------------------------

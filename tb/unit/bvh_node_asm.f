@@ -1,0 +1,1 @@
+tb/unit/bvh_node_asm_tb.sv

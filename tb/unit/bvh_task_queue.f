@@ -1,0 +1,1 @@
+tb/unit/bvh_task_queue_tb.sv

@@ -1,0 +1,1 @@
+tb/unit/kenitra_bvh_smoke_tb.sv

@@ -275,10 +275,18 @@ Signal                               Dir   Meaning
 ===================================  ====  ======================================
 
 The emitter walks its range one gap at a time with a stack of open nodes
-ordered by the gap's prefix length. A node leaves when it is closed. Runs of
-equal keys are held as one entry and re-read later to emit their midpoint
-subtrees. A task of one record (a one-record job) emits the root with a
-single leaf. The row requests run ahead of the walk, at most two rows.
+ordered by the gap's prefix length. Open nodes have distinct prefix lengths
+from 0 to 29, so the stack has 30 entries. A node leaves when it is closed.
+Runs of equal keys are held as one entry and queued (42 entries) to be
+re-read and emitted by the midpoint rule after the task's main pass. A task
+starts only with the run queue empty, and a task with ``plen`` 30 goes
+straight to the midpoint pass. A task of one record (a one-record job) emits
+the root with a single leaf.
+
+A row granted in cycle g issues in cycle g+1 (cycle t of section 3) and
+reaches ``lane_q`` in cycle g+5. The emitter keeps two row buffers and takes
+rows in request order on ``lane_em_valid``, so it does not depend on the
+latency.
 
 4.10 Node assembler (``bvh_node_asm``)
 --------------------------------------

@@ -1,0 +1,1 @@
+tb/unit/bvh_binned_tb.sv

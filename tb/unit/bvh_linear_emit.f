@@ -1,0 +1,1 @@
+tb/unit/bvh_linear_emit_tb.sv

@@ -196,27 +196,78 @@ issue at most once every 8/``LANES`` cycles.
 
 The transport register captures ``rd_data`` of all banks and the sideband in
 cycle t+3, or the ingest's input. It exports ``lane_q`` (eight
-``record_t``), ``lane_em_valid`` and ``lane_row`` to the emitter in cycle t+4.
+``record_t``), ``lane_em_valid`` and ``lane_row`` to the emitter in cycle
+t+4.
 
-For a binned row it finds each lane's record index (``row*8 + lane``), its
-validity (inside the range), and its bin: with ``plen`` = 30 (all keys
-equal) bin 0 for the first floor(count/2) records and bin 15 for the rest,
-otherwise the rule of the interface specification, section 8. A segmented
-scan over the lanes (three stages) merges records of equal bin. It outputs,
-for each lane j, ``seg_valid[j]`` (the last valid lane of its segment),
-``seg_bin[j]``, ``seg_box[j]``, ``seg_count[j]``, and the first and last key
-and primitive ID of the segment, with ``seg_first``, ``seg_last``,
-``seg_discard`` and ``seg_task`` for the row. With ``LANES`` of 4 a row is
-merged in two halves over two cycles.
+For a binned row it finds each lane's validity (inside the range) and its
+bin: with ``plen`` = 30 (all keys equal) bin 0 for the first floor(count/2)
+records and bin 15 for the rest, otherwise the rule of the interface
+specification, section 8. The key is used for nothing else. A segmented
+scan over the lanes in three stages merges records of equal bin. Stage s
+merges each lane whose index has bit s-1 set with the last lane of the
+lower half of its block of 2^s lanes. Because the keys are sorted, the lanes
+of one bin are contiguous and each bin forms one segment of the row.
+
+Each lane carries its box and a prefix length, the common prefix length of
+the records merged into it. A lane starts with its own ``delta`` if it
+continues the segment of the lane below and with 30 otherwise, and a merge
+takes the minimum. A segment's prefix length is then the smallest delta
+between its records, which equals the prefix length of its first and last
+key. With ``LANES`` of 4 a row is merged in two halves over two cycles.
+
+The outputs in cycle t+7 are listed below.
+
+=========================  ===================================================
+Signal                     Meaning
+=========================  ===================================================
+``seg_row_valid``          a row or end marker is present
+``seg_last``               the row ends its range (snapshot)
+``seg_discard``            the row empties the bins
+``seg_row_delta[4:0]``     ``delta`` of the first valid record of the row
+                           (of the half row with ``LANES`` of 4)
+``seg_valid[j]``           lane j holds a record of the range
+``seg_tail[j]``            lane j is the last lane of its segment
+``seg_bin[j]``             bin of lane j
+``seg_box[j]``             box of the segment up to lane j
+``seg_plen[j][4:0]``       prefix length of the segment up to lane j
+=========================  ===================================================
+
+The merge tree also holds the fields of the range whose last row it has
+seen, for the split. They change only at the next range's last row.
+
+===========================  ===================================================
+Signal                       Meaning
+===========================  ===================================================
+``range_first``,             ``first``, ``node`` and ``plen`` of the task, taken
+``range_node``,              in cycle t+3 of the last row or of the ingest's end
+``range_plen``               marker
+``range_first_prim``         primitive ID of the range's first record
+``range_last_prim``          primitive ID of the range's last record
+===========================  ===================================================
+
+The first ID is taken from the lowest valid lane of the range's first row
+(for the ingest, the first row after an end marker) and moved to
+``range_first_prim`` at the last row, because the next range's first row
+can follow the last row at once. The last ID is taken from the
+highest valid lane of the last row, and of every ingest row, because the
+ingest's end marker carries no records.
 
 4.6 Bins (``bvh_bins``)
 -----------------------
 
-Sixteen bins, each a box, count (12 bits), first and last key, first and
-last primitive ID. Each bin takes at most one segment a cycle and
-accumulates it in one cycle. At a row with ``seg_last`` set, the split
-captures the bins' next state (``snap_take``) and the bins clear in the same
-edge. ``seg_discard`` clears them.
+Sixteen bins, each a box (72 bits), a count (12 bits) and the common prefix
+length of its keys (5 bits). Each bin takes at most one segment a cycle, from
+the lane whose tail flag is set and whose bin matches, and accumulates it in
+one cycle. The box is the union, the count grows by the number of valid lanes
+of that bin, and the prefix length is the minimum. Because the keys are
+sorted, only a row's first segment can meet a bin that already holds records,
+and ``seg_row_delta`` (the gap between the two) then enters the minimum too.
+
+A bin whose count is 0 is empty whatever its box and prefix length hold, so
+only the count is cleared. The bins' next state (``snap_take``,
+``snap_box``, ``snap_count``, ``snap_plen``) goes to the split. At a row with
+``seg_last`` set the split captures it as its snapshot and the bins clear in
+the same edge. ``seg_discard`` clears them without a snapshot.
 
 4.7 Split (``bvh_split``)
 -------------------------
@@ -227,25 +278,56 @@ schedule and no stall.
 ===================================  ====  ======================================
 Signal                               Dir   Meaning
 ===================================  ====  ======================================
+``snap_take``, ``snap_box``,         in    bins' next state, held as the
+``snap_count``, ``snap_plen``              snapshot when ``snap_take`` is high
+``range_first``, ``range_node``,     in    range fields from the merge tree
+``range_plen``,
+``range_first_prim``,
+``range_last_prim``
 ``node_valid``, ``node``             out   the task's node, to the node assembler
 ``stk_push``, ``stk_push_task``      out   child task to the binned stack
 ``fifo_push``, ``fifo_push_task``    out   child task to the linear FIFO
 ``split_done``                       out   pulse after the last write; releases
                                            the reservations
-``split_free_in[5:0]``               out   0 when idle
+``split_free_in[5:0]``               out   cycles until the next snapshot may
+                                           be held, 0 when idle
 ``lat_start``                        in    from the read scheduler or the ingest
 ``lat_valid``, ``lat_cycles[7:0]``   out   latency of the task just finished
 ===================================  ====  ======================================
 
-A left sweep (bins 0 upwards) and a right sweep (bins 15 downwards) run side
-by side, one bin a cycle, and cost each boundary. The cost pipeline and a
-compare tree choose the boundary. Children of one record are leaves; a child
-of 2 to 64 records goes to the FIFO and a larger one to the stack. A child's
-``plen`` is the prefix length of its first and last key, its ``node`` is
-s-1 (left) or s (right), and ``side`` is 0 for left and 1 for right.
+Cycles below count from the one in which the split holds the snapshot
+(cycle 0). A left sweep (bins 0 upwards) and a right sweep (bins 15
+downwards) run side by side, one bin a cycle, and a four-stage pipeline
+costs each side of each boundary. The side that is ready first waits in a
+stack of seven, and from cycle 12 two boundaries are compared a cycle. The
+boundary is chosen in cycle 20, and the child tasks are written in cycle 21,
+the right one in cycle 22 when both go to the same queue. The sweeps then
+run a second time and stop at the chosen boundary, so that the two boxes
+need no storage per boundary, and the node leaves in cycle 36, after the
+second sweep. ``split_free_in`` is 36 in cycle 0 and counts down, and the
+next snapshot may be held in the cycle after it shows 1.
+
+Children of one record are leaves. A left leaf is the range's first record
+and a right leaf its last, so ``range_first_prim`` and ``range_last_prim``
+name them. A child of 2 to 64 records goes to the FIFO and a larger one to
+the stack. Its ``node`` is s-1 (left) or s (right), ``side`` is 0 for left
+and 1 for right, and its ``plen`` is the prefix length of its first and last
+key. The sweeps find it without keys. A child whose records lie in one bin
+takes that bin's prefix length. A child over several bins takes the range's
+``plen`` plus the number of equal leading bits of the indices of its
+outermost and innermost non-empty bins, because its first and last keys
+first differ in the bin bits.
+
+The split reads the range fields up to cycle 20 and does not copy them. The
+next range's last row replaces them, and its ``lat_start`` cannot come before
+``split_done``, which an assertion checks. The leaf's ID is kept from cycle
+20 for the node.
 
 The latency counts the cycles from ``lat_start`` (counted as 1) to the cycle
-of the last child write, inclusive. An assertion holds it to 40.
+of the last child write, inclusive. With ``LANES`` of 8 it is 30 cycles after
+a bank row and 27 after the ingest's end marker, one more when both children
+go to the same queue, and one more after a bank row with ``LANES`` of 4. An
+assertion holds it to 40.
 
 4.8 Task queue (``bvh_task_queue``)
 -----------------------------------

@@ -10,15 +10,16 @@ module bvh_split
   input  logic                               rst,
   input  logic                               scan_en,
 
-  // Bins' next state
+  // Bins' next state and the range from the merge tree
   input  logic                               snap_take,
-  input  task_t                              snap_task,
   input  box_t [NUM_BINS-1:0]                snap_box,
   input  logic [NUM_BINS-1:0][CNT_W-1:0]     snap_count,
-  input  logic [NUM_BINS-1:0][KEY_W-1:0]     snap_first_key,
-  input  logic [NUM_BINS-1:0][KEY_W-1:0]     snap_last_key,
-  input  logic [NUM_BINS-1:0][PRIM_W-1:0]    snap_first_prim,
-  input  logic [NUM_BINS-1:0][PRIM_W-1:0]    snap_last_prim,
+  input  logic [NUM_BINS-1:0][PLEN_W-1:0]    snap_plen,
+  input  logic [IDX_W-1:0]                   range_first,
+  input  logic [IDX_W-1:0]                   range_node,
+  input  logic [PLEN_W-1:0]                  range_plen,
+  input  logic [PRIM_W-1:0]                  range_first_prim,
+  input  logic [PRIM_W-1:0]                  range_last_prim,
 
   // Node and child tasks
   output logic                               node_valid,
@@ -54,13 +55,13 @@ module bvh_split
 
   localparam int LAT_LIMIT    = 40;
 
-  // Bins from one end of the range up to a boundary
+  // Bins from one end of the range up to a boundary. outer is the
+  // non-empty bin nearest that end.
   typedef struct packed {
     box_t              box;
     logic [CNT_W-1:0]  count;
-    logic [KEY_W-1:0]  inner_key;
-    logic [KEY_W-1:0]  outer_key;
-    logic [PRIM_W-1:0] outer_prim;
+    logic [PLEN_W-1:0] plen;
+    logic [3:0]        outer;
   } side_t;
 
   // Cost pipeline
@@ -92,6 +93,12 @@ module bvh_split
     logic [PLEN_W-1:0] plen;
   } cost_t;
 
+  // A side's cost waiting for the other side of its boundary
+  typedef struct packed {
+    logic [37:0]       cost;
+    logic [PLEN_W-1:0] plen;
+  } waiting_t;
+
   // One boundary with both sides
   typedef struct packed {
     logic              valid;
@@ -105,19 +112,43 @@ module bvh_split
     logic [IDX_W-1:0]  right_first;
   } candidate_t;
 
+  // Equal leading bits of two bin indices
+  function automatic logic [1:0] bin_prefix(logic [3:0] a, logic [3:0] b);
+    logic [3:0] diff;
+    diff = a ^ b;
+    if (diff[3]) begin
+      return 2'd0;
+    end else if (diff[2]) begin
+      return 2'd1;
+    end else if (diff[1]) begin
+      return 2'd2;
+    end
+    return 2'd3;
+  endfunction
+
+  // A side of one non-empty bin has that bin's plen. A side of several
+  // has the range's plen plus the bin index bits that its outer and
+  // inner bins share, because their keys differ first in the bin bits.
   function automatic side_t sweep(side_t held, logic restart, box_t box, logic [CNT_W-1:0] count,
-                                  logic [KEY_W-1:0] inner_key, logic [KEY_W-1:0] outer_key,
-                                  logic [PRIM_W-1:0] outer_prim);
+                                  logic [PLEN_W-1:0] plen, logic [3:0] index,
+                                  logic [PLEN_W-1:0] whole_plen);
     side_t s;
     if (restart) begin
       held.box   = BOX_EMPTY;
       held.count = '0;
     end
-    s.box        = box_union(held.box, box);
-    s.count      = held.count + count;
-    s.inner_key  = (count != '0) ? inner_key : held.inner_key;
-    s.outer_key  = (held.count == '0) ? outer_key : held.outer_key;
-    s.outer_prim = (held.count == '0) ? outer_prim : held.outer_prim;
+    s.box   = box_union(held.box, box);
+    s.count = held.count + count;
+    s.plen  = held.plen;
+    s.outer = held.outer;
+    if (count != '0) begin
+      if (held.count == '0) begin
+        s.plen  = plen;
+        s.outer = index;
+      end else begin
+        s.plen = whole_plen + PLEN_W'(bin_prefix(held.outer, index));
+      end
+    end
     return s;
   endfunction
 
@@ -125,19 +156,24 @@ module bvh_split
     return (high > low) ? high - low : '0;
   endfunction
 
-  function automatic candidate_t candidate(cost_t left, cost_t right, logic [3:0] boundary,
-                                           logic [IDX_W-1:0] first);
+  function automatic candidate_t candidate(waiting_t left, logic [CNT_W-1:0] left_count,
+                                           waiting_t right, logic [CNT_W-1:0] right_count,
+                                           logic [3:0] boundary, logic [IDX_W-1:0] first);
     candidate_t c;
-    c.valid       = (left.count != '0) && (right.count != '0);
+    c.valid       = (left_count != '0) && (right_count != '0);
     c.cost        = {1'b0, left.cost} + {1'b0, right.cost};
     c.boundary    = boundary;
-    c.left_count  = left.count;
-    c.right_count = right.count;
+    c.left_count  = left_count;
+    c.right_count = right_count;
     c.left_plen   = left.plen;
     c.right_plen  = right.plen;
-    c.left_last   = first + left.count[IDX_W-1:0] - IDX_W'(1);
-    c.right_first = first + left.count[IDX_W-1:0];
+    c.left_last   = first + left_count[IDX_W-1:0] - IDX_W'(1);
+    c.right_first = first + left_count[IDX_W-1:0];
     return c;
+  endfunction
+
+  function automatic waiting_t waiting(cost_t c);
+    return '{cost: c.cost, plen: c.plen};
   endfunction
 
   // ------------------------------------------------------------------
@@ -196,14 +232,14 @@ module bvh_split
   // ------------------------------------------------------------------
   // Snapshot
   // ------------------------------------------------------------------
+  // The range's fields are read from the merge tree, not copied. They
+  // change only at the next range's last row, and lat_start for that row
+  // cannot come before split_done (checked below), which is after the
+  // decision, the last cycle that reads them.
 
-  box_t  [NUM_BINS-1:0]              bin_box;
-  logic  [NUM_BINS-1:0][CNT_W-1:0]   bin_count;
-  logic  [NUM_BINS-1:0][KEY_W-1:0]   bin_first_key;
-  logic  [NUM_BINS-1:0][KEY_W-1:0]   bin_last_key;
-  logic  [NUM_BINS-1:0][PRIM_W-1:0]  bin_first_prim;
-  logic  [NUM_BINS-1:0][PRIM_W-1:0]  bin_last_prim;
-  task_t                             range_task;
+  box_t [NUM_BINS-1:0]              bin_box;
+  logic [NUM_BINS-1:0][CNT_W-1:0]   bin_count;
+  logic [NUM_BINS-1:0][PLEN_W-1:0]  bin_plen;
 
   logic snap_clk;
 
@@ -215,13 +251,9 @@ module bvh_split
   );
 
   always_ff @(posedge snap_clk) begin
-    bin_box        <= snap_box;
-    bin_count      <= snap_count;
-    bin_first_key  <= snap_first_key;
-    bin_last_key   <= snap_last_key;
-    bin_first_prim <= snap_first_prim;
-    bin_last_prim  <= snap_last_prim;
-    range_task     <= snap_task;
+    bin_box    <= snap_box;
+    bin_count  <= snap_count;
+    bin_plen   <= snap_plen;
   end
 
   // ------------------------------------------------------------------
@@ -242,10 +274,10 @@ module bvh_split
   assign right_bin = ~step;
 
   always_comb begin
-    left_next  = sweep(left_q, step == '0, bin_box[step], bin_count[step],
-                       bin_last_key[step], bin_first_key[step], bin_first_prim[step]);
+    left_next  = sweep(left_q, step == '0, bin_box[step], bin_count[step], bin_plen[step],
+                       step, range_plen);
     right_next = sweep(right_q, step == '0, bin_box[right_bin], bin_count[right_bin],
-                       bin_first_key[right_bin], bin_last_key[right_bin], bin_last_prim[right_bin]);
+                       bin_plen[right_bin], right_bin, range_plen);
   end
 
   assign left_load  = first_pass || (replay && step < best.boundary);
@@ -303,7 +335,7 @@ module bvh_split
       extent_q[k].y     <= extent(side_q[k].box.min_y, side_q[k].box.max_y);
       extent_q[k].z     <= extent(side_q[k].box.min_z, side_q[k].box.max_z);
       extent_q[k].count <= side_q[k].count;
-      extent_q[k].plen  <= prefix_len(side_q[k].outer_key, side_q[k].inner_key);
+      extent_q[k].plen  <= side_q[k].plen;
 
       product_q[k].xy    <= extent_q[k].x * extent_q[k].y;
       product_q[k].yz    <= extent_q[k].y * extent_q[k].z;
@@ -326,10 +358,12 @@ module bvh_split
   // ------------------------------------------------------------------
   // Boundary b has its left cost at cycle b+4 and its right cost at
   // 20-b. The earlier side waits in a stack, and from cycle 12 on the
-  // boundaries 8-m and 8+m complete together at cycle 12+m.
+  // boundaries 8-m and 8+m complete together at cycle 12+m. The stacks
+  // keep no counts, because the waiting side's count is the range's
+  // count less the other side's, taken at boundary 8 in cycle 12.
 
-  cost_t [6:0] left_stack;
-  cost_t [6:0] right_stack;
+  waiting_t [6:0] left_stack;
+  waiting_t [6:0] right_stack;
 
   logic stack_clk;
 
@@ -342,23 +376,30 @@ module bvh_split
 
   always_ff @(posedge stack_clk) begin
     if (stack_push) begin
-      left_stack  <= {left_stack[5:0], cost_q[0]};
-      right_stack <= {right_stack[5:0], cost_q[1]};
+      left_stack  <= {left_stack[5:0], waiting(cost_q[0])};
+      right_stack <= {right_stack[5:0], waiting(cost_q[1])};
     end else begin
       left_stack  <= {left_stack[6], left_stack[6:1]};
       right_stack <= {right_stack[6], right_stack[6:1]};
     end
   end
 
-  candidate_t low_next;
-  candidate_t high_next;
-  candidate_t low_q;
-  candidate_t high_q;
+  candidate_t       low_next;
+  candidate_t       high_next;
+  candidate_t       low_q;
+  candidate_t       high_q;
+  logic [CNT_W-1:0] total_count;
+  logic [CNT_W-1:0] low_left_count;
+
+  assign low_left_count = pair_first ? cost_q[0].count : total_count - cost_q[1].count;
 
   always_comb begin
-    low_next  = candidate(pair_first ? cost_q[0] : left_stack[0], cost_q[1],
-                          4'(6'(DECIDE) - phase), range_task.first);
-    high_next = candidate(cost_q[0], right_stack[0], 4'(phase - 6'd4), range_task.first);
+    low_next  = candidate(pair_first ? waiting(cost_q[0]) : left_stack[0], low_left_count,
+                          waiting(cost_q[1]), cost_q[1].count,
+                          4'(6'(DECIDE) - phase), range_first);
+    high_next = candidate(waiting(cost_q[0]), cost_q[0].count,
+                          right_stack[0], total_count - cost_q[0].count,
+                          4'(phase - 6'd4), range_first);
     if (pair_first) begin
       high_next.valid = 1'b0;
     end
@@ -402,6 +443,9 @@ module bvh_split
     low_q  <= low_next;
     high_q <= high_next;
     best   <= best_next;
+    if (pair_first) begin
+      total_count <= cost_q[0].count + cost_q[1].count;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -468,13 +512,18 @@ module bvh_split
     end
   end
 
-  logic [IDX_W-1:0] node_index;
+  // A range of more than 64 records has at most one leaf child. Its ID
+  // is kept here, because the merge tree's range fields may change
+  // before the node leaves.
+  logic [IDX_W-1:0]  node_index;
+  logic [PRIM_W-1:0] leaf_prim;
 
   always_ff @(posedge clk) begin
     if (decide) begin
-      fifo_push_task <= left_fifo ? left_task(best_next, range_task.first) : right_task(best_next);
-      stk_push_task  <= left_stk ? left_task(best_next, range_task.first) : right_task(best_next);
-      node_index     <= range_task.node;
+      fifo_push_task <= left_fifo ? left_task(best_next, range_first) : right_task(best_next);
+      stk_push_task  <= left_stk ? left_task(best_next, range_first) : right_task(best_next);
+      node_index     <= range_node;
+      leaf_prim      <= (best_next.left_count == 12'd1) ? range_first_prim : range_last_prim;
     end else if (second_fifo || second_stk) begin
       fifo_push_task <= right_task(best);
       stk_push_task  <= right_task(best);
@@ -497,8 +546,8 @@ module bvh_split
     node.index = node_index;
     node.lbox  = left_q.box;
     node.rbox  = right_q.box;
-    node.lref  = (best.left_count == 12'd1) ? leaf_ref(left_q.outer_prim) : node_ref(best.left_last);
-    node.rref  = (best.right_count == 12'd1) ? leaf_ref(right_q.outer_prim) : node_ref(best.right_first);
+    node.lref  = (best.left_count == 12'd1) ? leaf_ref(leaf_prim) : node_ref(best.left_last);
+    node.rref  = (best.right_count == 12'd1) ? leaf_ref(leaf_prim) : node_ref(best.right_first);
   end
 
   // ------------------------------------------------------------------
@@ -511,15 +560,18 @@ module bvh_split
   always_ff @(posedge clk) begin
     if (rst) begin
       lat_running <= 1'b0;
-      lat_count   <= '0;
     end else if (lat_start) begin
       lat_running <= 1'b1;
-      lat_count   <= 8'd1;
     end else if (lat_running) begin
       lat_running <= !split_done;
-      if (lat_count != 8'hFF) begin
-        lat_count <= lat_count + 8'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lat_start) begin
+      lat_count <= 8'd1;
+    end else if (lat_running && lat_count != 8'hFF) begin
+      lat_count <= lat_count + 8'd1;
     end
   end
 

@@ -348,91 +348,87 @@ module kenitra_bvh
   // Merge tree, bins and split
   // ------------------------------------------------------------------
 
-  record_t [7:0]                 lane_q;
-  logic                          lane_em_valid;
-  logic [7:0]                    lane_row;
-  logic                          seg_row_valid;
-  logic                          seg_last;
-  logic                          seg_discard;
-  task_t                         seg_task;
-  logic [LANES-1:0]              seg_valid;
-  logic [LANES-1:0]              seg_head;
-  logic [LANES-1:0][3:0]         seg_bin;
-  logic [LANES-1:0][3:0]         seg_count;
-  box_t [LANES-1:0]              seg_box;
-  logic [LANES-1:0][KEY_W-1:0]   seg_key;
-  logic [LANES-1:0][PRIM_W-1:0]  seg_prim;
+  record_t [7:0]                  lane_q;
+  logic                           lane_em_valid;
+  logic [7:0]                     lane_row;
+  logic                           seg_row_valid;
+  logic                           seg_last;
+  logic                           seg_discard;
+  logic [PLEN_W-1:0]              seg_row_delta;
+  logic [LANES-1:0]               seg_valid;
+  logic [LANES-1:0]               seg_tail;
+  logic [LANES-1:0][3:0]          seg_bin;
+  box_t [LANES-1:0]               seg_box;
+  logic [LANES-1:0][PLEN_W-1:0]   seg_plen;
+  logic [IDX_W-1:0]               range_first;
+  logic [IDX_W-1:0]               range_node;
+  logic [PLEN_W-1:0]              range_plen;
+  logic [PRIM_W-1:0]              range_first_prim;
+  logic [PRIM_W-1:0]              range_last_prim;
 
   bvh_merge_tree #(
     .LANES (LANES)
   ) u_merge (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .rd_data        (rd_data),
-    .side_bin       (side_bin),
-    .side_em        (side_em),
-    .side_first     (side_first),
-    .side_last      (side_last),
-    .side_row       (side_row),
-    .side_task      (side_task),
-    .ing_valid      (ing_valid),
-    .ing_rec        (ing_rec),
-    .ing_lane_valid (ing_lane_valid),
-    .ing_base       (ing_base),
-    .ing_last       (ing_last),
-    .ing_discard    (ing_discard),
-    .ing_task       (ing_task),
-    .lane_q         (lane_q),
-    .lane_em_valid  (lane_em_valid),
-    .lane_row       (lane_row),
-    .seg_row_valid  (seg_row_valid),
-    .seg_last       (seg_last),
-    .seg_discard    (seg_discard),
-    .seg_task       (seg_task),
-    .seg_valid      (seg_valid),
-    .seg_head       (seg_head),
-    .seg_bin        (seg_bin),
-    .seg_count      (seg_count),
-    .seg_box        (seg_box),
-    .seg_key        (seg_key),
-    .seg_prim       (seg_prim)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .rd_data          (rd_data),
+    .side_bin         (side_bin),
+    .side_em          (side_em),
+    .side_first       (side_first),
+    .side_last        (side_last),
+    .side_row         (side_row),
+    .side_task        (side_task),
+    .ing_valid        (ing_valid),
+    .ing_rec          (ing_rec),
+    .ing_lane_valid   (ing_lane_valid),
+    .ing_base         (ing_base),
+    .ing_last         (ing_last),
+    .ing_discard      (ing_discard),
+    .ing_task         (ing_task),
+    .lane_q           (lane_q),
+    .lane_em_valid    (lane_em_valid),
+    .lane_row         (lane_row),
+    .seg_row_valid    (seg_row_valid),
+    .seg_last         (seg_last),
+    .seg_discard      (seg_discard),
+    .seg_row_delta    (seg_row_delta),
+    .seg_valid        (seg_valid),
+    .seg_tail         (seg_tail),
+    .seg_bin          (seg_bin),
+    .seg_box          (seg_box),
+    .seg_plen         (seg_plen),
+    .range_first      (range_first),
+    .range_node       (range_node),
+    .range_plen       (range_plen),
+    .range_first_prim (range_first_prim),
+    .range_last_prim  (range_last_prim)
   );
 
-  logic                              snap_take;
-  task_t                             snap_task;
-  box_t [NUM_BINS-1:0]               snap_box;
-  logic [NUM_BINS-1:0][CNT_W-1:0]    snap_count;
-  logic [NUM_BINS-1:0][KEY_W-1:0]    snap_first_key;
-  logic [NUM_BINS-1:0][KEY_W-1:0]    snap_last_key;
-  logic [NUM_BINS-1:0][PRIM_W-1:0]   snap_first_prim;
-  logic [NUM_BINS-1:0][PRIM_W-1:0]   snap_last_prim;
+  logic                             snap_take;
+  box_t [NUM_BINS-1:0]              snap_box;
+  logic [NUM_BINS-1:0][CNT_W-1:0]   snap_count;
+  logic [NUM_BINS-1:0][PLEN_W-1:0]  snap_plen;
 
   bvh_bins #(
     .LANES (LANES)
   ) u_bins (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .seg_row_valid   (seg_row_valid),
-    .seg_last        (seg_last),
-    .seg_discard     (seg_discard),
-    .seg_task        (seg_task),
-    .seg_valid       (seg_valid),
-    .seg_head        (seg_head),
-    .seg_bin         (seg_bin),
-    .seg_count       (seg_count),
-    .seg_box         (seg_box),
-    .seg_key         (seg_key),
-    .seg_prim        (seg_prim),
-    .snap_take       (snap_take),
-    .snap_task       (snap_task),
-    .snap_box        (snap_box),
-    .snap_count      (snap_count),
-    .snap_first_key  (snap_first_key),
-    .snap_last_key   (snap_last_key),
-    .snap_first_prim (snap_first_prim),
-    .snap_last_prim  (snap_last_prim)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .seg_row_valid (seg_row_valid),
+    .seg_last      (seg_last),
+    .seg_discard   (seg_discard),
+    .seg_row_delta (seg_row_delta),
+    .seg_valid     (seg_valid),
+    .seg_tail      (seg_tail),
+    .seg_bin       (seg_bin),
+    .seg_box       (seg_box),
+    .seg_plen      (seg_plen),
+    .snap_take     (snap_take),
+    .snap_box      (snap_box),
+    .snap_count    (snap_count),
+    .snap_plen     (snap_plen)
   );
 
   logic  split_node_valid;
@@ -444,28 +440,29 @@ module kenitra_bvh
   logic  split_done;
 
   bvh_split u_split (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .snap_take       (snap_take),
-    .snap_task       (snap_task),
-    .snap_box        (snap_box),
-    .snap_count      (snap_count),
-    .snap_first_key  (snap_first_key),
-    .snap_last_key   (snap_last_key),
-    .snap_first_prim (snap_first_prim),
-    .snap_last_prim  (snap_last_prim),
-    .node_valid      (split_node_valid),
-    .node            (split_node),
-    .stk_push        (split_stk_push),
-    .stk_push_task   (split_stk_task),
-    .fifo_push       (split_fifo_push),
-    .fifo_push_task  (split_fifo_task),
-    .split_done      (split_done),
-    .split_free_in   (split_free_in),
-    .lat_start       (lat_start),
-    .lat_valid       (lat_valid),
-    .lat_cycles      (lat_cycles)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .snap_take        (snap_take),
+    .snap_box         (snap_box),
+    .snap_count       (snap_count),
+    .snap_plen        (snap_plen),
+    .range_first      (range_first),
+    .range_node       (range_node),
+    .range_plen       (range_plen),
+    .range_first_prim (range_first_prim),
+    .range_last_prim  (range_last_prim),
+    .node_valid       (split_node_valid),
+    .node             (split_node),
+    .stk_push         (split_stk_push),
+    .stk_push_task    (split_stk_task),
+    .fifo_push        (split_fifo_push),
+    .fifo_push_task   (split_fifo_task),
+    .split_done       (split_done),
+    .split_free_in    (split_free_in),
+    .lat_start        (lat_start),
+    .lat_valid        (lat_valid),
+    .lat_cycles       (lat_cycles)
   );
 
   // ------------------------------------------------------------------

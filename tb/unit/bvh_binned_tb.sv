@@ -54,23 +54,22 @@ module bvh_binned_tb;
   logic                              seg_row_valid;
   logic                              seg_last;
   logic                              seg_discard;
-  task_t                             seg_task;
+  logic [PLEN_W-1:0]                 seg_row_delta;
   logic [LANES-1:0]                  seg_valid;
-  logic [LANES-1:0]                  seg_head;
+  logic [LANES-1:0]                  seg_tail;
   logic [LANES-1:0][3:0]             seg_bin;
-  logic [LANES-1:0][3:0]             seg_count;
   box_t [LANES-1:0]                  seg_box;
-  logic [LANES-1:0][KEY_W-1:0]       seg_key;
-  logic [LANES-1:0][PRIM_W-1:0]      seg_prim;
+  logic [LANES-1:0][PLEN_W-1:0]      seg_plen;
+  logic [IDX_W-1:0]                  range_first;
+  logic [IDX_W-1:0]                  range_node;
+  logic [PLEN_W-1:0]                 range_plen;
+  logic [PRIM_W-1:0]                 range_first_prim;
+  logic [PRIM_W-1:0]                 range_last_prim;
 
   logic                              snap_take;
-  task_t                             snap_task;
   box_t [NUM_BINS-1:0]               snap_box;
   logic [NUM_BINS-1:0][CNT_W-1:0]    snap_count;
-  logic [NUM_BINS-1:0][KEY_W-1:0]    snap_first_key;
-  logic [NUM_BINS-1:0][KEY_W-1:0]    snap_last_key;
-  logic [NUM_BINS-1:0][PRIM_W-1:0]   snap_first_prim;
-  logic [NUM_BINS-1:0][PRIM_W-1:0]   snap_last_prim;
+  logic [NUM_BINS-1:0][PLEN_W-1:0]   snap_plen;
 
   logic       node_valid;
   node_t      node;
@@ -86,87 +85,85 @@ module bvh_binned_tb;
   assign lat_start = sched_lat_start || ingest_lat_start;
 
   bvh_merge_tree #(.LANES(LANES)) u_merge (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (1'b0),
-    .rd_data        (rd_data),
-    .side_bin       (side_bin),
-    .side_em        (side_em),
-    .side_first     (side_first),
-    .side_last      (side_last),
-    .side_row       (side_row),
-    .side_task      (side_task),
-    .ing_valid      (ing_valid),
-    .ing_rec        (ing_rec),
-    .ing_lane_valid (ing_lane_valid),
-    .ing_base       (ing_base),
-    .ing_last       (ing_last),
-    .ing_discard    (ing_discard),
-    .ing_task       (ing_task),
-    .lane_q         (lane_q),
-    .lane_em_valid  (lane_em_valid),
-    .lane_row       (lane_row),
-    .seg_row_valid  (seg_row_valid),
-    .seg_last       (seg_last),
-    .seg_discard    (seg_discard),
-    .seg_task       (seg_task),
-    .seg_valid      (seg_valid),
-    .seg_head       (seg_head),
-    .seg_bin        (seg_bin),
-    .seg_count      (seg_count),
-    .seg_box        (seg_box),
-    .seg_key        (seg_key),
-    .seg_prim       (seg_prim)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (1'b0),
+    .rd_data          (rd_data),
+    .side_bin         (side_bin),
+    .side_em          (side_em),
+    .side_first       (side_first),
+    .side_last        (side_last),
+    .side_row         (side_row),
+    .side_task        (side_task),
+    .ing_valid        (ing_valid),
+    .ing_rec          (ing_rec),
+    .ing_lane_valid   (ing_lane_valid),
+    .ing_base         (ing_base),
+    .ing_last         (ing_last),
+    .ing_discard      (ing_discard),
+    .ing_task         (ing_task),
+    .lane_q           (lane_q),
+    .lane_em_valid    (lane_em_valid),
+    .lane_row         (lane_row),
+    .seg_row_valid    (seg_row_valid),
+    .seg_last         (seg_last),
+    .seg_discard      (seg_discard),
+    .seg_row_delta    (seg_row_delta),
+    .seg_valid        (seg_valid),
+    .seg_tail         (seg_tail),
+    .seg_bin          (seg_bin),
+    .seg_box          (seg_box),
+    .seg_plen         (seg_plen),
+    .range_first      (range_first),
+    .range_node       (range_node),
+    .range_plen       (range_plen),
+    .range_first_prim (range_first_prim),
+    .range_last_prim  (range_last_prim)
   );
 
   bvh_bins #(.LANES(LANES)) u_bins (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (1'b0),
-    .seg_row_valid   (seg_row_valid),
-    .seg_last        (seg_last),
-    .seg_discard     (seg_discard),
-    .seg_task        (seg_task),
-    .seg_valid       (seg_valid),
-    .seg_head        (seg_head),
-    .seg_bin         (seg_bin),
-    .seg_count       (seg_count),
-    .seg_box         (seg_box),
-    .seg_key         (seg_key),
-    .seg_prim        (seg_prim),
-    .snap_take       (snap_take),
-    .snap_task       (snap_task),
-    .snap_box        (snap_box),
-    .snap_count      (snap_count),
-    .snap_first_key  (snap_first_key),
-    .snap_last_key   (snap_last_key),
-    .snap_first_prim (snap_first_prim),
-    .snap_last_prim  (snap_last_prim)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (1'b0),
+    .seg_row_valid (seg_row_valid),
+    .seg_last      (seg_last),
+    .seg_discard   (seg_discard),
+    .seg_row_delta (seg_row_delta),
+    .seg_valid     (seg_valid),
+    .seg_tail      (seg_tail),
+    .seg_bin       (seg_bin),
+    .seg_box       (seg_box),
+    .seg_plen      (seg_plen),
+    .snap_take     (snap_take),
+    .snap_box      (snap_box),
+    .snap_count    (snap_count),
+    .snap_plen     (snap_plen)
   );
 
   bvh_split u_split (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (1'b0),
-    .snap_take       (snap_take),
-    .snap_task       (snap_task),
-    .snap_box        (snap_box),
-    .snap_count      (snap_count),
-    .snap_first_key  (snap_first_key),
-    .snap_last_key   (snap_last_key),
-    .snap_first_prim (snap_first_prim),
-    .snap_last_prim  (snap_last_prim),
-    .node_valid      (node_valid),
-    .node            (node),
-    .stk_push        (stk_push),
-    .stk_push_task   (stk_push_task),
-    .fifo_push       (fifo_push),
-    .fifo_push_task  (fifo_push_task),
-    .split_done      (split_done),
-    .split_free_in   (split_free_in),
-    .lat_start       (lat_start),
-    .lat_valid       (lat_valid),
-    .lat_cycles      (lat_cycles)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (1'b0),
+    .snap_take        (snap_take),
+    .snap_box         (snap_box),
+    .snap_count       (snap_count),
+    .snap_plen        (snap_plen),
+    .range_first      (range_first),
+    .range_node       (range_node),
+    .range_plen       (range_plen),
+    .range_first_prim (range_first_prim),
+    .range_last_prim  (range_last_prim),
+    .node_valid       (node_valid),
+    .node             (node),
+    .stk_push         (stk_push),
+    .stk_push_task    (stk_push_task),
+    .fifo_push        (fifo_push),
+    .fifo_push_task   (fifo_push_task),
+    .split_done       (split_done),
+    .split_free_in    (split_free_in),
+    .lat_start        (lat_start),
+    .lat_valid        (lat_valid),
+    .lat_cycles       (lat_cycles)
   );
 
   // ------------------------------------------------------------------
@@ -258,8 +255,49 @@ module bvh_binned_tb;
   int seen_clamp = 0;
   int seen_tight = 0;
   int seen_follow = 0;
+  int seen_one_bin = 0;
+  int seen_many_bins = 0;
+  int seen_row_gap = 0;
+  int seen_outside_gap = 0;
+  int seen_ingest_leaf = 0;
 
-  function automatic expect_t reference(task_t t, int latency);
+  // Prefix cases of a child of two or more records. The bins never see
+  // keys, so a child within one bin takes its plen from the deltas, from
+  // a gap between two rows (or row halves) when that gap is the
+  // narrowest, and never from the gap in front of the range.
+  function automatic void child_cases(int first, int last, int range_first, int range_plen,
+                                      int range_count, int piece);
+    int plen;
+    int narrowest;
+    bit within_piece;
+    plen         = prefix(mem[first].key, mem[last].key);
+    narrowest    = KEY_W;
+    within_piece = 1'b0;
+    for (int g = first + 1; g <= last; g++) begin
+      if (prefix(mem[g - 1].key, mem[g].key) < narrowest) begin
+        narrowest = prefix(mem[g - 1].key, mem[g].key);
+      end
+    end
+    for (int g = first + 1; g <= last; g++) begin
+      if (prefix(mem[g - 1].key, mem[g].key) == narrowest && g % piece != 0) begin
+        within_piece = 1'b1;
+      end
+    end
+    if (ref_bin(mem[first].key, range_plen, (first - range_first) >= range_count / 2)
+        == ref_bin(mem[last].key, range_plen, (last - range_first) >= range_count / 2)) begin
+      seen_one_bin++;
+      if (!within_piece) begin
+        seen_row_gap++;
+      end
+    end else begin
+      seen_many_bins++;
+    end
+    if (first == range_first && first > 0 && prefix(mem[first - 1].key, mem[first].key) < plen) begin
+      seen_outside_gap++;
+    end
+  endfunction
+
+  function automatic expect_t reference(task_t t, int latency, int piece);
     expect_t e;
     int      first;
     int      last;
@@ -381,6 +419,13 @@ module bvh_binned_tb;
       seen_same_queue++;
     end
 
+    if (left_count >= 2) begin
+      child_cases(first, split - 1, first, plen, count, piece);
+    end
+    if (right_count >= 2) begin
+      child_cases(split, last, first, plen, count, piece);
+    end
+
     seen_ranges++;
     seen_fifo_child  += e.fifo_count;
     seen_stack_child += e.stk_count;
@@ -394,6 +439,9 @@ module bvh_binned_tb;
     end
     if (right_count == 1) begin
       seen_right_leaf++;
+    end
+    if (piece == 2 && (left_count == 1 || right_count == 1)) begin
+      seen_ingest_leaf++;
     end
     return e;
   endfunction
@@ -509,7 +557,7 @@ module bvh_binned_tb;
             end
             sched_lat_start = 1'b1;
             flight          = SNAP_DELAY;
-            expected.push_back(reference(range, LAT_BANK));
+            expected.push_back(reference(range, LAT_BANK, LANES));
             range_active = 1'b0;
             if (pending.size() > 0) begin
               range          = pending.pop_front();
@@ -644,9 +692,17 @@ module bvh_binned_tb;
     r.key   = key;
     r.box   = random_box(size);
     r.prim  = PRIM_W'($urandom);
-    r.delta = 6'($urandom);
+    r.delta = '0;
     return r;
   endfunction
+
+  // Deltas as the ingest writes them
+  task automatic set_deltas();
+    mem[0].delta = '0;
+    for (int i = 1; i < MAX_RECORDS; i++) begin
+      mem[i].delta = 6'(prefix(mem[i - 1].key, mem[i].key));
+    end
+  endtask
 
   // Keys sorted in place
   task automatic sort_keys();
@@ -658,6 +714,7 @@ module bvh_binned_tb;
     for (int i = 0; i < MAX_RECORDS; i++) begin
       mem[i].key = keys[i];
     end
+    set_deltas();
   endtask
 
   task automatic fill_uniform();
@@ -693,6 +750,7 @@ module bvh_binned_tb;
     for (int i = 0; i < MAX_RECORDS; i++) begin
       mem[i] = random_record(key, 500);
     end
+    set_deltas();
   endtask
 
   // Keys differ only in their three low bits
@@ -769,6 +827,29 @@ module bvh_binned_tb;
       i += size;
       block++;
     end
+    set_deltas();
+  endtask
+
+  // A root whose first or last record sits alone in its bin with the
+  // whole space as its box. The records past the root keep the order.
+  task automatic fill_root_leaf(bit last_alone, int count);
+    logic [KEY_W-1:0] keys [$];
+    for (int k = 0; k < count; k++) begin
+      if (last_alone) begin
+        keys.push_back((k == count - 1) ? '1 : KEY_W'($urandom_range((1 << 29) - 1)));
+      end else begin
+        keys.push_back((k == 0) ? '0 : KEY_W'((1 << 29) + $urandom_range((1 << 29) - 1)));
+      end
+    end
+    keys.sort();
+    for (int i = 0; i < MAX_RECORDS; i++) begin
+      mem[i]           = random_record((i < count) ? keys[i] : '1, 40);
+      mem[i].box.min_x = 12'd1000 + (mem[i].box.min_x & 12'd255);
+      mem[i].box.max_x = mem[i].box.min_x + 12'd20;
+    end
+    mem[last_alone ? count - 1 : 0].box = '{max_z: 12'd4095, max_y: 12'd4095, max_x: 12'd4095,
+                                            min_z: 12'd0, min_y: 12'd0, min_x: 12'd0};
+    set_deltas();
   endtask
 
   // ------------------------------------------------------------------
@@ -860,7 +941,7 @@ module bvh_binned_tb;
       ingest_lat_start = !discard;
     end
     if (!discard) begin
-      expected.push_back(reference(root, LAT_INGEST));
+      expected.push_back(reference(root, LAT_INGEST, 2));
       seen_ingest++;
     end
     @(negedge clk);
@@ -943,6 +1024,15 @@ module bvh_binned_tb;
     end
     wait_idle();
 
+    // Roots on arrival with a leaf child, which the bins name from the
+    // first or the last ingest row
+    fill_root_leaf(1'b1, 301);
+    run_ingest(301, 1'b0, 1'b1);
+    fill_root_leaf(1'b0, 300);
+    run_ingest(300, 1'b0, 1'b0);
+    fill_root_leaf(1'b1, 300);
+    run_ingest(300, 1'b0, 1'b0);
+
     // Summary
     $display("ranges %0d (ingest %0d), all-equal %0d, under 4 key bits %0d, tied boundaries %0d",
              seen_ranges, seen_ingest, seen_equal, seen_few_bits, seen_tie);
@@ -950,12 +1040,16 @@ module bvh_binned_tb;
              seen_left_leaf, seen_right_leaf, seen_same_queue, seen_fifo_child, seen_stack_child);
     $display("last rows issued at split_free_in 8: %0d, first rows right after a last row: %0d",
              seen_tight, seen_follow);
+    $display("child plen from one bin %0d (row gap %0d), several bins %0d, gap before the range %0d",
+             seen_one_bin, seen_row_gap, seen_many_bins, seen_outside_gap);
+    $display("roots on arrival with a leaf child %0d", seen_ingest_leaf);
     $display("split latency %0d to %0d cycles (LANES %0d, limit %0d)", min_latency, max_latency,
              LANES, LAT_LIMIT);
 
     if (seen_equal == 0 || seen_few_bits == 0 || seen_tie == 0 || seen_left_leaf == 0
         || seen_right_leaf == 0 || seen_same_queue == 0 || seen_ingest == 0 || seen_clamp == 0
-        || seen_tight == 0 || seen_follow == 0) begin
+        || seen_tight == 0 || seen_follow == 0 || seen_one_bin == 0 || seen_row_gap == 0
+        || seen_many_bins == 0 || seen_outside_gap == 0 || seen_ingest_leaf < 3) begin
       $error("a required case was not reached");
       errors++;
     end

@@ -8,6 +8,7 @@ module bvh_ingest
 (
   input  logic          clk,
   input  logic          rst,
+  input  logic          port_rst,
   input  logic          scan_en,
 
   // Input port
@@ -81,7 +82,7 @@ module bvh_ingest
   logic [255:0] beat;
   logic         beat_gclk;
 
-  assign in_ready   = ready_q & ~rst;
+  assign in_ready   = ready_q & ~port_rst;
   assign accept     = in_valid & in_ready;
   assign first_beat = accept & first_pending;
 

@@ -8,6 +8,7 @@ module bvh_node_asm
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
 
   // Job
@@ -332,7 +333,7 @@ module bvh_node_asm
     skid_q <= rbeat[BEAT_W-1:0];
   end
 
-  assign out_valid = out_valid_q & ~rst;
+  assign out_valid = out_valid_q & ~port_rst;
   assign out_data  = {{(256 - BEAT_W){1'b0}}, out_q};
   assign node_sent = out_valid & out_ready;
   assign job_done  = node_sent & out_q[BEAT_W-1];

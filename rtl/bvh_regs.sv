@@ -8,6 +8,7 @@ module bvh_regs #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
 
   // Register port
   input  logic        reg_req,
@@ -384,9 +385,9 @@ module bvh_regs #(
   // Gated with rst so that the ports are low one edge after rst_n is
   // sampled low, before the registers themselves clear.
 
-  assign reg_ack    = ack_q & ~rst;
-  assign reg_rdata  = {ID_VALUE[31:18] & {14{id_q}}, rdata_q} & {32{~rst}};
-  assign mbist_done = test_done & ~rst;
-  assign mbist_fail = test_fail & ~rst;
+  assign reg_ack    = ack_q & ~port_rst;
+  assign reg_rdata  = {ID_VALUE[31:18] & {14{id_q}}, rdata_q} & {32{~port_rst}};
+  assign mbist_done = test_done & ~port_rst;
+  assign mbist_fail = test_fail & ~port_rst;
 
 endmodule

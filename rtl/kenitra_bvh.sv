@@ -48,11 +48,15 @@ module kenitra_bvh
   // ------------------------------------------------------------------
 
   logic rst;
+  logic rst_north;
+  logic rst_south;
 
   cell_reset_pipe u_reset (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .rst   (rst)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rst       (rst),
+    .rst_north (rst_north),
+    .rst_south (rst_south)
   );
 
   // ------------------------------------------------------------------
@@ -90,6 +94,7 @@ module kenitra_bvh
   ) u_regs (
     .clk              (clk),
     .rst              (rst),
+    .port_rst         (rst_south),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -143,6 +148,7 @@ module kenitra_bvh
   bvh_ingest u_ingest (
     .clk            (clk),
     .rst            (rst),
+    .port_rst       (rst_north),
     .scan_en        (scan_en),
     .in_data        (in_data),
     .in_valid       (in_valid),
@@ -532,6 +538,7 @@ module kenitra_bvh
   bvh_node_asm u_node_asm (
     .clk          (clk),
     .rst          (rst),
+    .port_rst     (rst_north),
     .scan_en      (scan_en),
     .job_start    (job_start),
     .job_n        (job_n),

@@ -34,6 +34,7 @@ module bvh_node_asm_tb;
   bvh_node_asm dut (
     .clk          (clk),
     .rst          (rst),
+    .port_rst     (rst),
     .scan_en      (1'b0),
     .job_start    (job_start),
     .job_n        (job_n),

@@ -60,15 +60,20 @@ module bvh_regs_tb;
   logic [4:0]  queue_fail_macro;
   logic [7:0]  queue_fail_addr;
 
+  logic rst_south;
+
   cell_reset_pipe u_reset (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .rst   (rst)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rst       (rst),
+    .rst_north (),
+    .rst_south (rst_south)
   );
 
   bvh_regs #(.LANES(8)) dut (
     .clk              (clk),
     .rst              (rst),
+    .port_rst         (rst_south),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),

@@ -358,8 +358,17 @@ module bvh_ingest
   // Checks
   // ------------------------------------------------------------------
 
+  // The checks start at the first reset, since the state before it is undefined
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!(job_start && ready_q)) else $error("job started while the ingest is armed");
       assert (!(wr1_last && root_timer != 3'd0)) else $error("second root decision in one job");
     end

@@ -1031,8 +1031,17 @@ module bvh_linear_emit
   // Checks
   // ------------------------------------------------------------------
 
+  // The checks start at the first reset, since the state before it is undefined
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!(run_push && run_count == 6'(RUN_DEPTH))) else $error("run queue overflow");
       assert (!(stack_op == STACK_DOWN && stack_valid[STACK_DEPTH-1])) else $error("stack overflow");
       assert (!(segment_push && segment_count == 2'd2 && !segment_pop)) else $error("segment overflow");

@@ -54,6 +54,15 @@ module bvh_merge_tree
   output logic [PRIM_W-1:0]                 range_last_prim
 );
 
+  // The checks start at the first reset, since the state before it is undefined
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // One lane of the merge. plen is the common prefix length of the
   // records merged into the lane so far, 30 for a single record.
   typedef struct packed {
@@ -364,7 +373,7 @@ module bvh_merge_tree
 
     // Binned rows come at most once every two cycles
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (!rst && checks_armed) begin
         assert (!(hold_valid && row_bin));
       end
     end
@@ -526,7 +535,7 @@ module bvh_merge_tree
   // ------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       assert (!(ing_valid && (side_bin || side_em)));
       assert (!(row_bin && row_first && row_last));
     end

@@ -342,8 +342,17 @@ module bvh_node_asm
   // Checks
   // ------------------------------------------------------------------
 
+  // The checks start at the first reset, since the state before it is undefined
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!(write && stored == 7'(DEPTH) && !commit)) else $error("staging overflow");
       assert (!(split_valid && reserved == 7'd0 && !rsv_take)) else $error("split node without a reservation");
     end

@@ -193,8 +193,17 @@ module bvh_read_sched
   // Checks
   // ------------------------------------------------------------------
 
+  // The checks start at the first reset, since the state before it is undefined
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!(start && stk_task.count <= 12'(LEAF_MAX))) else $error("binned task of %0d records", stk_task.count);
       assert (!(em_req && bin_issue)) else $error("two rows in one cycle");
     end

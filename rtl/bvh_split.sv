@@ -582,8 +582,17 @@ module bvh_split
   // Checks
   // ------------------------------------------------------------------
 
+  // The checks start at the first reset, since the state before it is undefined
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!(snap_take && free_in > 6'd1));
       assert (!(decide && !best_next.valid));
       assert (!(lat_start && lat_running && !split_done));

@@ -401,8 +401,17 @@ module bvh_task_queue
   // Checks
   // ------------------------------------------------------------------
 
+  // The checks start at the first reset, since the state before it is undefined
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!(stk_push && root_stk_push)) else $error("stack push from split and ingest together");
       assert (!(fifo_push && root_fifo_push)) else $error("FIFO push from split and ingest together");
       assert (stk_count <= 8'(STACK_MAX)) else $error("stack holds %0d tasks", stk_count);

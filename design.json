@@ -37,6 +37,7 @@
   "bench": {
     "top": "kenitra_bvh_tb",
     "files": [
+      "tb/models/sram_fault_pkg.sv",
       "tb/kenitra_bvh_tb.sv"
     ],
     "inc": [],
@@ -45,7 +46,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=small",
+      "+test=equal",
+      "+test=order",
+      "+test=regs",
+      "+test=stall",
+      "+test=reset",
+      "+test=mbist",
+      "+test=mbist_fault",
+      "+test=uniform",
+      "+test=generated"
     ]
   },
   "spec": "doc/spec.rst",

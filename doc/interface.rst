@@ -213,6 +213,10 @@ Any read during a job or a test            served normally, current values
                                            starts in the cycle after the job's last node
 ``mbist_start`` during reset               no effect until the reset ends; if still high
                                            then, a test starts
+``mbist_start`` lowered and raised again   not taken while the test runs; a new test
+during a test                              starts when the running one ends
+``mbist_start`` held high through a test   no second test; a new one needs the level
+                                           to be sampled low first
 Reset during a job or a test               both are abandoned; see section 3
 Two nodes ready at once                    output order is free; nodes are identified by
                                            their index

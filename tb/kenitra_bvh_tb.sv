@@ -1,0 +1,1928 @@
+// ----------------------------------------------------------------------
+// kenitra_bvh_tb.sv
+// Self-checking testbench of the block at its ports
+// ----------------------------------------------------------------------
+
+module kenitra_bvh_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ====================================================================
+  // Constants
+  // ====================================================================
+
+  localparam logic [7:0] ADDR_ID         = 8'h00;
+  localparam logic [7:0] ADDR_CTRL       = 8'h04;
+  localparam logic [7:0] ADDR_STATUS     = 8'h08;
+  localparam logic [7:0] ADDR_JOB_COUNT  = 8'h0C;
+  localparam logic [7:0] ADDR_JOB_CYCLES = 8'h10;
+  localparam logic [7:0] ADDR_SPLIT_MAX  = 8'h14;
+  localparam logic [7:0] ADDR_NODE_COUNT = 8'h18;
+  localparam logic [7:0] ADDR_MBIST      = 8'h1C;
+
+  localparam int STATUS_BUSY       = 0;
+  localparam int STATUS_DONE       = 1;
+  localparam int STATUS_MBIST_BUSY = 8;
+  localparam int STATUS_MBIST_DONE = 9;
+  localparam int STATUS_MBIST_FAIL = 10;
+
+  localparam int CASE_WORDS   = 3072;
+  localparam int MAX_RECORDS  = 2048;
+  localparam int SPLIT_LIMIT  = 40;
+  localparam int SPLIT_FLOOR  = 16;
+  localparam int MBIST_LIMIT  = 6000;
+  localparam int NEVER        = 32'h3FFF_FFFF;
+  localparam int FLAG_BIT     = 197;
+
+  // ====================================================================
+  // Ports and design
+  // ====================================================================
+
+  logic         clk = 1'b0;
+  logic         rst_n;
+  logic [255:0] in_data;
+  logic         in_valid;
+  logic         in_ready;
+  logic [255:0] out_data;
+  logic         out_valid;
+  logic         out_ready;
+  logic         reg_req;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         mbist_start;
+  logic         mbist_done;
+  logic         mbist_fail;
+
+  kenitra_bvh dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_data     (in_data),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .out_data    (out_data),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .mbist_start (mbist_start),
+    .mbist_done  (mbist_done),
+    .mbist_fail  (mbist_fail)
+  );
+
+  // ====================================================================
+  // Clock
+  // ====================================================================
+
+  // cycle counts rising edges. A process woken by a rising edge sees the
+  // number of that edge, a process at a falling edge the number of the
+  // edge before it. Inputs change only at falling edges and ports are
+  // judged only at rising edges, so no race depends on event order. The
+  // drivers ignore falling edges before the first rising one, which a
+  // simulator that starts clk at 1 would give at time 0.
+  real period_ns;
+  int  high_ps;
+  int  low_ps;
+  int  cycle = 0;
+
+  initial begin
+    clk       = 1'b0;
+    period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ps = $rtoi(period_ns * 500.0 + 0.5);
+    low_ps  = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
+    forever begin
+      #(low_ps * 1ps);
+      cycle = cycle + 1;
+      clk   = 1'b1;
+      #(high_ps * 1ps);
+      clk   = 1'b0;
+    end
+  end
+
+  // ====================================================================
+  // Failures and the end of a run
+  // ====================================================================
+
+  int    errors;
+  string test_name;
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d check(s) failed in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $error("cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      finish_run();
+    end
+  endtask
+
+  // Watchdog
+  int watchdog_cycles;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // ====================================================================
+  // Random numbers
+  // ====================================================================
+
+  // The bench keeps its own generator so that a run repeats exactly
+  // whatever the simulator does with $urandom.
+  int unsigned random_state;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] beat;
+    for (int i = 0; i < 8; i++) begin
+      beat[32*i +: 32] = random_word();
+    end
+    return beat;
+  endfunction
+
+  // ====================================================================
+  // Test cases
+  // ====================================================================
+
+  logic [255:0] case_word [CASE_WORDS];
+  logic [255:0] file_word [CASE_WORDS];
+  string        case_name;
+  int           case_records;
+  int           case_beats;
+  int           case_nodes;
+  bit           case_order;
+  int           case_estimate;
+
+  // Word 0 is the header, then the input beats, then the expected nodes
+  // sorted by index with the last-node flag clear.
+  task automatic load_case(input string name);
+    string path;
+    int    handle;
+    int    words;
+    path   = {"tests/cases/", name, ".memh"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"case file missing: ", path});
+      finish_run();
+    end
+    $fclose(handle);
+    for (int i = 0; i < CASE_WORDS; i++) begin
+      file_word[i] = '1;
+    end
+    $readmemh(path, file_word);
+
+    case_name     = name;
+    case_records  = int'(file_word[0][11:0]);
+    case_order    = file_word[0][12];
+    case_estimate = int'(file_word[0][31:16]);
+    if (case_records < 1 || case_records > MAX_RECORDS) begin
+      fail($sformatf("case %s: header gives %0d records", name, case_records));
+      finish_run();
+    end
+    case_beats = (case_records + 1) / 2;
+    case_nodes = (case_records > 1) ? case_records - 1 : 1;
+    words      = 1 + case_beats + case_nodes;
+
+    // Short or overlong file
+    for (int i = 0; i < case_nodes; i++) begin
+      if (file_word[1 + case_beats + i][255:198] != '0 ||
+          int'(file_word[1 + case_beats + i][196:186]) != i) begin
+        fail($sformatf("case %s: expected node %0d missing or out of order (file short?)", name, i));
+        finish_run();
+      end
+    end
+    if (words < CASE_WORDS && file_word[words] !== '1) begin
+      fail($sformatf("case %s: more words than %0d records need", name, case_records));
+      finish_run();
+    end
+
+    for (int i = 0; i < CASE_WORDS; i++) begin
+      case_word[i] = file_word[i];
+    end
+    scramble_ids();
+  endtask
+
+  // Primitive IDs are payload, so each job gets its own: a random mask is
+  // applied to every record and to every leaf expected. A stale record
+  // from an earlier job then shows as a wrong leaf.
+  task automatic scramble_ids();
+    logic [19:0] mask;
+    logic [20:0] reference;
+    int          word;
+    mask = 20'(random_word());
+    for (int i = 0; i < case_records; i++) begin
+      case_word[1 + i / 2][128 * (i % 2) + 102 +: 20] ^= mask;
+    end
+    for (int i = 0; i < case_nodes; i++) begin
+      word = 1 + case_beats + i;
+      for (int side = 0; side < 2; side++) begin
+        reference = case_word[word][144 + 21 * side +: 21];
+        if (reference[20]) begin
+          case_word[word][144 + 21 * side +: 20] = reference[19:0] ^ mask;
+        end
+      end
+    end
+  endtask
+
+  // ====================================================================
+  // Generated jobs
+  // ====================================================================
+
+  // Jobs made by the bench, with the tree of the interface specification
+  // (order clamp, tree rules, node indices) worked out here. They reach
+  // key patterns that the case files hold few of: deep nesting, long runs
+  // of equal keys and ranges with a long common prefix.
+  localparam int KIND_UNIFORM   = 0;
+  localparam int KIND_NESTED    = 1;
+  localparam int KIND_RUNS      = 2;
+  localparam int KIND_CLUSTERED = 3;
+  localparam int KIND_FEW_BITS  = 4;
+  localparam int KIND_DISORDER  = 5;
+  localparam int KINDS          = 6;
+
+  logic [29:0] tree_key [MAX_RECORDS];
+  logic [71:0] tree_box [MAX_RECORDS];
+  logic [19:0] tree_id  [MAX_RECORDS];
+
+  function automatic logic [71:0] box_union(input logic [71:0] a, input logic [71:0] b);
+    logic [71:0] result;
+    for (int axis = 0; axis < 3; axis++) begin
+      result[12 * axis +: 12]      = (a[12 * axis +: 12] < b[12 * axis +: 12]) ? a[12 * axis +: 12] : b[12 * axis +: 12];
+      result[36 + 12 * axis +: 12] = (a[36 + 12 * axis +: 12] > b[36 + 12 * axis +: 12]) ? a[36 + 12 * axis +: 12] : b[36 + 12 * axis +: 12];
+    end
+    return result;
+  endfunction
+
+  function automatic longint surface(input logic [71:0] box);
+    longint extent [3];
+    for (int axis = 0; axis < 3; axis++) begin
+      extent[axis] = (box[36 + 12 * axis +: 12] >= box[12 * axis +: 12]) ?
+                     longint'(box[36 + 12 * axis +: 12]) - longint'(box[12 * axis +: 12]) : 0;
+    end
+    return extent[0] * extent[1] + extent[1] * extent[2] + extent[2] * extent[0];
+  endfunction
+
+  function automatic int common_prefix(input logic [29:0] a, input logic [29:0] b);
+    for (int i = 29; i >= 0; i--) begin
+      if (a[i] != b[i]) begin
+        return 29 - i;
+      end
+    end
+    return 30;
+  endfunction
+
+  function automatic int key_bin(input logic [29:0] key, input int prefix);
+    int rest;
+    rest = 30 - prefix;
+    if (rest >= 4) begin
+      return int'((key >> (26 - prefix)) & 30'hF);
+    end
+    return int'((key & ((30'd1 << rest) - 1)) << (4 - rest));
+  endfunction
+
+  // First record of the right child of range [first, last]
+  function automatic int split_point(input int first, input int last);
+    int          count;
+    int          prefix;
+    int          bin;
+    int          bin_count [16];
+    logic [71:0] bin_box [16];
+    int          left_count [16];
+    logic [71:0] left_box [16];
+    int          right_count [17];
+    logic [71:0] right_box [17];
+    int          best;
+    longint      best_cost;
+    longint      cost;
+    count  = last - first + 1;
+    prefix = common_prefix(tree_key[first], tree_key[last]);
+    if (prefix == 30) begin
+      return first + count / 2;
+    end
+    if (count <= 64) begin
+      for (int i = first + 1; i <= last; i++) begin
+        if (tree_key[i][29 - prefix]) begin
+          return i;
+        end
+      end
+      return last;
+    end
+
+    // Binned surface-area split
+    for (int b = 0; b < 16; b++) begin
+      bin_count[b] = 0;
+      bin_box[b]   = '0;
+    end
+    for (int i = first; i <= last; i++) begin
+      bin = key_bin(tree_key[i], prefix);
+      bin_box[bin]   = (bin_count[bin] == 0) ? tree_box[i] : box_union(bin_box[bin], tree_box[i]);
+      bin_count[bin] = bin_count[bin] + 1;
+    end
+    left_count[0] = 0;
+    left_box[0]   = '0;
+    for (int b = 1; b < 16; b++) begin
+      left_count[b] = left_count[b - 1] + bin_count[b - 1];
+      if (bin_count[b - 1] == 0) begin
+        left_box[b] = left_box[b - 1];
+      end else if (left_count[b - 1] == 0) begin
+        left_box[b] = bin_box[b - 1];
+      end else begin
+        left_box[b] = box_union(left_box[b - 1], bin_box[b - 1]);
+      end
+    end
+    right_count[16] = 0;
+    right_box[16]   = '0;
+    for (int b = 15; b >= 0; b--) begin
+      right_count[b] = right_count[b + 1] + bin_count[b];
+      if (bin_count[b] == 0) begin
+        right_box[b] = right_box[b + 1];
+      end else if (right_count[b + 1] == 0) begin
+        right_box[b] = bin_box[b];
+      end else begin
+        right_box[b] = box_union(bin_box[b], right_box[b + 1]);
+      end
+    end
+    best      = 0;
+    best_cost = 0;
+    for (int b = 1; b < 16; b++) begin
+      if (left_count[b] != 0 && left_count[b] != count) begin
+        cost = surface(left_box[b]) * left_count[b] + surface(right_box[b]) * (count - left_count[b]);
+        if (best == 0 || cost < best_cost) begin
+          best      = b;
+          best_cost = cost;
+        end
+      end
+    end
+    return first + left_count[best];
+  endfunction
+
+  // Child reference and box of range [first, last] under a split at s
+  function automatic logic [92:0] child(input int first, input int last, input int index);
+    logic [71:0] box;
+    if (first == last) begin
+      return {1'b1, tree_id[first], tree_box[first]};
+    end
+    box = tree_box[first];
+    for (int i = first + 1; i <= last; i++) begin
+      box = box_union(box, tree_box[i]);
+    end
+    return {10'd0, 11'(index), box};
+  endfunction
+
+  // Writes beats and expected nodes of the job in tree_key, tree_box and
+  // tree_id into case_word, as a case file would hold them
+  task automatic build_case(input string name, input int records);
+    logic [29:0]  kept;
+    logic [127:0] record;
+    logic [92:0]  left;
+    logic [92:0]  right;
+    logic [255:0] node;
+    logic [255:0] junk;
+    int           first [$];
+    int           last [$];
+    int           index [$];
+    int           f;
+    int           l;
+    int           s;
+    case_name     = name;
+    case_records  = records;
+    case_beats    = (records + 1) / 2;
+    case_nodes    = (records > 1) ? records - 1 : 1;
+    case_estimate = 0;
+    case_order    = 1'b0;
+    case_word[0]  = 256'(records);
+
+    // Beats from the keys as sent, then the order clamp
+    for (int i = 0; i < records; i++) begin
+      record                 = {6'(random_word()), tree_id[i], tree_box[i], tree_key[i]};
+      case_word[1 + i / 2][128 * (i % 2) +: 128] = record;
+      if (i % 2 == 0) begin
+        junk                          = random_beat();
+        case_word[1 + i / 2][255:128] = junk[127:0];
+      end
+      if (i > 0 && tree_key[i] < kept) begin
+        tree_key[i] = kept;
+        case_order  = 1'b1;
+      end
+      kept = tree_key[i];
+    end
+
+    if (records == 1) begin
+      case_word[1 + case_beats] = {59'd0, 11'd0, 21'd0, 1'b1, tree_id[0], 72'd0, tree_box[0]};
+      return;
+    end
+    first.push_back(0);
+    last.push_back(records - 1);
+    index.push_back(0);
+    while (first.size() > 0) begin
+      f = first.pop_back();
+      l = last.pop_back();
+      s = split_point(f, l);
+      left  = child(f, s - 1, s - 1);
+      right = child(s, l, s);
+      node          = '0;
+      node[71:0]    = left[71:0];
+      node[143:72]  = right[71:0];
+      node[164:144] = left[92:72];
+      node[185:165] = right[92:72];
+      node[196:186] = 11'(index.pop_back());
+      case_word[1 + case_beats + int'(node[196:186])] = node;
+      if (s - 1 > f) begin
+        first.push_back(f);
+        last.push_back(s - 1);
+        index.push_back(s - 1);
+      end
+      if (l > s) begin
+        first.push_back(s);
+        last.push_back(l);
+        index.push_back(s);
+      end
+    end
+  endtask
+
+  function automatic logic [71:0] random_box();
+    logic [71:0] box;
+    logic [11:0] low;
+    logic [11:0] high;
+    for (int axis = 0; axis < 3; axis++) begin
+      low  = 12'(random_word());
+      high = 12'(random_word());
+      if (random_below(8) != 0 && low > high) begin
+        {low, high} = {high, low};
+      end
+      box[12 * axis +: 12]      = low;
+      box[36 + 12 * axis +: 12] = high;
+    end
+    return box;
+  endfunction
+
+  // Fills tree_key, tree_box and tree_id with a job of the given kind
+  task automatic generate_case(input int kind, input int records);
+    logic [29:0] key;
+    logic [29:0] base;
+    logic [29:0] sorted [$];
+    int          prefix;
+    int          run;
+    int          repeats;
+    int          level;
+    bit          upward;
+    for (int i = 0; i < records; i++) begin
+      tree_box[i] = random_box();
+      tree_id[i]  = 20'(random_word());
+    end
+    key     = '0;
+    base    = 30'(random_word());
+    prefix  = 8 + random_below(19);
+    run     = 0;
+    repeats = 1 + random_below(3);
+    upward  = random_below(2) == 0;
+    for (int i = 0; i < records; i++) begin
+      case (kind)
+        KIND_NESTED: begin
+          // Each gap one key bit below the one before (every range stays
+          // open to the end), or one above, with keys repeated in runs
+          level = (i / repeats) % 30;
+          key   = upward ? ~(30'h3FFF_FFFF >> level) : (30'd1 << level) - 1;
+        end
+        KIND_RUNS: begin
+          if (run == 0) begin
+            key = key + 30'(random_below(1 << 20)) + 1;
+            run = 1 + random_below(random_below(4) == 0 ? 90 : 8);
+          end
+          run = run - 1;
+        end
+        KIND_CLUSTERED: begin
+          key = (base >> (30 - prefix) << (30 - prefix)) | (30'(random_word()) & ((30'd1 << (30 - prefix)) - 1));
+        end
+        KIND_FEW_BITS: begin
+          key = (base & 30'h3FFF_FF00) | 30'(random_below(8)) | (30'(random_below(4)) << 20);
+        end
+        default: begin
+          key = 30'(random_word());
+        end
+      endcase
+      sorted.push_back(key);
+    end
+
+    // Sorted keys, except that a disordered job keeps a few drops
+    sorted.sort();
+    for (int i = 0; i < records; i++) begin
+      tree_key[i] = sorted[i];
+    end
+    if (kind == KIND_DISORDER) begin
+      for (int j = 0; j < 1 + records / 40; j++) begin
+        tree_key[random_below(records)] = 30'(random_word());
+      end
+    end
+  endtask
+
+  // ====================================================================
+  // Reset
+  // ====================================================================
+
+  // E0 is the first edge with rst_n sampled low, R0 the first with it
+  // high again. Ports are held low in cycles E1 up to R1.
+  int judge_from;
+  int reg_ack_cycle;
+  bit reg_ack_write;
+  int reset_e0;
+  int reset_e1;
+  int reset_r0;
+  int reset_r1;
+
+  function automatic bit in_reset_window(input int c);
+    return c >= reset_e1 && c < reset_r1;
+  endfunction
+
+  // Called at a falling edge (or at time 0), drives rst_n low for length
+  // rising edges and returns at the falling edge in cycle R0, so that a
+  // request raised next is sampled at R2.
+  task automatic apply_reset(input int length);
+    rst_n    = 1'b0;
+    reset_e0 = cycle + 1;
+    reset_e1 = reset_e0 + 1;
+    reset_r0 = NEVER;
+    reset_r1 = NEVER;
+    if (judge_from == NEVER) begin
+      judge_from = reset_e1;
+    end
+    if (reg_ack_cycle > reset_e0) begin
+      reg_ack_cycle = -1;
+    end
+    repeat (length) @(negedge clk);
+    rst_n    = 1'b1;
+    reset_r0 = cycle + 1;
+    reset_r1 = reset_r0 + 1;
+    @(negedge clk);
+    clear_after_reset();
+  endtask
+
+  // ====================================================================
+  // Expected state of the block
+  // ====================================================================
+
+  bit          exp_busy;
+  bit          exp_done;
+  logic [2:0]  exp_errors;
+  bit          exp_mbist_busy;
+  bit          exp_mbist_done;
+  bit          exp_mbist_fail;
+  logic [11:0] exp_job_count;
+  bit          mbist_allowed;
+
+  function automatic logic [31:0] exp_status();
+    logic [31:0] value;
+    value                    = '0;
+    value[STATUS_BUSY]       = exp_busy;
+    value[STATUS_DONE]       = exp_done;
+    value[6:4]               = exp_errors;
+    value[STATUS_MBIST_BUSY] = exp_mbist_busy;
+    value[STATUS_MBIST_DONE] = exp_mbist_done;
+    value[STATUS_MBIST_FAIL] = exp_mbist_fail;
+    return value;
+  endfunction
+
+  // ====================================================================
+  // Job bookkeeping
+  // ====================================================================
+
+  bit job_in_open;
+  bit job_out_open;
+  bit job_done;
+  int job_start_edge;
+  int in_taken;
+  int out_taken;
+  int first_beat_edge;
+  int last_node_edge;
+  bit node_seen [MAX_RECORDS];
+  int node_edge [MAX_RECORDS];
+  int split_worst;
+
+  // Primitive IDs still owed a leaf, from the records sent
+  int leaf_owed [int];
+
+  // Transfers at E0 and E1 of the latest reset
+  int beats_at_reset [2];
+  int nodes_at_reset [2];
+
+  task automatic clear_job();
+    job_in_open     = 1'b0;
+    job_out_open    = 1'b0;
+    job_done        = 1'b0;
+    job_start_edge  = NEVER;
+    in_taken        = 0;
+    out_taken       = 0;
+    first_beat_edge = NEVER;
+    last_node_edge  = NEVER;
+    for (int i = 0; i < MAX_RECORDS; i++) begin
+      node_seen[i] = 1'b0;
+      node_edge[i] = NEVER;
+    end
+    leaf_owed.delete();
+  endtask
+
+  // Every primitive must end in exactly one leaf, whatever the tree
+  task automatic owe_leaves();
+    logic [127:0] record;
+    int           id;
+    for (int i = 0; i < case_records; i++) begin
+      record = case_word[1 + i / 2][128 * (i % 2) +: 128];
+      id     = int'(record[121:102]);
+      if (leaf_owed.exists(id)) begin
+        leaf_owed[id] = leaf_owed[id] + 1;
+      end else begin
+        leaf_owed[id] = 1;
+      end
+    end
+  endtask
+
+  task automatic pay_leaf(input logic [20:0] reference);
+    int id;
+    if (reference[20]) begin
+      id = int'(reference[19:0]);
+      if (!leaf_owed.exists(id) || leaf_owed[id] == 0) begin
+        fail($sformatf("case %s: leaf with primitive %0d beyond those sent", case_name, id));
+      end else begin
+        leaf_owed[id] = leaf_owed[id] - 1;
+      end
+    end
+  endtask
+
+  task automatic clear_after_reset();
+    clear_job();
+    exp_busy       = 1'b0;
+    exp_done       = 1'b0;
+    exp_errors     = '0;
+    exp_mbist_busy = 1'b0;
+    exp_mbist_done = 1'b0;
+    exp_mbist_fail = 1'b0;
+    exp_job_count  = '0;
+  endtask
+
+  // Nodes sent up to and including edge e
+  function automatic int nodes_by(input int e);
+    int count;
+    count = 0;
+    for (int i = 0; i < out_taken; i++) begin
+      if (node_edge[i] <= e) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // JOB_CYCLES as it stands in cycle c
+  function automatic int job_cycles_at(input int c);
+    if (first_beat_edge == NEVER || c < first_beat_edge) begin
+      return 0;
+    end
+    if (last_node_edge != NEVER && c >= last_node_edge) begin
+      c = last_node_edge;
+    end
+    return (c - first_beat_edge + 1 > 32'hFFFF) ? 32'hFFFF : c - first_beat_edge + 1;
+  endfunction
+
+  // ====================================================================
+  // Input stream driver
+  // ====================================================================
+
+  int in_gap_percent;
+  bit in_hold;
+  bit in_junk;
+
+  // Junk beats are offered only while no beat is due, where in_ready
+  // must be low.
+  always @(negedge clk) begin
+    if (cycle == 0) begin
+      // before the first rising edge
+    end else if (job_in_open && in_taken < case_beats) begin
+      in_valid = !in_hold && random_below(100) >= in_gap_percent;
+      in_data  = in_valid ? case_word[1 + in_taken] : random_beat();
+    end else begin
+      in_valid = in_junk && random_below(2) == 0;
+      in_data  = random_beat();
+    end
+    if (cycle != 0) begin
+      scan_in = 16'(random_word());
+    end
+  end
+
+  // ====================================================================
+  // Output stream driver
+  // ====================================================================
+
+  int out_stall_percent;
+  int out_stall_longest;
+  int out_stall_left;
+  bit out_hold;
+
+  always @(negedge clk) begin
+    if (cycle == 0) begin
+      // before the first rising edge
+    end else if (out_hold) begin
+      out_ready = 1'b0;
+    end else if (out_stall_left > 0) begin
+      out_ready      = 1'b0;
+      out_stall_left = out_stall_left - 1;
+    end else if (out_stall_percent > 0 && random_below(100) < out_stall_percent) begin
+      out_ready      = 1'b0;
+      out_stall_left = random_below(out_stall_longest);
+    end else begin
+      out_ready = 1'b1;
+    end
+  end
+
+  // ====================================================================
+  // Port monitor
+  // ====================================================================
+
+  bit           previous_judged;
+  logic         previous_out_valid;
+  logic         previous_out_ready;
+  logic [255:0] previous_out_data;
+
+  function automatic string node_text(input logic [255:0] node);
+    return $sformatf("index %0d left %h/%h right %h/%h last %b",
+                     node[196:186], node[164:144], node[71:0], node[185:165], node[143:72], node[197]);
+  endfunction
+
+  task automatic take_node(input logic [255:0] node, input int e);
+    int           index;
+    logic [255:0] expected;
+    logic [255:0] mask;
+    mask            = '1;
+    mask[FLAG_BIT]  = 1'b0;
+    index           = int'(node[196:186]);
+    if (!job_out_open) begin
+      fail($sformatf("node sent with no job running: %s", node_text(node)));
+      return;
+    end
+    if (node[255:198] != '0) begin
+      fail($sformatf("node bits 255:198 not zero: %h", node[255:198]));
+    end
+    if (index >= case_nodes) begin
+      fail($sformatf("case %s: node index %0d beyond %0d nodes", case_name, index, case_nodes));
+    end else if (node_seen[index]) begin
+      fail($sformatf("case %s: node index %0d sent twice", case_name, index));
+    end else begin
+      node_seen[index] = 1'b1;
+      expected         = case_word[1 + case_beats + index];
+      if ((node & mask) != (expected & mask)) begin
+        fail($sformatf("case %s: node %0d differs\n  got      %s\n  expected %s",
+                       case_name, index, node_text(node), node_text(expected)));
+      end
+    end
+    pay_leaf(node[164:144]);
+    pay_leaf(node[185:165]);
+    node_edge[out_taken] = e;
+    out_taken            = out_taken + 1;
+    if (node[FLAG_BIT] != (out_taken == case_nodes)) begin
+      fail($sformatf("case %s: last-node flag %b on node %0d of %0d", case_name, node[FLAG_BIT], out_taken, case_nodes));
+    end
+    if (out_taken == case_nodes) begin
+      last_node_edge = e;
+      job_out_open   = 1'b0;
+      job_done       = 1'b1;
+    end
+  endtask
+
+  // Values seen here are those of cycle c, which ends at this edge
+  always @(posedge clk) begin
+    int  c;
+    bit  judged;
+    c      = cycle - 1;
+    judged = c >= judge_from && !in_reset_window(c);
+
+    if (c >= judge_from && in_reset_window(c)) begin
+      if (in_ready || out_valid || reg_ack || mbist_done || mbist_fail) begin
+        fail($sformatf("port active during reset (E0 %0d): in_ready %b out_valid %b reg_ack %b mbist_done %b mbist_fail %b",
+                       reset_e0, in_ready, out_valid, reg_ack, mbist_done, mbist_fail));
+      end
+    end
+
+    if (judged) begin
+      // Register port
+      if (reg_ack !== (c == reg_ack_cycle)) begin
+        fail($sformatf("reg_ack %b, expected %b (ack cycle %0d)", reg_ack, c == reg_ack_cycle, reg_ack_cycle));
+      end
+      if ((!reg_ack || reg_ack_write) && reg_rdata != '0) begin
+        fail($sformatf("reg_rdata %h outside a read acknowledge", reg_rdata));
+      end
+
+      // Input port
+      if (in_ready && !(job_in_open && c >= job_start_edge && in_taken < case_beats)) begin
+        fail($sformatf("in_ready high with no beat due (armed %b, beats %0d of %0d)", job_in_open, in_taken, case_beats));
+      end else if (in_ready && in_valid) begin
+        if (c + 1 == reset_e0 || c + 1 == reset_e1) begin
+          beats_at_reset[c + 1 - reset_e0]++;
+        end
+        if (in_taken == 0) begin
+          first_beat_edge = c + 1;
+        end
+        in_taken = in_taken + 1;
+      end
+
+      // Output port
+      if (out_valid && !job_out_open) begin
+        fail($sformatf("out_valid high with no node due: %s", node_text(out_data)));
+      end else if (out_valid && out_ready) begin
+        if (c + 1 == reset_e0 || c + 1 == reset_e1) begin
+          nodes_at_reset[c + 1 - reset_e0]++;
+        end
+        take_node(out_data, c + 1);
+      end
+      if (previous_judged && previous_out_valid && !previous_out_ready &&
+          (!out_valid || out_data != previous_out_data)) begin
+        fail("output beat withdrawn or changed before it was taken");
+      end
+
+      // Memory test port
+      if (mbist_fail && !mbist_done) begin
+        fail("mbist_fail high without mbist_done");
+      end
+      if (!mbist_allowed && (mbist_done || mbist_fail)) begin
+        fail("memory test outputs high with no test run");
+      end
+    end
+
+    previous_judged    = judged;
+    previous_out_valid = out_valid;
+    previous_out_ready = out_ready;
+    previous_out_data  = out_data;
+  end
+
+  // ====================================================================
+  // Register requester
+  // ====================================================================
+
+  // A synchronous requester: the request is sampled at edge A, reg_ack
+  // must show in cycle A+1 only, and the request is dropped in cycle A+2
+  // (hold adds cycles). It is sampled low at least once before the next.
+  // Sequences post an access and wait for it; the handshake itself runs
+  // here once, which keeps the bench small in Verilator.
+  int          last_request_edge;
+  int          access_posted;
+  int          access_served;
+  int          access_post_cycle;
+  bit          access_write;
+  logic [7:0]  access_addr;
+  logic [31:0] access_wdata;
+  logic [31:0] access_rdata;
+  int          access_hold;
+  bit          access_arms_job;
+  bit          access_check;
+  logic [31:0] access_expected;
+  logic [31:0] access_mask;
+  string       access_what;
+  bit          access_busy;
+
+  always @(negedge clk) begin
+    if (cycle == 0) begin
+      // before the first rising edge
+    end else if (!access_busy) begin
+      if (access_posted != access_served && cycle > access_post_cycle) begin
+        access_busy       = 1'b1;
+        last_request_edge = cycle + 1;
+        reg_req           = 1'b1;
+        reg_write         = access_write;
+        reg_addr          = access_addr;
+        reg_wdata         = access_write ? access_wdata : random_word();
+        reg_ack_cycle     = last_request_edge + 1;
+        reg_ack_write     = access_write;
+        if (access_arms_job) begin
+          job_start_edge = last_request_edge + 1;
+          job_in_open    = 1'b1;
+          job_out_open   = 1'b1;
+        end
+      end
+    end else begin
+      if (cycle == last_request_edge + 1) begin
+        access_rdata = reg_rdata;
+        if (access_check && (reg_rdata & access_mask) != (access_expected & access_mask)) begin
+          fail($sformatf("%s: register %h reads %h, expected %h (mask %h)",
+                         access_what, access_addr, reg_rdata, access_expected, access_mask));
+        end
+      end
+      if (cycle == last_request_edge + 2 + access_hold) begin
+        reg_req       = 1'b0;
+        reg_write     = random_word() % 2 == 0;
+        reg_addr      = 8'(random_word());
+        reg_wdata     = random_word();
+        access_busy   = 1'b0;
+        access_served = access_served + 1;
+      end
+    end
+  end
+
+  // Returns at the falling edge that drops the request
+  task automatic reg_post(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                          input int hold, input bit arms_job, input bit check,
+                          input logic [31:0] expected, input logic [31:0] mask, input string what);
+    access_write      = write;
+    access_addr       = addr;
+    access_wdata      = wdata;
+    access_hold       = hold;
+    access_arms_job   = arms_job;
+    access_check      = check;
+    access_expected   = expected;
+    access_mask       = mask;
+    access_what       = what;
+    access_post_cycle = cycle;
+    access_posted     = access_posted + 1;
+    wait (access_served == access_posted);
+  endtask
+
+  task automatic reg_write_value(input logic [7:0] addr, input logic [31:0] value, input int hold = 0);
+    reg_post(1'b1, addr, value, hold, 1'b0, 1'b0, '0, '0, "");
+  endtask
+
+  task automatic reg_read_value(input logic [7:0] addr, output logic [31:0] value);
+    reg_post(1'b0, addr, '0, 0, 1'b0, 1'b0, '0, '0, "");
+    value = access_rdata;
+  endtask
+
+  task automatic expect_register(input logic [7:0] addr, input logic [31:0] expected,
+                                 input logic [31:0] mask, input string what);
+    reg_post(1'b0, addr, '0, 0, 1'b0, 1'b1, expected, mask, what);
+  endtask
+
+  task automatic expect_status(input string what, input logic [31:0] ignore = '0);
+    reg_post(1'b0, ADDR_STATUS, '0, 0, 1'b0, 1'b1, exp_status(), ~ignore, what);
+  endtask
+
+  // ====================================================================
+  // Jobs
+  // ====================================================================
+
+  // Writes JOB_COUNT and START. The job expectations open at the edge
+  // that takes START, so in_ready may rise from that cycle on.
+  task automatic start_job(input int hold = 0, input bit write_count = 1'b1);
+    clear_job();
+    owe_leaves();
+    if (write_count) begin
+      reg_write_value(ADDR_JOB_COUNT, 32'(case_records), hold);
+      exp_job_count = 12'(case_records);
+    end
+    reg_post(1'b1, ADDR_CTRL, 32'h1, hold, 1'b1, 1'b0, '0, '0, "");
+    exp_busy = 1'b1;
+    exp_done = 1'b0;
+  endtask
+
+  task automatic wait_job(input int limit);
+    int deadline;
+    deadline = cycle + limit;
+    while (!job_done && cycle < deadline) begin
+      @(negedge clk);
+    end
+    if (!job_done) begin
+      fail($sformatf("case %s: job not finished after %0d cycles (%0d of %0d beats, %0d of %0d nodes)",
+                     case_name, limit, in_taken, case_beats, out_taken, case_nodes));
+      finish_run();
+    end
+  endtask
+
+  // Reads and checks the registers after the last node
+  task automatic check_job_end();
+    logic [31:0] value;
+    int          cycles;
+    exp_busy = 1'b0;
+    exp_done = 1'b1;
+    foreach (leaf_owed[id]) begin
+      if (leaf_owed[id] != 0) begin
+        fail($sformatf("case %s: primitive %0d has no leaf", case_name, id));
+      end
+    end
+    if (case_order) begin
+      exp_errors[2] = 1'b1;
+    end
+    expect_status({"status after job ", case_name});
+
+    cycles = last_node_edge - first_beat_edge + 1;
+    if (cycles > 32'hFFFF) begin
+      cycles = 32'hFFFF;
+    end
+    expect_register(ADDR_JOB_CYCLES, 32'(cycles), '1, {"JOB_CYCLES after job ", case_name});
+    expect_register(ADDR_NODE_COUNT, 32'(case_nodes), '1, {"NODE_COUNT after job ", case_name});
+
+    reg_read_value(ADDR_SPLIT_MAX, value);
+    if (value[31:8] != '0) begin
+      fail($sformatf("SPLIT_MAX reads %h", value));
+    end
+    if (case_records <= 64 && value != 0) begin
+      fail($sformatf("case %s: SPLIT_MAX %0d on a job with no binned split", case_name, value));
+    end
+    // A decision sweeps the 16 bins one a cycle (Kenitra-BVH
+    // microarchitecture, section 4.7), so a shorter count is a broken
+    // latency counter rather than a fast split.
+    if (case_records > 64 && (value < SPLIT_FLOOR || value > SPLIT_LIMIT)) begin
+      fail($sformatf("case %s: SPLIT_MAX %0d, expected %0d to %0d", case_name, value, SPLIT_FLOOR, SPLIT_LIMIT));
+    end
+    if (int'(value) > split_worst) begin
+      split_worst = int'(value);
+    end
+
+    // ERR_ORDER clears on a write of 1
+    if (case_order) begin
+      reg_write_value(ADDR_STATUS, 32'h0000_0040);
+      exp_errors[2] = 1'b0;
+      expect_status({"ERR_ORDER cleared after ", case_name});
+    end
+    $display("[%0d] case %s  N %0d  nodes %0d  job_cycles %0d  model %0d  split %0d%s",
+             cycle, case_name, case_records, case_nodes, cycles, case_estimate, value,
+             case_order ? "  ERR_ORDER" : "");
+  endtask
+
+  function automatic int job_limit();
+    return 12 * case_records + 4000;
+  endfunction
+
+  task automatic run_loaded(input int hold = 0);
+    start_job(hold);
+    wait_job(job_limit() * (1 + out_stall_percent / 5 + in_gap_percent / 10));
+    check_job_end();
+  endtask
+
+  task automatic run_case(input string name, input int hold = 0);
+    load_case(name);
+    run_loaded(hold);
+  endtask
+
+  task automatic run_cases(input string names [$]);
+    foreach (names[i]) begin
+      run_case(names[i]);
+    end
+  endtask
+
+  // ====================================================================
+  // Memory test
+  // ====================================================================
+
+  // Raises mbist_start; the edge that samples it is returned
+  task automatic raise_mbist_start(output int start_edge);
+    @(negedge clk);
+    mbist_start = 1'b1;
+    start_edge  = cycle + 1;
+  endtask
+
+  task automatic drop_mbist_start();
+    @(negedge clk);
+    mbist_start = 1'b0;
+  endtask
+
+  // Waits for mbist_done to rise, checking that it stays low from a few
+  // cycles after the test starts; returns the edge of the rise.
+  task automatic wait_mbist_done(input int start_edge, output int done_edge);
+    int deadline;
+    deadline  = start_edge + MBIST_LIMIT + 1;
+    done_edge = NEVER;
+    @(negedge clk);
+    while (cycle < start_edge + 3) begin
+      @(negedge clk);
+    end
+    if (mbist_done) begin
+      fail("mbist_done still high three cycles after the test started");
+    end
+    while (done_edge == NEVER && cycle < deadline) begin
+      @(negedge clk);
+      if (mbist_done) begin
+        done_edge = cycle;
+      end
+    end
+    if (done_edge == NEVER) begin
+      fail($sformatf("memory test not done %0d cycles after its start at edge %0d", MBIST_LIMIT, start_edge));
+      finish_run();
+    end
+  endtask
+
+  // Checks the result of a finished test against the expected fault
+  task automatic check_mbist_result(input bit fault, input int macro_number, input int address, input string what);
+    logic [31:0] expected;
+    if (mbist_fail !== fault) begin
+      fail($sformatf("%s: mbist_fail %b, expected %b", what, mbist_fail, fault));
+    end
+    exp_mbist_busy = 1'b0;
+    exp_mbist_done = 1'b1;
+    exp_mbist_fail = fault;
+    expect_status({what, ": status"});
+    expected = 32'h0002_0000;
+    if (fault) begin
+      expected = expected | 32'h0001_0000 | (32'(macro_number) << 8) | 32'(address);
+    end
+    expect_register(ADDR_MBIST, expected, '1, {what, ": MBIST register"});
+  endtask
+
+  // ====================================================================
+  // Common start of every test
+  // ====================================================================
+
+  task automatic begin_test(input int watchdog, input bit random_start = 1'b0);
+    watchdog_cycles = watchdog;
+    if (random_start) begin
+      // Inputs idle, whatever state the simulator gave the block
+      repeat (6) @(negedge clk);
+    end
+    apply_reset(random_start ? 1 : 3);
+    $display("test %s, clock period %0d ps, reset ended at edge %0d", test_name, high_ps + low_ps, reset_r1);
+  endtask
+
+  task automatic print_split_figure();
+    $display("FIGURE split_cycles %0d", split_worst);
+  endtask
+
+  // ====================================================================
+  // Tests
+  // ====================================================================
+
+  // Sustained workload at full input rate with the output always ready
+  task automatic test_workload();
+    int cycles;
+    begin_test(8000);
+    expect_register(ADDR_ID, 32'h4B42_0100, 32'hFFFF_FF00, "ID");
+    run_case("workload_2048");
+    cycles = last_node_edge - first_beat_edge + 1;
+    $display("FIGURE job_cycles %0d", cycles);
+    $display("workload_2048: %0d cycles measured, model estimate %0d, JOB_CYCLES checked equal", cycles, case_estimate);
+    print_split_figure();
+  endtask
+
+  // Small jobs back to back, at full rate and then with gaps
+  task automatic test_small();
+    begin_test(4000);
+    run_cases('{"n1", "n2", "n3_r1", "n20", "n64", "n65", "n100", "n1"});
+    in_gap_percent    = 30;
+    out_stall_percent = 20;
+    out_stall_longest = 6;
+    run_cases('{"n3_r1", "n65", "n2", "n64"});
+    print_split_figure();
+  endtask
+
+  // Runs of equal keys, all-equal jobs, ties and few key bits
+  task automatic test_equal();
+    begin_test(25000);
+    run_cases('{"runs_r3", "runs_64", "all_equal_100", "all_equal_2048", "runs_large",
+                "low_bits", "low_bits_root", "root_reread", "ties"});
+    print_split_figure();
+  endtask
+
+  // Keys out of order: ERR_ORDER set, tree built from the clamped keys
+  task automatic test_order();
+    begin_test(4000);
+    run_cases('{"order_start", "order_middle", "order_end", "order_reversed", "r8_hang"});
+    print_split_figure();
+  endtask
+
+  // Register map, handshake, errors and requests that meet
+  task automatic test_regs();
+    logic [31:0] value;
+    int          a;
+    int          lanes;
+    logic [7:0]  unmapped [] = '{8'h01, 8'h02, 8'h03, 8'h05, 8'h07, 8'h0D, 8'h13, 8'h1F, 8'h20, 8'h24,
+                                 8'h3C, 8'h40, 8'h44, 8'h48, 8'h80, 8'h84, 8'h88, 8'h8C, 8'hC4, 8'hFC};
+    begin_test(3000);
+
+    // State after reset
+    reg_read_value(ADDR_ID, value);
+    lanes = int'(value[7:0]);
+    if (value[31:8] != 24'h4B4201 || lanes < 4 || lanes > 8) begin
+      fail($sformatf("ID reads %h", value));
+    end
+    $display("ID %h, LANES %0d", value, lanes);
+    expect_register(ADDR_CTRL, '0, '1, "CTRL after reset");
+    expect_status("STATUS after reset");
+    expect_register(ADDR_JOB_COUNT, '0, '1, "JOB_COUNT after reset");
+    expect_register(ADDR_JOB_CYCLES, '0, '1, "JOB_CYCLES after reset");
+    expect_register(ADDR_SPLIT_MAX, '0, '1, "SPLIT_MAX after reset");
+    expect_register(ADDR_NODE_COUNT, '0, '1, "NODE_COUNT after reset");
+    expect_register(ADDR_MBIST, '0, '1, "MBIST after reset");
+
+    // JOB_COUNT keeps bits 11:0
+    reg_write_value(ADDR_JOB_COUNT, 32'hFFFF_F123);
+    expect_register(ADDR_JOB_COUNT, 32'h0000_0123, '1, "JOB_COUNT bits 11:0");
+    reg_write_value(ADDR_JOB_COUNT, 32'h0000_0ABC);
+    expect_register(ADDR_JOB_COUNT, 32'h0000_0ABC, '1, "JOB_COUNT write");
+
+    // Unmapped addresses read 0 and ignore writes, including CTRL and
+    // JOB_COUNT aliases
+    foreach (unmapped[i]) begin
+      expect_register(unmapped[i], '0, '1, $sformatf("unmapped address %h", unmapped[i]));
+      reg_write_value(unmapped[i], 32'hFFFF_FFFF);
+    end
+    expect_register(ADDR_JOB_COUNT, 32'h0000_0ABC, '1, "JOB_COUNT after unmapped writes");
+    expect_status("no job started by unmapped writes");
+
+    // Read-only registers ignore writes
+    reg_write_value(ADDR_ID, 32'h0);
+    reg_write_value(ADDR_JOB_CYCLES, 32'hFFFF_FFFF);
+    reg_write_value(ADDR_SPLIT_MAX, 32'hFFFF_FFFF);
+    reg_write_value(ADDR_NODE_COUNT, 32'hFFFF_FFFF);
+    reg_write_value(ADDR_MBIST, 32'hFFFF_FFFF);
+    reg_write_value(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_ID, {24'h4B4201, 8'(lanes)}, '1, "ID after write");
+    expect_register(ADDR_JOB_CYCLES, '0, '1, "JOB_CYCLES after write");
+    expect_register(ADDR_SPLIT_MAX, '0, '1, "SPLIT_MAX after write");
+    expect_register(ADDR_NODE_COUNT, '0, '1, "NODE_COUNT after write");
+    expect_register(ADDR_MBIST, '0, '1, "MBIST after write");
+    expect_status("STATUS after writing ones");
+
+    // CTRL with bit 0 clear starts nothing
+    reg_write_value(ADDR_CTRL, 32'hFFFF_FFFE);
+    expect_status("CTRL write without START");
+
+    // START with a count of 0, 2049 and 4095
+    reg_write_value(ADDR_JOB_COUNT, 32'h0000_1000);
+    expect_register(ADDR_JOB_COUNT, '0, '1, "JOB_COUNT of 0");
+    reg_write_value(ADDR_CTRL, 32'h1);
+    exp_errors[0] = 1'b1;
+    expect_status("START with count 0");
+    reg_write_value(ADDR_STATUS, 32'h0000_0000);
+    expect_status("STATUS write of 0");
+    reg_write_value(ADDR_STATUS, 32'hFFFF_FFEF);
+    expect_status("STATUS write without bit 4");
+    reg_write_value(ADDR_STATUS, 32'h0000_0010);
+    exp_errors[0] = 1'b0;
+    expect_status("ERR_COUNT cleared");
+    reg_write_value(ADDR_JOB_COUNT, 32'd2049);
+    reg_write_value(ADDR_CTRL, 32'h1);
+    exp_errors[0] = 1'b1;
+    expect_status("START with count 2049");
+    reg_write_value(ADDR_STATUS, 32'h0000_0010);
+    exp_errors[0] = 1'b0;
+    expect_status("ERR_COUNT cleared again");
+    reg_write_value(ADDR_JOB_COUNT, 32'd4095);
+    reg_write_value(ADDR_CTRL, 32'hFFFF_FFFF);
+    exp_errors[0] = 1'b1;
+    expect_status("START with count 4095");
+    repeat (20) @(negedge clk);
+    reg_write_value(ADDR_STATUS, 32'h0000_0010);
+    exp_errors[0] = 1'b0;
+
+    // A requester that holds reg_req one cycle past the acknowledge:
+    // every access is served once and START runs once
+    in_junk = 1'b1;
+    load_case("n20");
+    start_job(1);
+    expect_status("START held one cycle longer");
+    wait_job(job_limit());
+    check_job_end();
+    in_junk = 1'b0;
+
+    // Requests that meet a running job
+    load_case("n100");
+    in_hold = 1'b1;
+    start_job();
+
+    // START while armed, before any beat
+    repeat (5) @(negedge clk);
+    reg_write_value(ADDR_CTRL, 32'h1);
+    exp_errors[1] = 1'b1;
+    expect_status("START while armed");
+    expect_register(ADDR_JOB_CYCLES, '0, '1, "JOB_CYCLES before the first beat");
+
+    // JOB_COUNT written during the job, used by the next START only
+    reg_write_value(ADDR_JOB_COUNT, 32'd20);
+    exp_job_count = 12'd20;
+    expect_register(ADDR_JOB_COUNT, 32'd20, '1, "JOB_COUNT written during a job");
+    in_hold           = 1'b0;
+    in_gap_percent    = 20;
+    out_stall_percent = 10;
+    out_stall_longest = 20;
+
+    // Reads during the job, against the counts seen at the ports
+    for (int i = 0; i < 30 && !job_done; i++) begin
+      logic [31:0] cycles_value;
+      logic [31:0] nodes_value;
+      reg_read_value(ADDR_JOB_CYCLES, cycles_value);
+      a = last_request_edge;
+      if (!job_done && (int'(cycles_value) < job_cycles_at(a - 2) || int'(cycles_value) > job_cycles_at(a + 1))) begin
+        fail($sformatf("JOB_CYCLES %0d during the job, expected %0d to %0d", cycles_value, job_cycles_at(a - 2), job_cycles_at(a + 1)));
+      end
+      reg_read_value(ADDR_NODE_COUNT, nodes_value);
+      a = last_request_edge;
+      if (int'(nodes_value) < nodes_by(a - 2) || int'(nodes_value) > nodes_by(a + 1)) begin
+        fail($sformatf("NODE_COUNT %0d during the job, expected %0d to %0d", nodes_value, nodes_by(a - 2), nodes_by(a + 1)));
+      end
+      if (!job_done && last_node_edge == NEVER) begin
+        reg_read_value(ADDR_STATUS, value);
+        if (!job_done && value != exp_status()) begin
+          fail($sformatf("STATUS %h during the job, expected %h", value, exp_status()));
+        end
+      end
+      if (i == 2) begin
+        reg_write_value(ADDR_CTRL, 32'h1);
+        reg_read_value(ADDR_STATUS, value);
+        if (!job_done && value != exp_status()) begin
+          fail($sformatf("STATUS %h after START during the job, expected %h", value, exp_status()));
+        end
+      end
+    end
+    wait_job(job_limit() * 4);
+    check_job_end();
+
+    // The next START takes the count written during the job
+    in_gap_percent    = 0;
+    out_stall_percent = 0;
+    reg_write_value(ADDR_STATUS, 32'h0000_0020);
+    exp_errors[1] = 1'b0;
+    expect_status("ERR_BUSY cleared");
+    load_case("n20");
+    start_job(0, 1'b0);
+    wait_job(job_limit());
+    check_job_end();
+
+    // A rejected START leaves DONE set
+    reg_write_value(ADDR_JOB_COUNT, 32'd0);
+    reg_write_value(ADDR_CTRL, 32'h1);
+    exp_errors[0] = 1'b1;
+    exp_job_count = 12'd0;
+    expect_status("START with count 0 after a job");
+
+    // Back-to-back accesses at the fastest rate
+    for (int i = 0; i < 16; i++) begin
+      reg_write_value(ADDR_JOB_COUNT, 32'(i * 97));
+      expect_register(ADDR_JOB_COUNT, 32'(i * 97), '1, "JOB_COUNT pattern");
+    end
+    print_split_figure();
+  endtask
+
+  // Long stalls on both streams; split decisions still within 40 cycles.
+  // The second job holds its output until every queue behind the staging
+  // buffer is full while binned splits are still running.
+  task automatic test_stall();
+    int deadline;
+    begin_test(50000);
+    in_gap_percent    = 25;
+    in_junk           = 1'b1;
+    out_stall_percent = 3;
+    out_stall_longest = 300;
+    run_case("peel");
+
+    in_gap_percent    = 0;
+    out_stall_percent = 10;
+    out_stall_longest = 40;
+    out_hold          = 1'b1;
+    load_case("workload_2048");
+    start_job();
+    deadline = cycle + job_limit();
+    while (in_taken < case_beats && cycle < deadline) begin
+      @(negedge clk);
+    end
+    repeat (1500) @(negedge clk);
+    if (in_taken < case_beats) begin
+      fail("input not taken while the output was held");
+    end
+    out_hold = 1'b0;
+    wait_job(job_limit());
+    check_job_end();
+    in_junk = 1'b0;
+    print_split_figure();
+  endtask
+
+  // Resets at each cycle of a register access, in mid-traffic, and the
+  // first cycle after a reset
+  task automatic reset_during_access(input int offset, input int length, input bit keep_request);
+    int          a;
+    int          e0;
+    int          r0;
+    bit          acked;
+    logic [31:0] data;
+    data = 32'h0000_0500 + 32'(offset + 1) * 16 + 32'(length);
+    @(negedge clk);
+    a     = cycle + 3;
+    e0    = a + offset;
+    r0    = e0 + length;
+    acked = 1'b0;
+    while (cycle < r0) begin
+      @(negedge clk);
+      if (cycle == e0 - 1) begin
+        rst_n    = 1'b0;
+        reset_e0 = e0;
+        reset_e1 = e0 + 1;
+        reset_r0 = NEVER;
+        reset_r1 = NEVER;
+        if (reg_ack_cycle > e0) begin
+          reg_ack_cycle = -1;
+        end
+      end
+      if (cycle == r0 - 1) begin
+        rst_n    = 1'b1;
+        reset_r0 = r0;
+        reset_r1 = r0 + 1;
+      end
+      if (cycle == a - 1) begin
+        reg_req       = 1'b1;
+        reg_write     = 1'b1;
+        reg_addr      = ADDR_JOB_COUNT;
+        reg_wdata     = data;
+        reg_ack_cycle = (a + 1 <= e0) ? a + 1 : -1;
+        reg_ack_write = 1'b1;
+      end else if (reg_req && cycle == a + 1 && a + 1 <= e0) begin
+        if (!reg_ack) begin
+          fail($sformatf("no acknowledge in cycle %0d, before the reset at %0d", cycle, e0));
+        end
+        acked = 1'b1;
+      end else if (reg_req && !keep_request && (acked || cycle >= e0)) begin
+        reg_req = 1'b0;
+      end
+    end
+    clear_after_reset();
+
+    // A request still high when the reset ends is served as a new one
+    if (reg_req) begin
+      reg_ack_cycle = r0 + 3;
+      while (cycle < r0 + 3) begin
+        @(negedge clk);
+      end
+      if (!reg_ack) begin
+        fail("request held through the reset not served");
+      end
+      @(negedge clk);
+      reg_req       = 1'b0;
+      exp_job_count = data[11:0];
+    end
+    expect_register(ADDR_JOB_COUNT, 32'(exp_job_count), '1,
+                    $sformatf("JOB_COUNT after reset at access offset %0d length %0d hold %b", offset, length, keep_request));
+    expect_status("STATUS after reset during an access");
+  endtask
+
+  // Reset when the given number of beats or nodes has passed
+  task automatic reset_in_traffic(input string name, input int beats, input int nodes, input int length);
+    load_case(name);
+    start_job();
+    while (!(in_taken >= beats && out_taken >= nodes)) begin
+      @(negedge clk);
+      if (cycle > job_start_edge + job_limit()) begin
+        fail("traffic before the reset did not arrive");
+        finish_run();
+      end
+    end
+    beats_at_reset = '{0, 0};
+    nodes_at_reset = '{0, 0};
+    apply_reset(length);
+    $display("[%0d] reset at E0 %0d, length %0d, in %s after %0d beats and %0d nodes: beats at E0/E1 %0d/%0d, nodes %0d/%0d",
+             cycle, reset_e0, length, name, beats, nodes, beats_at_reset[0], beats_at_reset[1],
+             nodes_at_reset[0], nodes_at_reset[1]);
+    check_reset_state($sformatf("reset after %0d beats, %0d nodes, length %0d", beats, nodes, length));
+    run_case("n20");
+  endtask
+
+  task automatic check_reset_state(input string what);
+    expect_status({what, ": STATUS"});
+    expect_register(ADDR_JOB_COUNT, '0, '1, {what, ": JOB_COUNT"});
+    expect_register(ADDR_JOB_CYCLES, '0, '1, {what, ": JOB_CYCLES"});
+    expect_register(ADDR_SPLIT_MAX, '0, '1, {what, ": SPLIT_MAX"});
+    expect_register(ADDR_NODE_COUNT, '0, '1, {what, ": NODE_COUNT"});
+    expect_register(ADDR_MBIST, '0, '1, {what, ": MBIST"});
+  endtask
+
+  task automatic test_reset();
+    begin_test(8000, 1'b1);
+    check_reset_state("after a one-cycle reset from the start state");
+
+    // Every cycle of an access, at one cycle and longer
+    for (int offset = -1; offset <= 3; offset++) begin
+      reset_during_access(offset, 1, 1'b0);
+      reset_during_access(offset, 1, 1'b1);
+    end
+    reset_during_access(0, 3, 1'b1);
+    reset_during_access(2, 2, 1'b0);
+
+    // An access in the first cycle after the reset ends
+    apply_reset(1);
+    expect_register(ADDR_ID, 32'h4B42_0100, 32'hFFFF_FF00, "read in the first cycle after a reset");
+    if (last_request_edge != reset_r0 + 2) begin
+      fail($sformatf("first access after reset sampled at edge %0d, R2 is %0d", last_request_edge, reset_r0 + 2));
+    end
+
+    // Ingest and output traffic, full rate and with gaps
+    in_junk = 1'b1;
+    for (int beats = 1; beats <= 4; beats++) begin
+      reset_in_traffic("n20", beats, 0, 1);
+    end
+    reset_in_traffic("n100", 30, 0, 2);
+    reset_in_traffic("n100", 50, 3, 1);
+    reset_in_traffic("n100", 50, 20, 5);
+    in_gap_percent    = 40;
+    out_stall_percent = 30;
+    out_stall_longest = 4;
+    for (int nodes = 1; nodes <= 4; nodes++) begin
+      reset_in_traffic("n65", 33, nodes, nodes == 4 ? 10 : 1);
+    end
+    reset_in_traffic("n20", 3, 0, 1);
+    in_gap_percent    = 0;
+    out_stall_percent = 0;
+    in_junk           = 1'b0;
+
+    // A full job after the resets
+    apply_reset(1);
+    run_case("n500");
+    print_split_figure();
+  endtask
+
+  // Fault-free memory test, a test pending behind a job, a reset during
+  // a test, and jobs after each
+  task automatic test_mbist();
+    int start_edge;
+    int done_edge;
+    mbist_allowed = 1'b1;
+    begin_test(20000);
+
+    // Plain test
+    raise_mbist_start(start_edge);
+    exp_mbist_busy = 1'b1;
+    repeat (8) @(negedge clk);
+    expect_status("STATUS during the test");
+    reg_write_value(ADDR_JOB_COUNT, 32'd20);
+    exp_job_count = 12'd20;
+    reg_write_value(ADDR_CTRL, 32'h1);
+    exp_errors[1] = 1'b1;
+    expect_status("START during the test");
+    wait_mbist_done(start_edge, done_edge);
+    $display("FIGURE mbist_cycles %0d", done_edge - start_edge);
+    if (done_edge - start_edge > MBIST_LIMIT) begin
+      fail($sformatf("memory test took %0d cycles", done_edge - start_edge));
+    end
+    check_mbist_result(1'b0, 0, 0, "fault-free test");
+
+    // mbist_start still high: no second test
+    repeat (40) @(negedge clk);
+    if (!mbist_done) begin
+      fail("a second test started while mbist_start stayed high");
+    end
+    expect_status("mbist_start held high");
+    drop_mbist_start();
+    reg_write_value(ADDR_STATUS, 32'h0000_0020);
+    exp_errors[1] = 1'b0;
+
+    // Job after the test
+    run_case("n100");
+
+    // Test requested during a job waits for the last node
+    load_case("n500");
+    start_job();
+    while (out_taken < 20) begin
+      @(negedge clk);
+      if (cycle > job_start_edge + job_limit()) begin
+        fail("no nodes before the memory test request");
+        finish_run();
+      end
+    end
+    raise_mbist_start(start_edge);
+    exp_mbist_busy = 1'b1;
+    repeat (4) @(negedge clk);
+    drop_mbist_start();
+    expect_status("memory test pending during a job");
+    reg_write_value(ADDR_CTRL, 32'h1);
+    exp_errors[1] = 1'b1;
+    while (!job_done) begin
+      if (!mbist_done) begin
+        fail("mbist_done fell before the job's last node");
+      end
+      @(negedge clk);
+      if (cycle > job_start_edge + job_limit()) begin
+        fail("job with a pending memory test did not finish");
+        finish_run();
+      end
+    end
+    wait_mbist_done(last_node_edge, done_edge);
+    $display("pending test: last node at edge %0d, done at %0d", last_node_edge, done_edge);
+    exp_busy = 1'b0;
+    exp_done = 1'b1;
+    check_mbist_result(1'b0, 0, 0, "test after a job");
+    expect_register(ADDR_NODE_COUNT, 32'(case_nodes), '1, "NODE_COUNT after the job before the test");
+    reg_write_value(ADDR_STATUS, 32'h0000_0070);
+    exp_errors = '0;
+
+    // Reset during a test, mbist_start held through it
+    raise_mbist_start(start_edge);
+    exp_mbist_busy = 1'b1;
+    exp_mbist_done = 1'b0;
+    repeat (300) @(negedge clk);
+    expect_status("test running");
+    apply_reset(2);
+    exp_mbist_busy = 1'b1;
+    repeat (4) @(negedge clk);
+    expect_status("test restarted after reset");
+    wait_mbist_done(reset_r0 + 2, done_edge);
+    check_mbist_result(1'b0, 0, 0, "test started by mbist_start held through a reset");
+    drop_mbist_start();
+
+    // Job after the test
+    run_case("n65");
+    print_split_figure();
+  endtask
+
+  // Stuck-at faults found with their macro number and address. The
+  // model path is matched at its end; a flattened netlist may join the
+  // levels with '/', so that spelling is tried when the first finds
+  // nothing.
+  task automatic mbist_with_fault(input string path, input int macro_number, input int address,
+                                  input int bit_number, input bit value);
+    int    start_edge;
+    int    done_edge;
+    string spelling;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      spelling = path;
+      if (attempt == 1) begin
+        for (int i = 0; i < spelling.len(); i++) begin
+          if (spelling[i] == ".") begin
+            spelling[i] = "/";
+          end
+        end
+      end
+      sram_fault_pkg::fault_on    = 1'b1;
+      sram_fault_pkg::fault_path  = spelling;
+      sram_fault_pkg::fault_addr  = address;
+      sram_fault_pkg::fault_bit   = bit_number;
+      sram_fault_pkg::fault_value = value;
+      raise_mbist_start(start_edge);
+      exp_mbist_busy = 1'b1;
+      exp_mbist_done = 1'b0;
+      exp_mbist_fail = 1'b0;
+      wait_mbist_done(start_edge, done_edge);
+      drop_mbist_start();
+      sram_fault_pkg::fault_on = 1'b0;
+      if (mbist_fail || attempt == 1) begin
+        check_mbist_result(1'b1, macro_number, address,
+                           $sformatf("fault in %s word %0d bit %0d stuck at %b", spelling, address, bit_number, value));
+        $display("fault in %s word %0d: macro %0d found in %0d cycles", spelling, address, macro_number, done_edge - start_edge);
+        break;
+      end
+      $display("no fault found with model path %s, trying another spelling", spelling);
+    end
+  endtask
+
+  task automatic test_mbist_fault();
+    int start_edge;
+    int done_edge;
+    mbist_allowed = 1'b1;
+    begin_test(22000);
+    mbist_with_fault("u_node_asm.g_slice[2].u_ram.u_macro", 20, 63, 17, 1'b1);
+    mbist_with_fault("u_bank3.u_ram_hi.u_macro", 7, 255, 63, 1'b0);
+    mbist_with_fault("u_queue.u_fifo_ram.u_macro", 17, 77, 0, 1'b1);
+
+    // A clean test clears the fault report
+    raise_mbist_start(start_edge);
+    exp_mbist_busy = 1'b1;
+    exp_mbist_done = 1'b0;
+    exp_mbist_fail = 1'b0;
+    wait_mbist_done(start_edge, done_edge);
+    check_mbist_result(1'b0, 0, 0, "fault-free test after faults");
+  endtask
+
+  // Further workloads: another uniform job, skewed keys, extreme boxes
+  task automatic test_uniform();
+    int cycles;
+    begin_test(30000);
+    run_case("uniform_2048_b");
+    cycles = last_node_edge - first_beat_edge + 1;
+    $display("FIGURE job_cycles %0d", cycles);
+    $display("uniform_2048_b: %0d cycles measured, model estimate %0d", cycles, case_estimate);
+    run_cases('{"skewed", "extreme_boxes", "inverted_boxes"});
+    print_split_figure();
+  endtask
+
+  // Generated jobs of every kind: small ones for the emitter, larger
+  // ones for the binned path, some with gaps and stalls
+  task automatic test_generated();
+    int records;
+    int kind;
+    begin_test(40000);
+    for (int job = 0; job < 40; job++) begin
+      kind    = job % KINDS;
+      records = (job < 28) ? 1 + random_below(64) : 65 + random_below(400);
+      if (kind == KIND_NESTED && job >= 28) begin
+        records = 30 + random_below(35);
+      end
+      in_gap_percent    = (job % 3 == 2) ? 30 : 0;
+      out_stall_percent = (job % 4 == 3) ? 20 : 0;
+      out_stall_longest = 8;
+      generate_case(kind, records);
+      build_case($sformatf("generated_%0d", job), records);
+      run_loaded();
+    end
+    print_split_figure();
+  endtask
+
+  // ====================================================================
+  // Run
+  // ====================================================================
+
+  bit    test_go;
+  bit    test_known;
+  string test_names [] = '{"workload", "small", "equal", "order", "regs", "stall", "reset", "mbist", "mbist_fault", "uniform", "generated"};
+
+  initial begin
+    int unsigned seed;
+    test_go           = 1'b0;
+    errors            = 0;
+    watchdog_cycles   = 1000;
+    seed              = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state      = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+
+    judge_from         = NEVER;
+    reset_e0           = NEVER;
+    reset_e1           = NEVER;
+    reset_r0           = NEVER;
+    reset_r1           = NEVER;
+    reg_ack_cycle      = -1;
+    reg_ack_write      = 1'b0;
+    access_posted      = 0;
+    access_served      = 0;
+    access_post_cycle  = 0;
+    access_busy        = 1'b0;
+    last_request_edge  = NEVER;
+    previous_judged    = 1'b0;
+    previous_out_valid = 1'b0;
+    previous_out_ready = 1'b0;
+    previous_out_data  = '0;
+    in_gap_percent     = 0;
+    in_hold            = 1'b0;
+    in_junk            = 1'b0;
+    out_stall_percent  = 0;
+    out_stall_longest  = 1;
+    out_stall_left     = 0;
+    out_hold           = 1'b0;
+    mbist_allowed      = 1'b0;
+    split_worst        = 0;
+    case_beats         = 0;
+    case_nodes         = 0;
+    case_records       = 0;
+    clear_after_reset();
+
+    rst_n       = 1'b1;
+    in_valid    = 1'b0;
+    in_data     = '0;
+    out_ready   = 1'b0;
+    reg_req     = 1'b0;
+    reg_write   = 1'b0;
+    reg_addr    = '0;
+    reg_wdata   = '0;
+    scan_en     = 1'b0;
+    scan_in     = '0;
+    mbist_start = 1'b0;
+    sram_fault_pkg::fault_on = 1'b0;
+
+    $display("test %s, seed %0d", test_name, seed);
+    test_known = 1'b0;
+    foreach (test_names[i]) begin
+      if (test_names[i] == test_name) begin
+        test_known = 1'b1;
+      end
+    end
+    if (!test_known) begin
+      fail({"unknown test ", test_name});
+      finish_run();
+    end
+    test_go = 1'b1;
+  end
+
+  task automatic end_test();
+    repeat (10) @(negedge clk);
+    $display("test %s finished at cycle %0d", test_name, cycle);
+    finish_run();
+  endtask
+
+  // One process for each test, so that Verilator builds each as a
+  // routine of its own. They start 1 ps late, after the settings above,
+  // because a gate-level run may start test_go at 1.
+  initial begin
+    #1ps;
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      end_test();
+    end
+  end
+
+  initial begin
+    #1ps;
+    wait (test_go);
+    if (test_name == "small") begin
+      test_small();
+      end_test();
+    end
+  end
+
+  initial begin
+    #1ps;
+    wait (test_go);
+    if (test_name == "equal") begin
+      test_equal();
+      end_test();
+    end
+  end
+
+  initial begin
+    #1ps;
+    wait (test_go);
+    if (test_name == "order") begin
+      test_order();
+      end_test();
+    end
+  end
+
+  initial begin
+    #1ps;
+    wait (test_go);
+    if (test_name == "regs") begin
+      test_regs();
+      end_test();
+    end
+  end
+
+  initial begin
+    #1ps;
+    wait (test_go);
+    if (test_name == "stall") begin
+      test_stall();
+      end_test();
+    end
+  end
+
+  initial begin
+    #1ps;
+    wait (test_go);
+    if (test_name == "reset") begin
+      test_reset();
+      end_test();
+    end
+  end
+
+  initial begin
+    #1ps;
+    wait (test_go);
+    if (test_name == "mbist") begin
+      test_mbist();
+      end_test();
+    end
+  end
+
+  initial begin
+    #1ps;
+    wait (test_go);
+    if (test_name == "mbist_fault") begin
+      test_mbist_fault();
+      end_test();
+    end
+  end
+
+  initial begin
+    #1ps;
+    wait (test_go);
+    if (test_name == "uniform") begin
+      test_uniform();
+      end_test();
+    end
+  end
+
+  initial begin
+    #1ps;
+    wait (test_go);
+    if (test_name == "generated") begin
+      test_generated();
+      end_test();
+    end
+  end
+
+endmodule

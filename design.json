@@ -37,7 +37,6 @@
   "bench": {
     "top": "kenitra_bvh_tb",
     "files": [
-      "tb/models/sram_fault_pkg.sv",
       "tb/kenitra_bvh_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------
+# tools.mk
+# Tool commands behind the project's make targets
+# ----------------------------------------------------------------------
+
+SIM        ?= poppy sim
+SIM_SEED   ?= 1
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_SEQ     = $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Unit testbench: tb/unit/NAME.f lists its files, its top is NAME_tb
+unit-%:
+	$(SIM) -f rtl/files.f -f tb/models/models.f -v $(KIT_SEQ) -f tb/unit/$*.f --top $*_tb --seed $(SIM_SEED)
+
+# Synthesis: netlist, stages for the equivalence checker and reports in
+# the folder given as the script's first word
+SYNTH_CMD     = gatesyn tools/synth.tcl
+SYNTH_SCRIPTS = tools/synth.tcl
+
+# Place and route: the flow runs this OpenROAD-compatible program
+LAYOUT_EXE     = /usr/local/bin/laypnr
+LAYOUT_THREADS = 8
+
+# ----------------------------------------------------------------------
+# Project checks: netlist models, scan shift, reset and clock tree
+# ----------------------------------------------------------------------
+
+CHECKS_DIR = build/checks
+
+# The kit models only its RVT cells. The LVT and SLVT cells share their
+# function, so copies under their names are made at run time.
+KIT_MODELS     = $(sort $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_*.v)) $(KIT_VERILOG)/empty.v
+VT_MODELS      = $(CHECKS_DIR)/models/asap7_L.v $(CHECKS_DIR)/models/asap7_SL.v
+NETLIST_MODELS = -nospecify -f tb/models/models.f $(addprefix -v ,$(KIT_MODELS) $(VT_MODELS))
+
+$(CHECKS_DIR)/models/asap7_%.v: $(KIT_MODELS)
+	mkdir -p $(dir $@)
+	cat $^ | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# A run passes on exit code 0 and its pass line
+#   $(1) log  $(2) pass line
+sim_verdict = status=$$?; tail -n 30 $(1); test $$status -eq 0 && grep -q "^$(2)" $(1)
+
+# Scan shift through every chain of the latest placed database, or of
+# SCAN_DB. The database is read by the program that wrote it.
+SCAN_DB    ?= $(lastword $(sort $(wildcard build/flow/[3-6]_*.odb)))
+SCAN_ORDER ?= build/flow/scan_chains.txt
+SCAN_DIR   ?= $(CHECKS_DIR)/scan
+
+.PHONY: scan-sim
+scan-sim: $(VT_MODELS)
+	test -n "$(SCAN_DB)"
+	mkdir -p $(SCAN_DIR)
+	ODB_FILE=$(abspath $(SCAN_DB)) VERILOG_FILE=$(abspath $(SCAN_DIR))/kenitra_bvh.v \
+	  $(LAYOUT_EXE) -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_verilog.tcl > $(SCAN_DIR)/netlist.log 2>&1
+	python3 scripts/scan_shift.py --chains $(SCAN_ORDER) --netlist $(SCAN_DIR)/kenitra_bvh.v --out $(SCAN_DIR)/scan_shift_tb.sv
+	$(SIM) $(NETLIST_MODELS) $(SCAN_DIR)/kenitra_bvh.v $(SCAN_DIR)/scan_shift_tb.sv --top scan_shift_tb --threads 4 \
+	  > $(SCAN_DIR)/scan_sim.log 2>&1; $(call sim_verdict,$(SCAN_DIR)/scan_sim.log,SCAN PASS)
+
+# Four-state reset from an unknown start, on the RTL and on the
+# synthesized netlist
+RESET_RTL     ?= rtl/files.f
+RESET_NETLIST ?= build/synth/kenitra_bvh.v
+RESET_DIR     ?= $(CHECKS_DIR)/reset
+
+.PHONY: reset-sim reset-sim-netlist
+reset-sim:
+	mkdir -p $(RESET_DIR)
+	$(SIM) -f $(RESET_RTL) -f tb/models/models.f -v $(KIT_SEQ) tb/reset_xcheck_tb.sv --top reset_xcheck_tb \
+	  > $(RESET_DIR)/rtl.log 2>&1; $(call sim_verdict,$(RESET_DIR)/rtl.log,RESET XCHECK PASS)
+
+reset-sim-netlist: $(VT_MODELS)
+	mkdir -p $(RESET_DIR)
+	$(SIM) $(NETLIST_MODELS) $(RESET_NETLIST) tb/reset_xcheck_tb.sv --top reset_xcheck_tb --threads 4 \
+	  > $(RESET_DIR)/netlist.log 2>&1; $(call sim_verdict,$(RESET_DIR)/netlist.log,RESET XCHECK PASS)
+
+# Clock tree figures of a database after clock tree synthesis. It runs
+# through the layout flow's make, so it is called from the top Makefile.
+CLOCK_DB  ?= build/flow/4_1_cts.odb
+CLOCK_DIR ?= $(CHECKS_DIR)/clock
+
+.PHONY: clock-report
+clock-report:
+	mkdir -p $(CLOCK_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report LOG_DIR=$(abspath $(CLOCK_DIR)) \
+	  CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_REPORT=$(abspath $(CLOCK_DIR))/clock_report.txt
+
+# The including Makefile keeps its own default target
+.DEFAULT_GOAL :=

@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------
+# flow.sdc
+# Layout repair at the core clock, test inputs free
+# ----------------------------------------------------------------------
+
+create_clock -name clk -period 943 [get_ports clk]
+source constraints/clock.sdc
+
+# No case analysis: scan_en and the collar selects stay free, so repair
+# sees the shift, clock-gate and memory-test paths at the core period.
+
+source constraints/ports.sdc

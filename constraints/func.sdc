@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------
+# func.sdc
+# Functional mode at the core clock
+# ----------------------------------------------------------------------
+
+create_clock -name clk -period 943 [get_ports clk]
+source constraints/clock.sdc
+
+# Scan shift is off in function.
+set_case_analysis 0 [get_ports scan_en]
+
+# Every collar holds its mode bit (bus_q[11]) at 0 in function, so the
+# macros see their unit's pins. The flop drives the bit inverted on QN.
+set_case_analysis 1 [get_pins {*collar*.bus_q[11]*/QN}]
+
+source constraints/ports.sdc

@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------
+# mbist.sdc
+# Memory test at the core clock
+# ----------------------------------------------------------------------
+
+create_clock -name clk -period 943 [get_ports clk]
+source constraints/clock.sdc
+
+# Scan shift is off during the memory test. The collar selects stay
+# free, so both the test and the functional paths to the macros are timed.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/ports.sdc

@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------
+# config.mk
+# Layout flow settings of kenitra_bvh
+# ----------------------------------------------------------------------
+
+PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+export DESIGN_NAME     = kenitra_bvh
+export DESIGN_NICKNAME = kenitra_bvh
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ----------------------------------------------------------------------
+
+export VERILOG_FILES       = $(PROJECT_DIR)/build/synth/kenitra_bvh.v
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/kenitra_bvh.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/flow.sdc
+
+# The first threshold voltage gives taps, ties, fillers and hold buffers
+export ASAP7_USE_VT = RVT LVT
+
+MACRO_NAMES = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+MACRO_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# Repair sees the slow and the fast corner; the macros have one view
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# DFFHQx4 has no scan twin. The platform sets this list with '=', so it
+# is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Outline from the synthesized area, until it is frozen here as DIE_AREA
+# and CORE_AREA
+export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/outline.tcl
+export FOOTPRINT_TCL        = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scan_swap.tcl
+
+# The floorplan's own timing repair runs before the dont-use list is read
+# and picks barred cells, so synthesis buffers are removed there instead
+export REMOVE_ABC_BUFFERS   = 1
+
+# Macros, halos and rows
+export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export BANK_CHANNEL         = 20
+export SOUTH_GAP            = 36
+
+# Power grid; straps as width, spacing, pitch and offset in um
+export PDN_TCL              = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL         = $(PROJECT_DIR)/flow/grid_check.tcl
+export PDN_M5_STRAPS        = 0.12  0.072 5.4  0.3
+export PDN_M6_STRAPS        = 0.288 0.096 5.4  0.513
+export PDN_M8_STRAPS        = 0.48  0.16  10.8 2.7
+export PDN_M9_STRAPS        = 0.48  0.16  10.8 2.7
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS            = 16
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Setup repair after detailed placement, ahead of the clock tree
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------
+# pins.tcl
+# Stream pins north in order, all others south
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set die_bottom [plan_um [$die yMin]]
+set die_top    [plan_um [$die yMax]]
+set core_left  [plan_um [$core xMin]]
+set core_right [plan_um [$core xMax]]
+
+# The stream interconnect's order, west to east
+set north {}
+for {set bit 0} {$bit < 256} {incr bit} { lappend north "in_data\[$bit\]" }
+lappend north in_valid in_ready
+for {set bit 0} {$bit < 256} {incr bit} { lappend north "out_data\[$bit\]" }
+lappend north out_valid out_ready
+
+# Register port west of the clock, test ports east of it
+set south {}
+for {set bit 0} {$bit < 8} {incr bit} { lappend south "reg_addr\[$bit\]" }
+for {set bit 0} {$bit < 32} {incr bit} { lappend south "reg_wdata\[$bit\]" }
+lappend south reg_write reg_req reg_ack
+for {set bit 0} {$bit < 32} {incr bit} { lappend south "reg_rdata\[$bit\]" }
+lappend south rst_n clk scan_en
+for {set bit 0} {$bit < 16} {incr bit} { lappend south "scan_in\[$bit\]" "scan_out\[$bit\]" }
+lappend south mbist_start mbist_done mbist_fail
+
+# Every port goes on exactly one edge
+set placed [concat $north $south]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[lsearch -exact $placed [$bterm getName]] < 0} {
+    error "pins: port [$bterm getName] has no edge"
+  }
+}
+
+# The south pins use the centre gap between the inner bank units
+lassign [plan_bank_unit] high unit
+set gap_left  [expr {$core_left + 2 * $unit + 2.0}]
+set gap_right [expr {$core_right - 2 * $unit - 2.0}]
+
+# Core M5 straps, as pdn.tcl draws them; M5 pins keep off their tracks
+lassign $::env(PDN_M5_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+set straps [list [expr {$core_left + $strap_offset}] $strap_pitch \
+  [expr {2 * $strap_width + $strap_spacing}]]
+
+proc track_positions {layer} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set xs [$grid getGridX]
+  return [list [plan_um [lindex $xs 0]] [plan_um [expr {[lindex $xs 1] - [lindex $xs 0]}]]]
+}
+
+proc on_strap {x straps} {
+  lassign $straps first pitch span
+  set clearance 0.06
+  set phase [expr {fmod($x - $first + $clearance, $pitch)}]
+  if {$phase < 0} { set phase [expr {$phase + $pitch}] }
+  return [expr {$phase < $span + 2 * $clearance}]
+}
+
+# Pins alternate between M5 and M7, evenly spread between the bounds
+proc place_edge {ports left right y straps} {
+  set step [expr {($right - $left) / [llength $ports]}]
+  set index 0
+  foreach port $ports {
+    set layer [expr {$index % 2 ? "M7" : "M5"}]
+    lassign [track_positions $layer] origin pitch
+    set x [expr {$left + ($index + 0.5) * $step}]
+    set x [expr {$origin + round(($x - $origin) / $pitch) * $pitch}]
+    if {$layer eq "M5"} {
+      for {set shift 1} {[on_strap $x $straps]} {incr shift} {
+        set x [expr {$x + ($shift % 2 ? $shift : -$shift) * $pitch}]
+      }
+    }
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr index
+  }
+}
+
+place_edge $north $core_left $core_right $die_top $straps
+place_edge $south $gap_left $gap_right $die_bottom $straps

@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------
+# plan.tcl
+# Floorplan grid and bank sizes shared by the hooks
+# ----------------------------------------------------------------------
+
+proc plan_dbu {} {
+  return [[ord::get_db_tech] getDbUnitsPerMicron]
+}
+
+proc plan_um {value} {
+  return [expr {double($value) / [plan_dbu]}]
+}
+
+proc plan_snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc plan_snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc plan_master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { error "plan: no master $name" }
+  return [list [plan_um [$master getWidth]] [plan_um [$master getHeight]]]
+}
+
+# Site width and row height
+proc plan_site {} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} { return [list [plan_um [$site getWidth]] [plan_um [$site getHeight]]] }
+  }
+  error "plan: no site $::env(PLACE_SITE)"
+}
+
+# Macro corners go where rows meet the M4 tracks of the macro pins.
+proc plan_macro_grid {} {
+  lassign [plan_site] site_width row_height
+  set pitch [plan_um [[[ord::get_db_tech] findLayer M4] getPitch]]
+  for {set rows 1} {$rows < 100} {incr rows} {
+    set step [expr {$rows * $row_height}]
+    if {abs($step / $pitch - round($step / $pitch)) < 1e-6} { return $step }
+  }
+  error "plan: rows and M4 tracks never meet"
+}
+
+# A bank unit is two fakeram_256x64 facing each other across the channel.
+# Returns the offset of the high half and the unit's width.
+proc plan_bank_unit {} {
+  lassign [plan_site] site_width
+  lassign [plan_master_size fakeram_256x64] width
+  set high [plan_snap_up [expr {$width + $::env(BANK_CHANNEL)}] $site_width]
+  set unit [plan_snap_up [expr {$high + $width}] $site_width]
+  return [list $high $unit]
+}

@@ -129,7 +129,7 @@ and a write to it is acknowledged and ignored. Bits not listed read 0.
 =======  ============  ======  =========================================================
 Addr     Name          Access  Contents
 =======  ============  ======  =========================================================
-0x00     ``ID``        R       0x4B42_0100 plus ``LANES`` in bits 7:0 (0x4B42_0108)
+0x00     ``ID``        R       0x4B42_0100 plus ``LANES`` in bits 7:0 (0x4B42_0104 as built)
 0x04     ``CTRL``      W       bit 0 ``START``: write 1 to start a job; reads 0
 0x08     ``STATUS``    R/W1C   job and test status, below
 0x0C     ``JOB_COUNT`` R/W     bits 11:0, number of records of the next job (1 to 2,048)

@@ -187,9 +187,23 @@ testbench prints the measured figure.
 5.3 Lanes
 ---------
 
-``LANES`` is 8 by default. With 4 lanes a binned row is merged in two halves,
-the binned reads take twice as long and the binned path sets the pace. The
-value is set from the cell counts of the first synthesis (section 9).
+``LANES`` sets how many records of a binned row the merge tree takes in a
+cycle. The RTL supports 4 and 8, the powers of two that divide the row of
+eight banks. The cell counts of the first synthesis at each setting and the
+workload's job time are given in the following table (synthesis with unit
+borders kept, the testbench's workload case).
+
+=======  ======  ======  ==========  =============
+LANES    Cells   Flops   Job cycles  Split cycles
+=======  ======  ======  ==========  =============
+8        70,953  20,170  3,915       31
+4        65,422  19,617  4,361       32
+=======  ======  ======  ==========  =============
+
+``LANES`` is set to 4, which comes nearest the planned 50,000 cells and
+still meets the 4,600-cycle job time with 239 cycles to spare. With 4 lanes
+a binned row is merged in two halves and binned rows issue at most once every
+two cycles.
 
 6 Memories and memory test
 ==========================

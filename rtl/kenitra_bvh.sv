@@ -6,7 +6,7 @@
 module kenitra_bvh
   import bvh_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -32,6 +32,7 @@ module kenitra_bvh_tb;
   localparam int SPLIT_LIMIT  = 40;
   localparam int SPLIT_FLOOR  = 16;
   localparam int MBIST_LIMIT  = 6000;
+  localparam int JOB_LIMIT    = 4600;
   localparam int NEVER        = 32'h3FFF_FFFF;
   localparam int FLAG_BIT     = 197;
 
@@ -548,6 +549,88 @@ module kenitra_bvh_tb;
         tree_key[random_below(records)] = 30'(random_word());
       end
     end
+  endtask
+
+  task automatic sort_keys(input int records);
+    logic [29:0] sorted [$];
+    for (int i = 0; i < records; i++) begin
+      sorted.push_back(tree_key[i]);
+    end
+    sorted.sort();
+    for (int i = 0; i < records; i++) begin
+      tree_key[i] = sorted[i];
+    end
+  endtask
+
+  task automatic random_payload(input int records);
+    for (int i = 0; i < records; i++) begin
+      tree_box[i] = random_box();
+      tree_id[i]  = 20'(random_word());
+    end
+  endtask
+
+  // First and last key share exactly prefix leading bits (2 records or more)
+  task automatic generate_prefix(input int records, input int prefix);
+    logic [29:0] high;
+    logic [29:0] low_mask;
+    random_payload(records);
+    low_mask = 30'h3FFF_FFFF >> prefix;
+    high     = 30'(random_word()) & ~low_mask;
+    for (int i = 0; i < records; i++) begin
+      tree_key[i] = high | (30'(random_word()) & low_mask);
+    end
+    tree_key[0] = high;
+    tree_key[1] = high | low_mask;
+    sort_keys(records);
+  endtask
+
+  // Keys in two bins of the root (bin_a below 8, bin_b from 8), so that
+  // each child of the root is a single bin and takes that bin's prefix
+  // length, plen. Below it the keys of a bin fall into the lowest and the
+  // highest bin of the child. The change between the two comes at a record
+  // with an odd index (inside an input beat), or, given a segment length,
+  // inside the bin's last group of that many records, so that the merge
+  // tree's segment that holds it ends at the lane of the bin's last record.
+  // Either way the smallest gap of the bin lies inside a segment rather
+  // than between two rows.
+  task automatic generate_two_bins(input int prefix, input int bin_a, input int bin_b,
+                                   input int count_a, input int count_b, input int plen,
+                                   input int segment);
+    logic [29:0] high;
+    logic [29:0] common;
+    logic [29:0] low_mask;
+    int          side_bin [2];
+    int          side_count [2];
+    int          width;
+    int          change;
+    int          first;
+    int          last;
+    int          group;
+    side_bin   = '{bin_a, bin_b};
+    side_count = '{count_a, count_b};
+    width      = 26 - prefix;
+    high       = 30'(random_word()) & ~(30'h3FFF_FFFF >> prefix);
+    low_mask   = 30'h3FFF_FFFF >> (plen + 4);
+    first      = 0;
+    random_payload(count_a + count_b);
+    for (int side = 0; side < 2; side++) begin
+      common = 30'(random_word()) & ((30'd1 << width) - 1) & ~((low_mask << 4) | 30'hF);
+      last   = first + side_count[side] - 1;
+      group  = (segment > 0) ? last / segment * segment : last;
+      if (group < last) begin
+        change = group + 1 + random_below(last - group);
+      end else begin
+        change = first + side_count[side] / 2;
+        change = change + 1 - change % 2;
+      end
+      for (int i = first; i <= last; i++) begin
+        tree_key[i] = high | (30'(side_bin[side]) << width) | common
+                    | ((i >= change) ? 30'hF << (26 - plen) : 30'd0)
+                    | (30'(random_word()) & low_mask);
+      end
+      first = last + 1;
+    end
+    sort_keys(count_a + count_b);
   endtask
 
   // ====================================================================
@@ -1163,6 +1246,14 @@ module kenitra_bvh_tb;
     $display("FIGURE split_cycles %0d", split_worst);
   endtask
 
+  // Job time of 2,048 uniform keys with the output always ready
+  task automatic check_job_time(output int cycles);
+    cycles = last_node_edge - first_beat_edge + 1;
+    if (cycles > JOB_LIMIT) begin
+      fail($sformatf("case %s: job took %0d cycles, limit %0d", case_name, cycles, JOB_LIMIT));
+    end
+  endtask
+
   // ====================================================================
   // Tests
   // ====================================================================
@@ -1173,7 +1264,7 @@ module kenitra_bvh_tb;
     begin_test(8000);
     expect_register(ADDR_ID, 32'h4B42_0100, 32'hFFFF_FF00, "ID");
     run_case("workload_2048");
-    cycles = last_node_edge - first_beat_edge + 1;
+    check_job_time(cycles);
     $display("FIGURE job_cycles %0d", cycles);
     $display("workload_2048: %0d cycles measured, model estimate %0d, JOB_CYCLES checked equal", cycles, case_estimate);
     print_split_figure();
@@ -1557,8 +1648,10 @@ module kenitra_bvh_tb;
   task automatic test_mbist();
     int start_edge;
     int done_edge;
+    int test_cycles;
+    int second_edge;
     mbist_allowed = 1'b1;
-    begin_test(20000);
+    begin_test(30000);
 
     // Plain test
     raise_mbist_start(start_edge);
@@ -1571,9 +1664,10 @@ module kenitra_bvh_tb;
     exp_errors[1] = 1'b1;
     expect_status("START during the test");
     wait_mbist_done(start_edge, done_edge);
-    $display("FIGURE mbist_cycles %0d", done_edge - start_edge);
-    if (done_edge - start_edge > MBIST_LIMIT) begin
-      fail($sformatf("memory test took %0d cycles", done_edge - start_edge));
+    test_cycles = done_edge - start_edge;
+    $display("FIGURE mbist_cycles %0d", test_cycles);
+    if (test_cycles > MBIST_LIMIT) begin
+      fail($sformatf("memory test took %0d cycles", test_cycles));
     end
     check_mbist_result(1'b0, 0, 0, "fault-free test");
 
@@ -1586,6 +1680,44 @@ module kenitra_bvh_tb;
     drop_mbist_start();
     reg_write_value(ADDR_STATUS, 32'h0000_0020);
     exp_errors[1] = 1'b0;
+
+    // mbist_start lowered and raised again during a test: the running
+    // test is not restarted, and the next one follows as soon as it ends
+    raise_mbist_start(start_edge);
+    exp_mbist_busy = 1'b1;
+    exp_mbist_done = 1'b0;
+    repeat (100) @(negedge clk);
+    mbist_start = 1'b0;
+    repeat (2) @(negedge clk);
+    mbist_start = 1'b1;
+    repeat (4) @(negedge clk);
+    expect_status("mbist_start raised again during a test");
+    wait_mbist_done(start_edge, done_edge);
+    if (done_edge - start_edge > test_cycles) begin
+      fail($sformatf("test took %0d cycles after mbist_start was raised again, %0d alone",
+                     done_edge - start_edge, test_cycles));
+    end
+    second_edge = NEVER;
+    for (int i = 0; i < 4 && second_edge == NEVER; i++) begin
+      @(negedge clk);
+      if (!mbist_done) begin
+        second_edge = cycle;
+      end
+    end
+    if (second_edge == NEVER) begin
+      fail("no second test after mbist_start was raised again during the first");
+    end else begin
+      expect_status("second test");
+      wait_mbist_done(second_edge - 1, done_edge);
+      check_mbist_result(1'b0, 0, 0, "second test");
+    end
+
+    // Still high through the second test: no third
+    repeat (40) @(negedge clk);
+    if (!mbist_done) begin
+      fail("a third test started while mbist_start stayed high");
+    end
+    drop_mbist_start();
 
     // Job after the test
     run_case("n100");
@@ -1708,7 +1840,7 @@ module kenitra_bvh_tb;
     int cycles;
     begin_test(30000);
     run_case("uniform_2048_b");
-    cycles = last_node_edge - first_beat_edge + 1;
+    check_job_time(cycles);
     $display("FIGURE job_cycles %0d", cycles);
     $display("uniform_2048_b: %0d cycles measured, model estimate %0d", cycles, case_estimate);
     run_cases('{"skewed", "extreme_boxes", "inverted_boxes"});
@@ -1716,11 +1848,16 @@ module kenitra_bvh_tb;
   endtask
 
   // Generated jobs of every kind: small ones for the emitter, larger
-  // ones for the binned path, some with gaps and stalls
+  // ones for the binned path, some with gaps and stalls. Then directed
+  // key patterns, each checked against the tree worked out here.
   task automatic test_generated();
-    int records;
-    int kind;
-    begin_test(40000);
+    int          records;
+    int          kind;
+    int          cycles;
+    int          lanes;
+    int          pair_rows;
+    logic [31:0] value;
+    begin_test(300000);
     for (int job = 0; job < 40; job++) begin
       kind    = job % KINDS;
       records = (job < 28) ? 1 + random_below(64) : 65 + random_below(400);
@@ -1734,6 +1871,60 @@ module kenitra_bvh_tb;
       build_case($sformatf("generated_%0d", job), records);
       run_loaded();
     end
+    in_gap_percent    = 0;
+    out_stall_percent = 0;
+
+    // Root prefix of every length, binned and linear
+    for (int prefix = 0; prefix < 30; prefix++) begin
+      records = 65 + random_below(60);
+      generate_prefix(records, prefix);
+      build_case($sformatf("prefix_%0d_binned", prefix), records);
+      run_loaded();
+      records = 2 + random_below(63);
+      generate_prefix(records, prefix);
+      build_case($sformatf("prefix_%0d_linear", prefix), records);
+      run_loaded();
+    end
+
+    // Every bin as a child of its own, with a prefix length below 16 and
+    // from 16: under the ingest's root bins, and under a root read from the
+    // banks with the bin's last segment ending at every lane
+    reg_read_value(ADDR_ID, value);
+    lanes = int'(value[7:0]);
+    for (int job = 0; job < 16 * lanes; job++) begin
+      int tail;
+      int left;
+      int plen;
+      tail = job / 16;
+      plen = (job % 16 < 8) ? 5 + random_below(11) : 16 + random_below(10);
+      if (tail == 0) begin
+        left    = 65 + random_below(60);
+        records = left + 65 + random_below(60);
+        generate_two_bins(0, job % 8, 15 - job % 8, left, records - left, plen, 0);
+      end else begin
+        left    = 65 + lanes * random_below(60 / lanes) + tail;
+        records = left + 64 + lanes * (1 + random_below(60 / lanes));
+        generate_two_bins(1 + random_below(plen - 4), job % 8, 15 - job % 8, left, records - left, plen, lanes);
+      end
+      build_case($sformatf("two_bins_%0d", job), records);
+      run_loaded();
+    end
+
+    // Two root children whose rows fill the cycles from a range's last row
+    // to its split's node: 46 cycles at four lanes, where binned rows issue
+    // every second cycle, and 45 at eight. The right child follows the left
+    // one's last row, and its own last row meets the left child's node
+    // while the next range starts. Reservations must balance in every job,
+    // or the staging buffer shrinks and the last job runs slow.
+    pair_rows = (lanes == 4) ? 23 : 45;
+    for (int job = 0; job < 80; job++) begin
+      generate_two_bins(0, random_below(8), 8 + random_below(8), 8 * pair_rows, 8 * pair_rows, 4 + random_below(10), 0);
+      build_case($sformatf("pair_%0d", job), 16 * pair_rows);
+      run_loaded();
+    end
+    run_case("workload_2048");
+    check_job_time(cycles);
+    $display("workload_2048 after the generated jobs: %0d cycles", cycles);
     print_split_figure();
   endtask
 

@@ -85,5 +85,49 @@ clock-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report LOG_DIR=$(abspath $(CLOCK_DIR)) \
 	  CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_REPORT=$(abspath $(CLOCK_DIR))/clock_report.txt
 
+# ----------------------------------------------------------------------
+# Equivalence of a placed netlist with the RTL
+# ----------------------------------------------------------------------
+
+# The netlist is written from EQUIV_DB, or taken from EQUIV_NETLIST, and
+# proved against a reference of rtl/files.f with the synthesis stages as
+# hints. scan_out, which the RTL ties to 0, comes off both sides.
+EQUIV_DB      ?= build/flow/3_6_place_repair_timing.odb
+EQUIV_NETLIST ?=
+EQUIV_STAGES  ?= build/synth/stages
+EQUIV_DIR     ?= build/ci/equiv
+EQUIV_WALL_S  ?= 1800
+EQUIV_THREADS ?= 4
+
+EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS    = $(foreach vt,RVT LVT SLVT, \
+                  $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                  $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                  $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(EQUIV_LIB_DIR)/$(macro).lib)
+
+# eqcheck refuses a path through a link and inputs in its working folder,
+# so it runs in the real folder with its inputs in in/. Only exit 0 passes.
+.PHONY: equiv
+equiv: $(or $(EQUIV_NETLIST),$(EQUIV_DB))
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(if $(EQUIV_NETLIST),cp $(EQUIV_NETLIST) $(EQUIV_DIR)/placed.v, \
+	  ODB_FILE=$(abspath $(EQUIV_DB)) VERILOG_FILE=$(abspath $(EQUIV_DIR))/placed.v \
+	  $(LAYOUT_EXE) -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_verilog.tcl > $(EQUIV_DIR)/netlist.log 2>&1)
+	python3 scripts/strip_ports.py --top kenitra_bvh --port scan_out $(EQUIV_DIR)/placed.v $(EQUIV_DIR)/in/netlist.v
+	gatesyn ref --top kenitra_bvh $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v $$(cat rtl/files.f) > $(EQUIV_DIR)/ref.log 2>&1
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	libs=$$(printf "'%s', " $(EQUIV_LIBS)); \
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/findings.txt; then golden_x=dont_care; fi; \
+	sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	  -e "s|@WALL_S@|$(EQUIV_WALL_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	status=$$?; grep -h Verdict eqcheck.out; exit $$status
+
 # The including Makefile keeps its own default target
 .DEFAULT_GOAL :=

@@ -132,6 +132,80 @@ check-layout: $(FLOW_DIR)/3_6_place_repair_timing.odb
 signoff-early: $(FLOW_DIR)/3_6_place_repair_timing.odb
 	signoff run signoff/kenitra_bvh.toml --early $(FLOW_DIR)/3_6_place_repair_timing.def --out build/signoff-early
 
+# ======================================================================
+# Layout: clock tree, routing and final views
+# ======================================================================
+
+FINAL_DIR   := $(FLOW_DIR)/final
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/repair.sdc
+
+# The stock clock tree step reads the placement from before setup repair,
+# so the repaired database is put in its place first.
+$(FLOW_DIR)/stamps/4_1_cts.sha: $(FLOW_DIR)/3_6_place_repair_timing.odb $(CTS_SCRIPTS) $(CONSTRAINTS) $(FLOW_CONFIG) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/stamps/4_1_cts.sha
+	cp $(FLOW_DIR)/3_6_place_repair_timing.odb $(ORFS_RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $(ORFS_RESULTS)/4_1_cts.odb $(ORFS_RESULTS)/4_cts.sdc $(FLOW_DIR)/
+	$(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=4_1_cts_def \
+	  ODB_FILE=$(CURDIR)/$(FLOW_DIR)/4_1_cts.odb DEF_FILE=$(CURDIR)/$(FLOW_DIR)/4_1_cts.def
+
+.PHONY: 4_1_cts cts
+4_1_cts: $(FLOW_DIR)/4_1_cts.odb
+cts: 4_1_cts
+
+$(eval $(call layout_stage,5_1_grt,$(FLOW_DIR)/4_1_cts.odb flow/route_prepare.tcl))
+$(eval $(call layout_stage,5_2_route,$(FLOW_DIR)/5_1_grt.odb))
+$(eval $(call layout_stage,5_3_fillcell,$(FLOW_DIR)/5_2_route.odb,do-5_route do-5_route.sdc))
+
+# Fill, the final report with extracted timing, and the GDS merge. The
+# DEF for sign-off is the one that the final report writes.
+$(FLOW_DIR)/stamps/6_final.sha: $(FLOW_DIR)/5_3_fillcell.odb flow/final_prepare.tcl flow/final_timing.tcl $(FLOW_CONFIG) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/6_final.sha
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.v $(ORFS_RESULTS)/6_final.gds \
+	  $(ORFS_RESULTS)/6_final.sdc $(ORFS_REPORTS)/final_timing.txt $(FLOW_DIR)/
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/kenitra_bvh.def
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/kenitra_bvh.gds
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/kenitra_bvh.v
+	cp $(ORFS_RESULTS)/6_final.odb $@
+
+.PHONY: grt route final
+grt: 5_1_grt
+route: 5_3_fillcell
+final: $(FLOW_DIR)/6_final.odb
+
+# Picture of the routed block for the documents
+.PHONY: layout-image
+layout-image: $(FLOW_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=openroad RUN_SCRIPT=$(CURDIR)/flow/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=layout_image IMAGE_DEF=$(CURDIR)/$(FINAL_DIR)/kenitra_bvh.def \
+	  IMAGE_FILE=$(CURDIR)/doc/layout.png IMAGE_WIDTH=800
+
+# Whole sign-off of the final views, then the project's own checks on
+# them. Every check runs; the target fails if any of them fails.
+SIGNOFF_DIR := build/signoff-full
+
+.PHONY: signoff signoff-checks
+signoff: $(FLOW_DIR)/6_final.odb
+	status=0; \
+	signoff run signoff/kenitra_bvh.toml --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: $(FLOW_DIR)/6_final.odb
+	status=0; \
+	$(MAKE) --no-print-directory -k scan-sim clock-report \
+	  reset-sim-netlist RESET_NETLIST=$(FINAL_DIR)/kenitra_bvh.v || status=1; \
+	python3 scripts/check_vt.py $(FINAL_DIR)/kenitra_bvh.def || status=1; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	exit $$status
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/stamps $(FLOW_DIR)/reports
@@ -139,3 +213,74 @@ clean-flow:
 
 .PHONY: FORCE
 FORCE:
+
+# ======================================================================
+# Continuous integration
+# ======================================================================
+
+CI_DIR   := build/ci
+CI_STEP  := scripts/ci_step.sh $(CI_DIR)/steps
+CI_JOBS  ?= 6
+CI_UNITS := $(sort $(basename $(notdir $(wildcard tb/unit/*.f))))
+CI_STEPS := function synth place placed-timing supply check-layout early equiv \
+            model $(addprefix unit-,$(CI_UNITS))
+
+# Steps after placement read the placed databases as they stand, so that
+# steps running side by side never redo the layout's stamps.
+CI_PLACED := $(foreach stage,$(PLACED_STAGES),-o $(FLOW_DIR)/$(stage).odb)
+
+# Steps run side by side, but the make inside a step runs serially,
+# because the layout flow's goals in one call depend on each other.
+CI_MAKE := $(MAKE) --no-print-directory -j1
+
+# Every step runs, or fails when a step that it needs has failed. The
+# summary counts a step that left no verdict as failed.
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@rm -rf $(CI_DIR)/steps
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS))
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ -e $(CI_DIR)/steps/$$step.pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Function: sign-off of the sources, the model's tests and the unit tests
+ci-function:
+	@$(CI_STEP) function -- signoff run signoff/kenitra_bvh.toml \
+	  --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
+
+ci-model:
+	@$(CI_STEP) model -- /usr/bin/python3 -m pytest -q model/
+
+$(addprefix ci-unit-,$(CI_UNITS)): ci-unit-%:
+	@$(CI_STEP) unit-$* -- $(CI_MAKE) -f tools/tools.mk unit-$*
+
+# Synthesis and layout through placement. The flow stops on a supply net
+# in pieces after the grid and on an illegal placement, macros included.
+ci-synth:
+	@$(CI_STEP) synth -- $(CI_MAKE) synth
+
+ci-place: ci-synth
+	@$(CI_STEP) place synth -- $(CI_MAKE) place
+
+# Placed design: unconstrained endpoints and constraints that match
+# nothing, supply pins and grid, floorplan and scan targets, the early
+# sign-off in every mode, and equivalence with the RTL
+ci-placed-timing: ci-place
+	@$(CI_STEP) placed-timing place -- $(CI_MAKE) placed-timing $(CI_PLACED)
+
+ci-supply: ci-place
+	@$(CI_STEP) supply place -- env SUPPLY_DB=$(FLOW_DIR)/3_6_place_repair_timing.odb \
+	  $(LAYOUT_EXE) -no_init -no_splash -exit scripts/check_supply.tcl
+
+ci-check-layout: ci-place
+	@$(CI_STEP) check-layout place -- $(CI_MAKE) check-layout $(CI_PLACED)
+
+ci-early: ci-place
+	@$(CI_STEP) early place -- signoff run signoff/kenitra_bvh.toml \
+	  --early $(FLOW_DIR)/3_6_place_repair_timing.def --out $(CI_DIR)/signoff-early
+
+ci-equiv: ci-place
+	@$(CI_STEP) equiv place -- $(CI_MAKE) equiv $(CI_PLACED)

@@ -86,3 +86,36 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# One tree of RVT buffers for flops, clock gates and macros; the upper
+# half of its levels is routed with the tree's non-default rule
+export CTS_ARGS               = -buf_list {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R} -max_skew 20 -apply_ndr half
+export CTS_WIRE_LAYER         = M5
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
+
+# Macro clock lead over the channel registers, in ps at the fast corner,
+# and the buffer that drives each macro clock pin
+export MACRO_CLOCK_SCENE      = fast
+export MACRO_CLOCK_LEAD       = 50 85
+export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_R
+export MACRO_CLOCK_REACH      = 80
+
+# Repair after the tree, once the port budgets follow it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_finish.tcl
+export REPAIR_SDC_FILE        = $(PROJECT_DIR)/flow/repair.sdc
+export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------
+# Routing, fill and final views
+# ----------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/route_prepare.tcl
+export GDS_ALLOW_EMPTY        = fake.*
+export PRE_FINAL_REPORT_TCL   = $(PROJECT_DIR)/flow/final_prepare.tcl
+export POST_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/final_timing.tcl

@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------
+# cts_prepare.tcl
+# Clock wire values and macro clock pins before the tree
+# ----------------------------------------------------------------------
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on
+# M5 and above, so it is built and repaired with M5's values.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# Macro clock pins
+# The tree builder would put the 22 macros on a tree of their own, timed
+# apart from their channel registers. Their clock pins are taken off
+# their nets here and hung on the register tree below the same net once
+# it is built (cts_finish.tcl), at a point that leads the channel
+# registers.
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == input"] {
+    if {![sta::is_clock $pin]} continue
+    set name  [get_property $pin lib_pin_name]
+    set iterm [$inst findITerm $name]
+    lappend ::macro_clock_pins [list $inst $name [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+set macros [llength [lsort -unique [lmap entry $::macro_clock_pins { lindex $entry 0 }]]]
+puts "cts: [llength $::macro_clock_pins] clock pins of $macros macros taken off their nets"
+if {$macros != 22} {
+  error "cts: expected 22 macros with clock pins, found $macros"
+}

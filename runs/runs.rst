@@ -1,0 +1,26 @@
+.. ----------------------------------------------------------------------
+.. runs.rst
+.. Layout and sign-off runs of kenitra_bvh
+.. ----------------------------------------------------------------------
+
+====
+Runs
+====
+
+The following table lists the runs that decided something. Slack is at
+the slow corner with the flow's constraints, except for sign-off, and
+hold at the fast corner after the tree.
+
+==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
+Date        Name                            Stage reached      WNS        TNS        Hold       Overflow            DRC    Area
+==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
+2026-12-23  01 placement, eight lanes       setup repair       +13.6 ps   0          ideal      .                   .      78,082 cells
+2026-12-23  02 placement, four lanes        setup repair       +16.9 ps   0          ideal      .                   .      25,361 um2
+2026-12-23  02 tree, macro pins on tree     clock tree         -50.0 ps   -2,635 ps  +2.1 ps    .                   .      25,602 um2
+2026-12-23  02 tree, macro buffers          clock tree         +13.1 ps   0          +10.0 ps   .                   .      25,602 um2
+2026-12-23  03 route, first                 detailed route     .          .          .          76 edges            327    .
+2026-12-23  03 route, macro pin access      final, GDS         +35.6 ps   0          +6.1 ps    0 (1 after repair)  0      26,298 um2
+2026-12-23  04 first whole sign-off         sign-off           +44.0 ps   0          +6.2 ps    .                   0      26,298 um2
+==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
+
+Area is the cell and macro area (macros 12,734 um2).

@@ -300,8 +300,8 @@ The outline is a 3:2 rectangle with the long edge north, sized for 52%
 utilization of standard cells and macros at the floorplan. The 22 macros
 cover 12,734 um2 (16 x 702.2, 2 x 280.9 and 4 x 234.1). With the plan's
 8,500 um2 of cells the core is (8,500 + 12,734) / 0.52 = 40,834 um2, about
-247 um by 165 um. The outline is recomputed from the first synthesis and
-fixed at RTL freeze.
+247 um by 165 um. The outline was recomputed from the synthesized netlist
+and is fixed at RTL freeze (section 9).
 
 8.2 Placement of the units
 --------------------------
@@ -346,8 +346,27 @@ Signals use M1 to M7. The power grid uses M1 and M2 rails, M5 and M6 straps
 that carry the block's supply pins. Static IR drop is held to 3% per rail. The
 macros account for 16 x 1.2 + 6 x 0.8 = 24 mW in the analysis.
 
-9 Implementation status
-=======================
+9 RTL freeze and outline
+========================
+
+The RTL is frozen at commit 5618bc7 (``LANES`` = 4), the RTL of the first
+whole sign-off run. A later change to the RTL needs a reason from a report,
+a review or a failing test, named in its commit.
+
+The outline for the frozen netlist is given in the following table. The flow
+prints the same derivation at every floorplan.
+
+=========================================  ==================
+Item                                       Value
+=========================================  ==================
+standard cells (64,229)                    10,238 um2
+scan flip-flops over plain ones (19,617)   1,430 um2
+macros (22)                                12,734 um2
+core needed at 52% utilization             46,928 um2
+core (rows and macro pins on 2.16 um)      267.84 x 177.12 um
+die (2.16 um margin)                       272.16 x 181.44 um
+utilization at the floorplan               51.4%
+=========================================  ==================
 
 The status of the implementation, the measured figures and the runs that
 produced them are kept in the README and the run records.

@@ -40,8 +40,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Outline from the synthesized area, until it is frozen here as DIE_AREA
-# and CORE_AREA
+# Outline frozen at RTL freeze: 52% utilization of the frozen netlist's
+# cells, scan twins and macros, 3:2 (flow/outline.tcl still prints the
+# derivation beside it)
+export DIE_AREA             = 0 0 272.160 181.440
+export CORE_AREA            = 2.160 2.160 270.000 179.280
 export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/outline.tcl
 export FOOTPRINT_TCL        = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scan_swap.tcl

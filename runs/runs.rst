@@ -14,6 +14,9 @@ hold at the fast corner after the tree.
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 Date        Name                            Stage reached      WNS        TNS        Hold       Overflow            DRC    Area
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
+2026-12-22  00 synthesis, eight lanes       synthesis          -72 ps     .          .          .                   .      90,374 cells
+2026-12-22  00 binned path smaller          synthesis          .          .          .          .                   .      70,953 cells
+2026-12-23  00 synthesis, four lanes        synthesis          .          .          .          .                   .      65,422 cells
 2026-12-23  01 placement, eight lanes       setup repair       +13.6 ps   0          ideal      .                   .      78,082 cells
 2026-12-23  02 placement, four lanes        setup repair       +16.9 ps   0          ideal      .                   .      25,361 um2
 2026-12-23  02 tree, macro pins on tree     clock tree         -50.0 ps   -2,635 ps  +2.1 ps    .                   .      25,602 um2

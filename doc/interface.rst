@@ -26,30 +26,30 @@ All ports are synchronous to ``clk``. There is no asynchronous input.
 The ports are listed in the following table. Budgets are the external input
 and output delays against the 943 ps period.
 
-==============  =====  =====  =====  =======  ==========================================
-Port            Dir    Width  Edge   Budget   Function
-==============  =====  =====  =====  =======  ==========================================
-``clk``         in     1      south  --       core clock, 943 ps (shift: 5 ns)
-``rst_n``       in     1      south  470 ps   reset, active low, synchronous
-``in_data``     in     256    north  377 ps   two records a beat, record 0 in bits 127:0
-``in_valid``    in     1      north  377 ps   input beat valid
-``in_ready``    out    1      north  377 ps   input beat accepted when both are high
-``out_data``    out    256    north  377 ps   one node a beat
-``out_valid``   out    1      north  377 ps   output beat valid
-``out_ready``   in     1      north  377 ps   output beat taken when both are high
-``reg_req``     in     1      south  470 ps   register request, held until acknowledged
-``reg_write``   in     1      south  470 ps   1 for a write, 0 for a read
-``reg_addr``    in     8      south  470 ps   byte address
-``reg_wdata``   in     32     south  470 ps   write data
-``reg_ack``     out    1      south  470 ps   one-cycle acknowledge
-``reg_rdata``   out    32     south  470 ps   read data, valid while ``reg_ack`` is high
-``scan_en``     in     1      south  470 ps   scan shift enable, clock-gate test enable
-``scan_in``     in     16     south  470 ps   scan chain inputs
-``scan_out``    out    16     south  470 ps   scan chain outputs
-``mbist_start`` in     1      south  470 ps   memory test request (level)
-``mbist_done``  out    1      south  470 ps   memory test finished
-``mbist_fail``  out    1      south  470 ps   memory test found a fault
-==============  =====  =====  =====  =======  ==========================================
+================  =====  =====  =====  =======  ==========================================
+Port              Dir    Width  Edge   Budget   Function
+================  =====  =====  =====  =======  ==========================================
+``clk``           in     1      south  --       core clock, 943 ps (shift: 5 ns)
+``rst_n``         in     1      south  470 ps   reset, active low, synchronous
+``in_data``       in     256    north  377 ps   two records a beat, record 0 in bits 127:0
+``in_valid``      in     1      north  377 ps   input beat valid
+``in_ready``      out    1      north  377 ps   input beat accepted when both are high
+``out_data``      out    256    north  377 ps   one node a beat
+``out_valid``     out    1      north  377 ps   output beat valid
+``out_ready``     in     1      north  377 ps   output beat taken when both are high
+``reg_req``       in     1      south  470 ps   register request, held until acknowledged
+``reg_write``     in     1      south  470 ps   1 for a write, 0 for a read
+``reg_addr``      in     8      south  470 ps   byte address
+``reg_wdata``     in     32     south  470 ps   write data
+``reg_ack``       out    1      south  470 ps   one-cycle acknowledge
+``reg_rdata``     out    32     south  470 ps   read data, valid while ``reg_ack`` is high
+``scan_en``       in     1      south  470 ps   scan shift enable, clock-gate test enable
+``scan_in``       in     16     south  470 ps   scan chain inputs
+``scan_out``      out    16     south  470 ps   scan chain outputs
+``mbist_start``   in     1      south  470 ps   memory test request (level)
+``mbist_done``    out    1      south  470 ps   memory test finished
+``mbist_fail``    out    1      south  470 ps   memory test found a fault
+================  =====  =====  =====  =======  ==========================================
 
 The north edge carries, from west to east, ``in_data[0]`` to
 ``in_data[255]``, ``in_valid``, ``in_ready``, ``out_data[0]`` to
@@ -126,18 +126,18 @@ cycle later, one access takes four cycles.
 Addresses are byte addresses of 32-bit registers. Any other address reads 0,
 and a write to it is acknowledged and ignored. Bits not listed read 0.
 
-=======  ============  ======  =========================================================
-Addr     Name          Access  Contents
-=======  ============  ======  =========================================================
-0x00     ``ID``        R       0x4B42_0100 plus ``LANES`` in bits 7:0 (0x4B42_0104 as built)
-0x04     ``CTRL``      W       bit 0 ``START``: write 1 to start a job; reads 0
-0x08     ``STATUS``    R/W1C   job and test status, below
-0x0C     ``JOB_COUNT`` R/W     bits 11:0, number of records of the next job (1 to 2,048)
-0x10     ``JOB_CYCLES`` R      bits 15:0, cycles of the running or last job
-0x14     ``SPLIT_MAX`` R       bits 7:0, worst split latency of the running or last job
-0x18     ``NODE_COUNT`` R      bits 11:0, nodes sent by the running or last job
-0x1C     ``MBIST``     R       memory test result, below
-=======  ============  ======  =========================================================
+=======  ==============  ======  ==============================================================
+Addr     Name            Access  Contents
+=======  ==============  ======  ==============================================================
+0x00     ``ID``          R       0x4B42_0100 plus ``LANES`` in bits 7:0 (0x4B42_0104 as built)
+0x04     ``CTRL``        W       bit 0 ``START``: write 1 to start a job; reads 0
+0x08     ``STATUS``      R/W1C   job and test status, below
+0x0C     ``JOB_COUNT``   R/W     bits 11:0, number of records of the next job (1 to 2,048)
+0x10     ``JOB_CYCLES``  R       bits 15:0, cycles of the running or last job
+0x14     ``SPLIT_MAX``   R       bits 7:0, worst split latency of the running or last job
+0x18     ``NODE_COUNT``  R       bits 11:0, nodes sent by the running or last job
+0x1C     ``MBIST``       R       memory test result, below
+=======  ==============  ======  ==============================================================
 
 The ``STATUS`` register holds the following bits. Writing 1 to an error bit
 clears it; writing 0 leaves it. ``BUSY``, ``DONE`` and the test bits ignore
@@ -339,14 +339,14 @@ job does.
 The first fault found is reported by macro number and word address. When two
 memories fail in the same cycle, the lower number is reported.
 
-=======  =================================================
-Number   Memory
-=======  =================================================
-0 to 15  record bank b, half h (number 2b+h; h = 0 holds record bits 63:0)
-16       binned task stack
-17       linear task queue
-18 to 21 node staging, slice 0 to 3 (node bits 63:0 to 255:192)
-=======  =================================================
+========  =====================================================================
+Number    Memory
+========  =====================================================================
+0 to 15   record bank b, half h (number 2b+h; h = 0 holds record bits 63:0)
+16        binned task stack
+17        linear task queue
+18 to 21  node staging, slice 0 to 3 (node bits 63:0 to 255:192)
+========  =====================================================================
 
 10 Scan
 =======

@@ -177,7 +177,8 @@ Signal                       Dir   Meaning
 ``rd_en``, ``rd_row[7:0]``   out   row read, to all banks
 ``side_bin``                 out   cycle t+3: row belongs to the binned path
 ``side_em``                  out   cycle t+3: row belongs to the emitter
-``side_first``, ``side_last``out   cycle t+3: first or last row of the range
+``side_first``               out   cycle t+3: first row of the range
+``side_last``                out   cycle t+3: last row of the range
 ``side_row[7:0]``            out   cycle t+3: the row
 ``side_task``                out   cycle t+3: the range's ``task_t``
 ===========================  ====  ================================================

@@ -267,13 +267,13 @@ has no asynchronous reset, so every reset in the block is synchronous.
 
 The timing modes are defined in the following table.
 
-========  ========  ==========================================  ======================
-Mode      Clock     Case analysis                               Checks
-========  ========  ==========================================  ======================
-func      943 ps    ``scan_en`` 0, collar selects at function    setup SS, hold SS, FF
-mbist     943 ps    ``scan_en`` 0, collar selects free           setup SS, hold SS, FF
-shift     5 ns      none, ``scan_en`` free with its input delay  hold SS and FF, setup
-========  ========  ==========================================  ======================
+========  ========  =============================================  ======================
+Mode      Clock     Case analysis                                  Checks
+========  ========  =============================================  ======================
+func      943 ps    ``scan_en`` 0, collar selects at function      setup SS, hold SS, FF
+mbist     943 ps    ``scan_en`` 0, collar selects free             setup SS, hold SS, FF
+shift     5 ns      none, ``scan_en`` free with its input delay    hold SS and FF, setup
+========  ========  =============================================  ======================
 
 ``scan_en`` is left free in ``shift``, so its own net, the shift paths and
 every gated register are timed. An ICG whose test enable is held at 1 passes

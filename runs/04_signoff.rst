@@ -3,9 +3,9 @@
 .. First whole sign-off of the routed block
 .. ----------------------------------------------------------------------
 
-======================
+=======================
 04 First whole sign-off
-======================
+=======================
 
 The routed four-lane block of run 03 was signed off in all three modes
 (``signoff run signoff/kenitra_bvh.toml --out build/signoff-full``). The

@@ -24,6 +24,7 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-23  03 route, first                 detailed route     .          .          .          76 edges            327    .
 2026-12-23  03 route, macro pin access      final, GDS         +35.6 ps   0          +6.1 ps    0 (1 after repair)  0      26,298 um2
 2026-12-23  04 first whole sign-off         sign-off           +44.0 ps   0          +6.2 ps    .                   0      26,298 um2
+2026-12-23  05 whole sign-off, recorded     sign-off           +44.0 ps   0          +6.2 ps    .                   0      26,298 um2
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2).

@@ -78,12 +78,14 @@ reset-sim-netlist: $(VT_MODELS)
 # through the layout flow's make, so it is called from the top Makefile.
 CLOCK_DB  ?= build/flow/4_1_cts.odb
 CLOCK_DIR ?= $(CHECKS_DIR)/clock
+CLOCK_SPEF_DIR ?=
 
 .PHONY: clock-report
 clock-report:
 	mkdir -p $(CLOCK_DIR)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report LOG_DIR=$(abspath $(CLOCK_DIR)) \
-	  CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_REPORT=$(abspath $(CLOCK_DIR))/clock_report.txt
+	  CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_REPORT=$(abspath $(CLOCK_DIR))/clock_report.txt \
+	  CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR)
 
 # ----------------------------------------------------------------------
 # Equivalence of a placed netlist with the RTL

@@ -36,6 +36,9 @@ if {[llength $banks] != 16 || [llength $queue] != 2 || [llength $staging] != 4} 
 # Macro pins sit on the left edge in R0. A pair faces its channel with
 # the left macro mirrored (MY) and the right one in R0.
 proc place_pair {west east x y offset} {
+  foreach inst [list $west $east] {
+    if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+  }
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
   place_macro -macro_name [$east getName] -location [list [expr {$x + $offset}] $y] -orientation R0 -exact
   $west setPlacementStatus FIRM
@@ -87,14 +90,46 @@ set queue [lsort -command {apply {{a b} {
 }}} $queue]
 set x [plan_snap_down [expr {$left + ($width - $queue_offset - $queue_width) / 2}] $site_width]
 set y [expr {$bottom + [plan_snap_down [expr {($height - $queue_height) / 2}] $grid]}]
-place_pair [lindex $queue 0] [lindex $queue 1] $x $y $queue_offset
+
+# A fakeregfile_128x64's M4 supply rails start 24 nm behind its signal
+# stubs, level with them, so a stub is reached only by a via from M5,
+# whose M4 end must stay clear of the rail. With the first M5 track
+# 6 nm inside the stubs' outer edge the router left over 300 shorts and
+# spacing faults at one such macro; its mirrored twin, with the track
+# 14 nm inside, routed clean. The pair moves along the site grid, and the
+# FIFO away from the stack, until the first track lies 12 to 18 nm
+# inside both macros' stubs. (M5's 48 nm pitch against the 54 nm site
+# puts some position within 6 nm of any aim.)
+set placed 0
+foreach extra {0 1 2 3 4 5 6 7} {
+  foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+    set offset [expr {$queue_offset + $extra * $site_width}]
+    place_pair [lindex $queue 0] [lindex $queue 1] [expr {$x + $step * $site_width}] $y $offset
+    set ok 1
+    foreach inst $queue {
+      set inside [first_track_inside $inst]
+      if {$inside < 0.012 - 1e-6 || $inside > 0.018 + 1e-6} { set ok 0 }
+    }
+    if {$ok} {
+      set placed 1
+      break
+    }
+  }
+  if {$placed} break
+}
+if {!$placed} {
+  error "macros: no position of the queue pair puts an M5 track 12 to 18 nm inside both macros' stubs"
+}
+foreach inst $queue {
+  puts [format "macros: %s first M5 track %.3f um inside its stubs" [$inst getName] [first_track_inside $inst]]
+}
 
 # Staging macros under the out_data pins, two pairs back to back, their
 # top within a grid step of the north edge and their east end in line
 # with the east column of banks
 lassign [plan_master_size fakeregfile_64x64] stage_width stage_height
 set stage_offset [plan_snap_up [expr {$stage_width + $::env(BANK_CHANNEL)}] $site_width]
-set pair_width   [plan_snap_up [expr {$stage_offset + $stage_width}] $site_width]
+set pair_width   [plan_snap_up [expr {$stage_offset + $stage_width + [plan_macro_gap]}] $site_width]
 set staging [lsort -dictionary [lmap inst $staging { $inst getName }]]
 set staging [lmap name $staging { $block findInst $name }]
 set x [expr {$left + $east_unit - 2 * $pair_width}]

@@ -45,12 +45,43 @@ proc plan_macro_grid {} {
   error "plan: rows and M4 tracks never meet"
 }
 
+# Least gap between macros side by side that are not abutted: one M4
+# pitch. Their M4 obstructions stand at the macro edges, and with a gap
+# of 20 nm the router's checker flagged the two as too close.
+proc plan_macro_gap {} {
+  return [plan_um [[[ord::get_db_tech] findLayer M4] getPitch]]
+}
+
 # A bank unit is two fakeram_256x64 facing each other across the channel.
-# Returns the offset of the high half and the unit's width.
+# Returns the offset of the high half and the unit's width, which leaves
+# at least the macro gap to the next unit with both on the site grid.
 proc plan_bank_unit {} {
   lassign [plan_site] site_width
   lassign [plan_master_size fakeram_256x64] width
   set high [plan_snap_up [expr {$width + $::env(BANK_CHANNEL)}] $site_width]
-  set unit [plan_snap_up [expr {$high + $width}] $site_width]
+  set unit [plan_snap_up [expr {$high + $width + [plan_macro_gap]}] $site_width]
   return [list $high $unit]
+}
+
+# Distance in um from the outer edge of a macro's signal stubs (the edge
+# that lies on the macro's edge) to the first M5 track inside them
+proc first_track_inside {inst} {
+  set block  [ord::get_db_block]
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+  set origin [lindex $tracks 0]
+  set pitch  [expr {[lindex $tracks 1] - $origin}]
+  set low  ""
+  set high ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {$low eq "" || [$box xMin] < $low} { set low [$box xMin] }
+    if {$high eq "" || [$box xMax] > $high} { set high [$box xMax] }
+  }
+  if {$low == [[$inst getBBox] xMin]} {
+    set track [expr {$origin + int(ceil(double($low - $origin) / $pitch)) * $pitch}]
+    return [plan_um [expr {$track - $low}]]
+  }
+  set track [expr {$origin + int(floor(double($high - $origin) / $pitch)) * $pitch}]
+  return [plan_um [expr {$high - $track}]]
 }

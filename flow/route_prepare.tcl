@@ -1,104 +1,50 @@
 # ----------------------------------------------------------------------
 # route_prepare.tcl
-# Macro pin access and spacing before global routing
+# Macro placement check and routing resources before global routing
 # ----------------------------------------------------------------------
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
-set grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-set tracks [$grid getGridX]
-set origin [lindex $tracks 0]
-set pitch  [expr {[lindex $tracks 1] - $origin}]
+source [file join [file dirname [info script]] plan.tcl]
 
-# The floorplan leaves macros FIRM, which odb will not move
-proc move_macro {inst shift} {
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $shift}] $y
-  $inst setPlacementStatus $status
-}
-
-# Span of a macro's signal stubs along x, and the macro edge they sit on
-proc stub_span {inst} {
-  set low  ""
-  set high ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    set box [$iterm getBBox]
-    if {$low eq "" || [$box xMin] < $low} { set low [$box xMin] }
-    if {$high eq "" || [$box xMax] > $high} { set high [$box xMax] }
-  }
-  set outer [expr {$low == [[$inst getBBox] xMin] ? $low : $high}]
-  list $low $high $outer
-}
-
-# Whether an M5 track crosses the stubs after a shift
-proc stubs_crossed {inst shift origin pitch} {
-  lassign [stub_span $inst] low high
-  set low  [expr {$low + $shift}]
-  set high [expr {$high + $shift}]
-  set track [expr {$origin + int(ceil(double($low - $origin) / $pitch)) * $pitch}]
-  expr {$track <= $high}
-}
-
+# The floorplan (macros.tcl) puts every macro on the site grid, with an
+# M5 track 12 to 18 nm inside the stubs of each fakeregfile_128x64 and
+# at least one M4 pitch between macros side by side that do not abut.
+# Both are checked here, before the router relies on them.
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core [$block getCoreArea]
 set macros [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set inst
 }]
-
-# ----------------------------------------------------------------------
-# Stub access on fakeregfile_128x64
-# ----------------------------------------------------------------------
-
-# Its M4 supply rails start 24 nm behind the signal stubs, level with
-# them, so a stub is reached only by a via from M5, and the via's M4
-# end must stay clear of the rail. With the M5 track 6 nm from the
-# macro edge the router left over 300 shorts and spacing faults at one
-# such macro; its mirrored twin, with the track 14 nm from the edge,
-# routed clean. Each such macro moves along x by less than a stub's
-# width to put the nearest track 14 nm from its edge.
-set track_offset [expr {round(0.014 * $dbu)}]
+set faults {}
 foreach inst $macros {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-  lassign [stub_span $inst] low high outer
-  set inward [expr {$outer == $low ? 1 : -1}]
-  set aim [expr {$outer + $inward * $track_offset}]
-  set below [expr {$origin + int(floor(double($aim - $origin) / $pitch)) * $pitch}]
-  set shift [expr {$below - $aim}]
-  if {abs($below + $pitch - $aim) < abs($shift)} { set shift [expr {$below + $pitch - $aim}] }
-  if {$shift == 0} continue
-  move_macro $inst $shift
-  puts [format "route: %s moved %+.3f um, M5 track 0.014 um inside its edge" [$inst getName] [expr {double($shift) / $dbu}]]
-}
-
-# ----------------------------------------------------------------------
-# Facing macros
-# ----------------------------------------------------------------------
-
-# Bank units abut with 20 nm between their macros, and the router's
-# checker flags the two M4 obstructions there. The macros are closed up
-# instead, the one moving whose stubs a track still crosses. Both are
-# black boxes without drawn metal.
-set wide [expr {round(0.048 * $dbu)}]
-foreach west $macros {
+  set x [lindex [$inst getLocation] 0]
+  if {($x - [$core xMin]) % $site_width} {
+    lappend faults "[$inst getName] is off the site grid at x [expr {double($x) / $dbu}] um"
+  }
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set inside [first_track_inside $inst]
+    if {$inside < 0.012 - 1e-6 || $inside > 0.018 + 1e-6} {
+      lappend faults [format "%s has its first M5 track %.3f um inside its stubs" [$inst getName] $inside]
+    }
+  }
   foreach east $macros {
-    if {$west eq $east} continue
-    set a [$west getBBox]
+    if {$east eq $inst} continue
+    set a [$inst getBBox]
     set b [$east getBBox]
     if {[$a yMax] <= [$b yMin] || [$a yMin] >= [$b yMax]} continue
     set gap [expr {[$b xMin] - [$a xMax]}]
-    if {$gap <= 0 || $gap >= $wide} continue
-    foreach {inst shift} [list $east [expr {-$gap}] $west $gap] {
-      if {[stubs_crossed $inst $shift $origin $pitch]} {
-        move_macro $inst $shift
-        puts [format "route: %s moved %+.3f um to abut %s" [$inst getName] [expr {double($shift) / $dbu}] \
-          [expr {$inst eq $west ? [$east getName] : [$west getName]}]]
-        break
-      }
+    if {$gap > 0 && $gap < $m4_pitch} {
+      lappend faults "[$inst getName] and [$east getName] stand [expr {double($gap) / $dbu}] um apart"
     }
   }
 }
+if {[llength $faults]} {
+  error "route: macro placement: [join $faults {; }]"
+}
+puts "route: [llength $macros] macros on the site grid, M5 tracks and gaps as planned"
 
 # ----------------------------------------------------------------------
 # Routing resources

@@ -137,7 +137,7 @@ signoff-early: $(FLOW_DIR)/3_6_place_repair_timing.odb
 # ======================================================================
 
 FINAL_DIR   := $(FLOW_DIR)/final
-CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/repair.sdc
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/port_clock.tcl flow/repair.sdc
 
 # The stock clock tree step reads the placement from before setup repair,
 # so the repaired database is put in its place first.

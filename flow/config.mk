@@ -107,6 +107,13 @@ export MACRO_CLOCK_LEAD       = 50 85
 export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_R
 export MACRO_CLOCK_REACH      = 80
 
+# A clock gate with port registers behind it is moved where its
+# registers' mean clock arrival at the slow corner lies more than this
+# many ps from that of all flip-flops; early gates get this buffer
+export PORT_CLOCK_SCENE       = slow
+export PORT_CLOCK_WINDOW      = 15
+export PORT_CLOCK_BUFFER      = BUFx4f_ASAP7_75t_R
+
 # Repair after the tree, once the port budgets follow it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_finish.tcl

@@ -198,10 +198,19 @@ signoff: $(FLOW_DIR)/6_final.odb
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	exit $$status
 
+# The clock report reads the final database with sign-off's extracted
+# parasitics, under the flow's corner names.
+CLOCK_FINAL_DIR := $(CHECKS_DIR)/clock_final
+
 signoff-checks: $(FLOW_DIR)/6_final.odb
 	status=0; \
-	$(MAKE) --no-print-directory -k scan-sim clock-report \
+	mkdir -p $(CLOCK_FINAL_DIR)/spef; \
+	ln -sfn $(abspath $(SIGNOFF_DIR))/parasitics/SS.spef $(CLOCK_FINAL_DIR)/spef/slow.spef; \
+	ln -sfn $(abspath $(SIGNOFF_DIR))/parasitics/FF.spef $(CLOCK_FINAL_DIR)/spef/fast.spef; \
+	$(MAKE) --no-print-directory -k scan-sim \
 	  reset-sim-netlist RESET_NETLIST=$(FINAL_DIR)/kenitra_bvh.v || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FLOW_DIR)/6_final.odb \
+	  CLOCK_SPEF_DIR=$(abspath $(CLOCK_FINAL_DIR))/spef CLOCK_DIR=$(CLOCK_FINAL_DIR) || status=1; \
 	python3 scripts/check_vt.py $(FINAL_DIR)/kenitra_bvh.def || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	exit $$status

@@ -354,5 +354,7 @@ Number    Memory
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``. While
 ``scan_en`` is high every chain shifts by one register a cycle, every clock
 gate is open, and every memory's enables are held off. Functional behaviour
-with ``scan_en`` high is undefined. The chain order, with each inverting
-register, is delivered with the layout.
+with ``scan_en`` high is undefined. ``scan_en`` changes only while ``clk``
+runs at the shift period of 5 ns, and is held low in functional and MBIST
+operation. The chain order, with each inverting register, is delivered with
+the layout.

@@ -190,11 +190,13 @@ layout-image: $(FLOW_DIR)/6_final.odb
 # Whole sign-off of the final views, then the project's own checks on
 # them. Every check runs; the target fails if any of them fails.
 SIGNOFF_DIR := build/signoff-full
+# --record after a change that moves the figures, to rewrite runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-checks
 signoff: $(FLOW_DIR)/6_final.odb
 	status=0; \
-	signoff run signoff/kenitra_bvh.toml --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/kenitra_bvh.toml --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	exit $$status
 

@@ -127,6 +127,13 @@ check-layout: $(FLOW_DIR)/3_6_place_repair_timing.odb
 	  --floorplan $(FLOW_DIR)/2_4_floorplan_pdn.def --config flow/config.mk \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 
+# The same checks on the routed layout, wires included
+.PHONY: check-layout-final
+check-layout-final: $(FLOW_DIR)/6_final.odb
+	python3 scripts/check_layout.py --def $(FINAL_DIR)/kenitra_bvh.def \
+	  --floorplan $(FLOW_DIR)/2_4_floorplan_pdn.def --config flow/config.mk \
+	  --chains $(FLOW_DIR)/scan_chains.txt
+
 # Constraints and taps before routing
 .PHONY: signoff-early
 signoff-early: $(FLOW_DIR)/3_6_place_repair_timing.odb
@@ -215,6 +222,7 @@ signoff-checks: $(FLOW_DIR)/6_final.odb
 	  CLOCK_SPEF_DIR=$(abspath $(CLOCK_FINAL_DIR))/spef CLOCK_DIR=$(CLOCK_FINAL_DIR) || status=1; \
 	python3 scripts/check_vt.py $(FINAL_DIR)/kenitra_bvh.def || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory check-layout-final || status=1; \
 	exit $$status
 
 .PHONY: clean-flow

@@ -383,7 +383,12 @@ class Def:
                     raise ValueError
                 segment[2] += 1
                 at = end
-            elif word in ("RECT", "VIRTUAL", "TAPER"):
+            elif word == "RECT":
+                # A patch: RECT ( dx1 dy1 dx2 dy2 ) from the last point
+                if words[at + 1] != "(" or words[at + 6] != ")":
+                    raise ValueError
+                at += 7
+            elif word in ("VIRTUAL", "TAPER"):
                 at += 1
             elif word == "TAPERRULE":
                 at += 2
@@ -446,12 +451,13 @@ def check_floorplan(report, design, floorplan, masters, sites, settings):
               if masters[c["master"]]["class"].startswith("BLOCK")}
     macro_boxes = {name: box_of(c, masters, units) for name, c in macros.items()}
 
-    # Utilization: cells and macros over the core, taps left out
+    # Utilization: cells and macros over the core, taps, fill and
+    # decap (class CORE SPACER) left out
     def cell_area(components):
         total = 0.0
         for component in components.values():
             master = masters[component["master"]]
-            if component["master"].startswith("TAPCELL"):
+            if component["master"].startswith("TAPCELL") or master["class"] == "CORE SPACER":
                 continue
             total += master["size"][0] * master["size"][1]
         return total
@@ -461,14 +467,15 @@ def check_floorplan(report, design, floorplan, masters, sites, settings):
     bank_width = masters["fakeram_256x64"]["size"][0]
     channel = float(setting(settings, "BANK_CHANNEL"))
     high = math.ceil((bank_width + channel) / site_width - 1e-6) * site_width
-    unit = math.ceil((high + bank_width) / site_width - 1e-6) * site_width
+    # Units leave one M4 pitch (48 nm) to the next, as the floorplan does
+    unit = math.ceil((high + bank_width + 0.048) / site_width - 1e-6) * site_width
     south_row = 4 * unit + float(setting(settings, "SOUTH_GAP"))
     step = 2.16
     by_row = (core[2] - core[0]) - south_row < 1.5 * step + 1e-3
     report.check(planned <= 0.525 and (planned >= 0.50 or by_row),
                  f"utilization at the floorplan {100 * planned:.1f}% (52% target; "
                  f"{'south row sets the width' if by_row else 'area sets the outline'})")
-    report.check(placed < 0.70, f"utilization after placement {100 * placed:.1f}% (cells and macros, no taps)")
+    report.check(placed < 0.70, f"utilization of this layout {100 * placed:.1f}% (cells and macros, no taps, fill or decap)")
 
     # Macros: orientation, grid, inside the core, no overlap
     report.check(len(macros) == 22, f"{len(macros)} macros placed (22 expected)")
@@ -724,7 +731,7 @@ def check_scan(report, design, masters, chains, count):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
+    parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan with its grid")
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
     parser.add_argument("--chains", required=True, help="scan chain order")

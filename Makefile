@@ -194,6 +194,31 @@ layout-image: $(FLOW_DIR)/6_final.odb
 	  RUN_LOG_NAME_STEM=layout_image IMAGE_DEF=$(CURDIR)/$(FINAL_DIR)/kenitra_bvh.def \
 	  IMAGE_FILE=$(CURDIR)/doc/layout.png IMAGE_WIDTH=800
 
+# Hand-off views of the routed block for integration: GDS, abstract LEF,
+# a timing model at each corner, netlist, extracted parasitics, each
+# mode's constraints with every figure resolved, and the scan order.
+HANDOFF_DIR   := build/handoff
+HANDOFF_VIEWS := slow fast func shift mbist
+
+.PHONY: handoff
+handoff: $(addprefix $(HANDOFF_DIR)/views/,$(HANDOFF_VIEWS))
+	cp $(FINAL_DIR)/kenitra_bvh.gds $(FINAL_DIR)/kenitra_bvh.v $(HANDOFF_DIR)/
+	cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF_DIR)/kenitra_bvh.spef
+	cp $(FLOW_DIR)/scan_chains.txt $(HANDOFF_DIR)/kenitra_bvh_scan_chains.txt
+	ls -l $(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/stamp.sha: $(FLOW_DIR)/6_final.odb flow/handoff.tcl flow/handoff.sdc $(CONSTRAINTS) FORCE
+	$(content_stamp)
+
+# One session for each corner or mode
+$(HANDOFF_DIR)/views/%: $(HANDOFF_DIR)/stamp.sha
+	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/logs
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$* \
+	  LOG_DIR=$(abspath $(HANDOFF_DIR))/logs HANDOFF_VIEW=$* HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	  HANDOFF_DB=$(abspath $(FLOW_DIR)/6_final.odb) HANDOFF_SPEF=$(abspath $(ORFS_RESULTS)/6_final.spef) \
+	  HANDOFF_SDC=flow/handoff.sdc
+	touch $@
+
 # Whole sign-off of the final views, then the project's own checks on
 # them. Every check runs; the target fails if any of them fails.
 SIGNOFF_DIR := build/signoff-full

@@ -332,7 +332,10 @@ The eight lane buses, 128 bits each, run from the bank channels to the merge
 tree in one registered cycle, over the macros on M5 to M7. The write bus from
 the ingest to the banks has one register stage in the centre. Macros keep R0
 or MY, sit on the placement grid, have halos, and leave no channel under
-14 um, since rows there get no taps.
+14 um, since rows there get no taps. Macros side by side that do not abut
+leave at least one M4 pitch (48 nm) between them, and the queue macros sit
+where an M5 track lies 12 to 18 nm inside their pin stubs, which the router
+needs to reach them.
 
 8.3 Pins and power
 ------------------

@@ -25,6 +25,10 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-23  03 route, macro pin access      final, GDS         +35.6 ps   0          +6.1 ps    0 (1 after repair)  0      26,298 um2
 2026-12-23  04 first whole sign-off         sign-off           +44.0 ps   0          +6.2 ps    .                   0      26,298 um2
 2026-12-23  05 whole sign-off, recorded     sign-off           +44.0 ps   0          +6.2 ps    .                   0      26,298 um2
+2026-12-23  06 make signoff, clean clone    sign-off           +44.0 ps   0          +6.2 ps    .                   0      26,298 um2
+2026-12-23  07 port gates, old floorplan    clock tree         +25.2 ps   0          +9.9 ps    .                   .      .
+2026-12-23  07 macros on the site grid      final, GDS         +29.8 ps   0          +6.1 ps    3 tracks, 3 edges   0      26,428 um2
+2026-12-23  08 make signoff, clean clone    sign-off           +41.8 ps   0          +6.2 ps    .                   0      26,428 um2
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2).

@@ -44,7 +44,8 @@ stub's width to put the track 14 nm inside its edge, and closes the
 20 nm gaps between facing macros, moving the one whose stubs a track
 still crosses. Both macros are black boxes, and their rails stay under
 the grid's vias. The floorplan script should place them so in the first
-place; until then the macros stand up to 20 nm off the site grid.
+place; until then the macros stand up to 20 nm off the site grid (done in
+run 07: the floorplan places them so, and the hook only checks).
 
 The same hook lowers the layer adjustment of the platform (a quarter of
 each layer) to 0.16, with 0.10 on M4 and none on M6.

@@ -85,3 +85,22 @@ problem, and its result happened to be much better balanced; the script
 stays as a guard for the next change. The timing part of the sign-off
 (slack, electrical, parasitics, corners) passed on that layout before it
 was stopped for the whole run of commit ceb4aad (run 08).
+
+3 Checks seen to fail
+=====================
+
+Both new checks were run once on the old floorplan's layout and failed
+there. The routing hook's macro check, on the tree database of the port
+script's run on the old floorplan::
+
+    route: macro placement: u_bank0.u_ram_hi.u_macro and u_bank1.u_ram_lo.u_macro stand 0.02 um apart;
+    u_bank6.u_ram_hi.u_macro and u_bank7.u_ram_lo.u_macro stand 0.02 um apart;
+    u_node_asm.g_slice\[1\].u_ram.u_macro and u_node_asm.g_slice\[2\].u_ram.u_macro stand 0.01 um apart;
+    u_queue.u_fifo_ram.u_macro has its first M5 track 0.006 um inside its stubs
+
+The layout checks on the routed DEF of run 06, where the routing hook had
+moved the four macros::
+
+    FAIL  macros on the site and row grid: ['u_bank1.u_ram_lo.u_macro', 'u_bank6.u_ram_hi.u_macro',
+          'u_node_asm.g_slice\\[1\\].u_ram.u_macro', 'u_queue.u_fifo_ram.u_macro']
+    FAIL  no channel under 14 um; seams are blocked and rowless: ['u_node_asm.g_slice\\[1\\].u_ram.u_macro / core: 0.08 um']

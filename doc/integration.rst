@@ -84,8 +84,9 @@ Minimum delays are 0 ps. The top's registers that talk to the block
 should be clocked close to the block's mean arrival, that is, the top's
 tree should reach the block's ``clk`` pin about that insertion delay ahead
 of its own registers on these paths; the timing models express this as
-hold requirements of about 220 ps at SS on the inputs and clock-to-output
-delays of about 500 ps. The block was signed off with driving cells
+hold requirements of 175 to 257 ps on the inputs and clock-to-output
+delays of 445 to 633 ps at the smallest load, both at SS (run 08's
+models). The block was signed off with driving cells
 ``BUFx4_ASAP7_75t_R`` on every input and loads of 3 fF (north) and 8 fF
 (south) on the outputs.
 
@@ -96,9 +97,10 @@ delays of about 500 ps. The block was signed off with driving cells
 series; the minimum reset is one cycle (interface document, section
 Reset timing). The block has no asynchronous reset.
 
-The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,226 or
-1,227 flip-flops each (interface document, section Scan). ``scan_en`` changes only while ``clk`` runs at the
-5 ns shift period and is held low in function and memory test. Every
+The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` (interface
+document, section Scan), 1,226 or 1,227 flip-flops each in run 08.
+``scan_en`` changes only while ``clk`` runs at the 5 ns shift period and
+is held low in function and memory test. Every
 scan flip-flop drives its inverted output into the chain; the chain
 order file marks each register whose value the chain carries inverted.
 Chains were flushed through the final netlist by the project's scan shift

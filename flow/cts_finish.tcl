@@ -261,13 +261,16 @@ foreach hookup $hookups {
       if {$miss == 0.0} break
     }
 
-    # The best try stands where none met the range
+    # The best try stands where none met the range, and is reported
+    # even where it is the last one
     if {$best_net ne [$input getNet]} {
       dict incr taken [[$input getNet] getName] -1
       $input disconnect
       $input connect $best_net
       dict incr taken [$best_net getName]
       estimate_parasitics -placement
+    }
+    if {$best_miss > 0.0} {
       puts [format "cts: kept %-40s on %-24s %5.1f ps outside the range" [$inst getName] [$best_net getName] $best_miss]
     }
   }

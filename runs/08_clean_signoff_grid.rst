@@ -74,3 +74,23 @@ The layout checks on the routed DEF (``make check-layout-final``, commit
 4cac692, which adds only that target and the parser for routed wiring)
 were run afterwards on the same build: all 24 passed, utilization 55.3%
 without fill and decap, signal wires on M2 to M7 only.
+
+3 Macro clock hookup at the estimate
+====================================
+
+The tree step reported a macro whose clock lead stayed outside its aim
+of 50 to 85 ps at FF only where the best try moved the macro's buffer to
+another net. Reported for every such macro (commit 1944cdd, which
+changes only that message; a rebuild gave the same final DEF and netlist
+as run 08), the log shows five::
+
+    cts: kept u_bank3.u_ram_hi.u_macro                 on clknet_3_0__f_clk         16.2 ps outside the range
+    cts: kept u_bank5.u_ram_lo.u_macro                 on clknet_3_5__f_clk          0.5 ps outside the range
+    cts: kept u_node_asm.g_slice\[3\].u_ram.u_macro    on clknet_3_6__f_clk         15.0 ps outside the range
+    cts: kept u_bank4.u_ram_lo.u_macro                 on clknet_3_5__f_clk          3.2 ps outside the range
+    cts: kept u_queue.u_fifo_ram.u_macro               on clknet_leaf_4_clk          1.1 ps outside the range
+
+These are leads in the placement estimate with M5's wire values. With
+the extracted parasitics of the routed block the clock report gives every
+macro 45.9 ps or more at FF (bank 3 high half 59.9 ps, node staging slice
+3 write clock 45.9 ps), and hold passes at FF in every mode at sign-off.

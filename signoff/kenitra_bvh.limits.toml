@@ -74,3 +74,8 @@ max    = 40
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max    = 6000
+
+# Outline fixed at RTL freeze: 272.16 um by 181.44 um
+[[goal]]
+figure = "die_area_um2"
+max    = 49381

@@ -222,8 +222,18 @@ module bvh_linear_emit
   run_t                 run_entry;
   run_t                 run_next;
 
-  assign run_pop  = ~run_segment_valid & (run_count != 6'd0);
-  assign run_next = run_view[run_head];
+  assign run_pop = ~run_segment_valid & (run_count != 6'd0);
+
+  // Head entry selected by compare, because run_head is wider than the
+  // queue and an indexed read past its end is undefined.
+  always_comb begin
+    run_next = '0;
+    for (int i = 0; i < RUN_DEPTH; i++) begin
+      if (run_head == 6'(i)) begin
+        run_next = run_view[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -599,6 +609,7 @@ module bvh_linear_emit
   // ------------------------------------------------------------------
 
   item_t [ITEM_DEPTH-1:0] item_q;
+  item_t [ITEM_DEPTH-1:0] item_shift;
   logic [2:0]             item_count;
   logic [1:0]             take;
   logic [2:0]             item_left;
@@ -622,10 +633,22 @@ module bvh_linear_emit
     end
   end
 
+  // Entry i moved down by take, with every source index in range
+  always_comb begin
+    for (int i = 0; i < ITEM_DEPTH; i++) begin
+      item_shift[i] = item_q[i];
+      for (int step = 1; i + step < ITEM_DEPTH; step++) begin
+        if (int'(take) == step) begin
+          item_shift[i] = item_q[i + step];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < ITEM_DEPTH; i++) begin
       if (i + int'(take) < ITEM_DEPTH && 3'(i) < item_left) begin
-        item_q[i] <= item_q[i + int'(take)];
+        item_q[i] <= item_shift[i];
       end else if (collect_out && 3'(i) == item_left) begin
         item_q[i] <= collect;
       end

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # pins.tcl
-# Stream pins north in order, all others south
+# Signal pins on their edges, in the pin order file's order
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] plan.tcl]
@@ -13,22 +13,28 @@ set die_top    [plan_um [$die yMax]]
 set core_left  [plan_um [$core xMin]]
 set core_right [plan_um [$core xMax]]
 
-# The stream interconnect's order, west to east
+# Port order of each edge, west to east
 set north {}
-for {set bit 0} {$bit < 256} {incr bit} { lappend north "in_data\[$bit\]" }
-lappend north in_valid in_ready
-for {set bit 0} {$bit < 256} {incr bit} { lappend north "out_data\[$bit\]" }
-lappend north out_valid out_ready
-
-# Register port west of the clock, test ports east of it
 set south {}
-for {set bit 0} {$bit < 8} {incr bit} { lappend south "reg_addr\[$bit\]" }
-for {set bit 0} {$bit < 32} {incr bit} { lappend south "reg_wdata\[$bit\]" }
-lappend south reg_write reg_req reg_ack
-for {set bit 0} {$bit < 32} {incr bit} { lappend south "reg_rdata\[$bit\]" }
-lappend south rst_n clk scan_en
-for {set bit 0} {$bit < 16} {incr bit} { lappend south "scan_in\[$bit\]" "scan_out\[$bit\]" }
-lappend south mbist_start mbist_done mbist_fail
+set order_file [file join [file dirname [info script]] pin_order.txt]
+set handle [open $order_file]
+set number 0
+foreach line [split [read $handle] "\n"] {
+  incr number
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {![regexp {^(north|south)\s+(\S+)$} $line -> edge port]} {
+    error "pins: $order_file:$number: unparsed line: $line"
+  }
+  if {$port in $north || $port in $south} {
+    error "pins: $order_file:$number: $port listed twice"
+  }
+  if {[$block findBTerm $port] eq "NULL"} {
+    error "pins: $order_file:$number: no port $port"
+  }
+  lappend $edge $port
+}
+close $handle
 
 # Every port goes on exactly one edge
 set placed [concat $north $south]

@@ -356,5 +356,7 @@ The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``. While
 gate is open, and every memory's enables are held off. Functional behaviour
 with ``scan_en`` high is undefined. ``scan_en`` changes only while ``clk``
 runs at the shift period of 5 ns, and is held low in functional and MBIST
-operation. The chain order, with each inverting register, is delivered with
+operation. Each change of ``scan_en`` falls between two rising edges of
+``clk`` 5 ns apart, and ``clk`` runs at 5 ns for one further period on each
+side, during which ``scan_en`` holds. The chain order, with each inverting register, is delivered with
 the layout.

@@ -25,7 +25,19 @@ def plain_name(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
+def port_index(path, number, kind, name):
+    match = PORT.match(name)
+    if not match or match.group(1) != "scan_" + kind:
+        raise ScanError(f"{path}:{number}: {kind} names no {kind} port: {name}")
+    return int(match.group(2))
+
+
+def new_chain():
+    return {"in": None, "out": None, "inverted": None, "flops": [], "table": None}
+
+
 def read_chains(path):
+    """Chains of an order file, with the chain table where the file has one."""
     chains = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -33,25 +45,47 @@ def read_chains(path):
             if not text or text.startswith("#"):
                 continue
             words = text.split()
+            if words[0] == "chain":
+                if len(words) != 6 or not all(word.isdigit() for word in words[1:2] + words[4:]):
+                    raise ScanError(f"{path}:{number}: unparsed line: {text}")
+                chain = chains.setdefault(int(words[1]), new_chain())
+                if chain["table"] is not None:
+                    raise ScanError(f"{path}:{number}: chain {words[1]} is listed twice")
+                chain["table"] = {"in": port_index(path, number, "in", words[2]),
+                                  "out": port_index(path, number, "out", words[3]),
+                                  "length": int(words[4]), "inverting": int(words[5])}
+                continue
             if len(words) != 4 or not words[0].isdigit() or words[2] not in ("0", "1"):
                 raise ScanError(f"{path}:{number}: unparsed line: {text}")
-            chain = chains.setdefault(int(words[0]), {"in": None, "out": None, "inverted": None, "flops": []})
+            chain = chains.setdefault(int(words[0]), new_chain())
             if words[1] in ("in", "out"):
-                match = PORT.match(words[3])
-                if not match or match.group(1) != "scan_" + words[1]:
-                    raise ScanError(f"{path}:{number}: {words[1]} names no {words[1]} port: {words[3]}")
-                chain[words[1]] = int(match.group(2))
+                chain[words[1]] = port_index(path, number, words[1], words[3])
                 if words[1] == "out":
                     chain["inverted"] = int(words[2])
             elif words[1].isdigit() and int(words[1]) == len(chain["flops"]):
                 chain["flops"].append((plain_name(words[3]), int(words[2])))
             else:
                 raise ScanError(f"{path}:{number}: position out of order: {text}")
+
+    tables = [index for index, chain in chains.items() if chain["table"] is not None]
+    if tables and len(tables) != len(chains):
+        raise ScanError(f"{path}: the chain table lists {len(tables)} of {len(chains)} chains")
     for index, chain in sorted(chains.items()):
         if chain["in"] is None or chain["out"] is None:
             raise ScanError(f"{path}: chain {index} lacks its in or out line")
         if not chain["flops"]:
             raise ScanError(f"{path}: chain {index} is empty")
+        table = chain["table"]
+        if table is None:
+            continue
+        if (table["in"], table["out"], table["length"]) != (chain["in"], chain["out"], len(chain["flops"])):
+            raise ScanError(f"{path}: chain {index}: the table gives scan_in[{table['in']}] to "
+                            f"scan_out[{table['out']}] with {table['length']} flops, the order "
+                            f"scan_in[{chain['in']}] to scan_out[{chain['out']}] with {len(chain['flops'])}")
+        # Every flop inverts, so the stages beyond them are inverters
+        if table["inverting"] < table["length"] or table["inverting"] % 2 != chain["inverted"]:
+            raise ScanError(f"{path}: chain {index}: {table['inverting']} inverting stages do not "
+                            f"give scan_out inverted {chain['inverted']} over {table['length']} flops")
     return chains
 
 
@@ -135,6 +169,7 @@ module scan_shift_tb;
   localparam int READ_GAP = 7;
 
   logic             clk = 1'b0;
+  logic             scan_en = 1'b0;
   logic [PORTS-1:0] scan_in = '0;
   logic [PORTS-1:0] scan_out;
   logic             in_ready;
@@ -145,8 +180,20 @@ module scan_shift_tb;
   logic             mbist_done;
   logic             mbist_fail;
 
-  // Shift clock, 200 MHz
-  always #2.5 clk = ~clk;
+  // Shift clock, 200 MHz. Only +scan_en_fault stops it or runs it at the
+  // core period, to show that the scan_en check below catches either.
+  localparam real SHIFT_PERIOD = 5.0;
+  localparam real CORE_PERIOD  = 0.943;
+
+  real period  = SHIFT_PERIOD;
+  bit  running = 1'b1;
+
+  always begin
+    #(period / 2.0);
+    if (running) begin
+      clk = ~clk;
+    end
+  end
 
   kenitra_bvh dut (
     .clk         (clk),
@@ -163,7 +210,7 @@ module scan_shift_tb;
     .reg_wdata   (32'd0),
     .reg_ack     (reg_ack),
     .reg_rdata   (reg_rdata),
-    .scan_en     (1'b1),
+    .scan_en     (scan_en),
     .scan_in     (scan_in),
     .scan_out    (scan_out),
     .mbist_start (1'b0),
@@ -296,15 +343,86 @@ TAIL = """\
   endtask
 
   // ====================================================================
+  // scan_en protocol
+  // ====================================================================
+
+  // The flow's repair gives scan_en five core periods of setup, which is
+  // sound only while scan_en changes under the shift clock. Every change
+  // must fall strictly between two rising edges of clk one shift period
+  // apart, with one more shift period of clk on each side in which
+  // scan_en holds.
+  localparam real TOLERANCE = 0.002;
+
+  real rise [2]   = '{-1.0, -1.0};
+  real changed_at = -1.0;
+  int  after      = 2;
+  int  changes    = 0;
+
+  function automatic bit shift_period(input real gap);
+    return gap > SHIFT_PERIOD - TOLERANCE && gap < SHIFT_PERIOD + TOLERANCE;
+  endfunction
+
+  always @(posedge clk) begin
+    if (after < 2) begin
+      assert ($realtime != changed_at)
+        else fail($sformatf("scan_en changes at %0.3f ns on a rising edge of clk", changed_at), 1'b1);
+      assert (shift_period($realtime - rise[0]))
+        else fail($sformatf("scan_en changes at %0.3f ns, and clk rises at %0.3f and %0.3f ns, not one shift period apart",
+                            changed_at, rise[0], $realtime), 1'b1);
+      after++;
+      if (after == 2) begin
+        changes++;
+      end
+    end
+    rise[1] = rise[0];
+    rise[0] = $realtime;
+  end
+
+  always @(scan_en) begin
+    assert (after == 2)
+      else fail($sformatf("scan_en changes at %0.3f ns and again at %0.3f ns, within one shift period of clk",
+                          changed_at, $realtime), 1'b1);
+    assert ($realtime != rise[0])
+      else fail($sformatf("scan_en changes at %0.3f ns on a rising edge of clk", $realtime), 1'b1);
+    assert (rise[1] >= 0.0 && shift_period(rise[0] - rise[1]))
+      else fail($sformatf("scan_en changes at %0.3f ns after clk rises at %0.3f and %0.3f ns, not one shift period apart",
+                          $realtime, rise[1], rise[0]), 1'b1);
+    changed_at = $realtime;
+    after      = 0;
+  end
+
+  // ====================================================================
   // Shift
   // ====================================================================
 
+  // Cycles of clk with scan_en low before and after the shift
+  localparam int CAPTURES = 3;
+
   initial begin
+    string fault;
+    if (!$value$plusargs("scan_en_fault=%s", fault)) begin
+      fault = "none";
+    end
+    if (fault != "none" && fault != "core" && fault != "stopped") begin
+      fail($sformatf("+scan_en_fault=%s is neither core nor stopped", fault), 1'b1);
+      $finish;
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       measured[chain]   = 0;
       mismatches[chain] = 0;
     end
-    @(negedge clk);
+
+    // scan_en rises on a falling edge of clk
+    repeat (CAPTURES) @(negedge clk);
+    if (fault == "stopped") begin
+      running = 1'b0;
+      #(2.2 * SHIFT_PERIOD);
+    end
+    scan_en = 1'b1;
+    if (fault == "stopped") begin
+      #(2.2 * SHIFT_PERIOD);
+      running = 1'b1;
+    end
 
     for (int shift = 0; shift < SHIFTS; shift++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -317,6 +435,20 @@ TAIL = """\
       if (shift <= SNAPSHOT && SNAPSHOT - shift < READS * READ_GAP && (SNAPSHOT - shift) % READ_GAP == 0) begin
         check_cells(shift);
       end
+    end
+
+    // scan_en falls half a shift period after the last shift
+    if (fault == "core") begin
+      period = CORE_PERIOD;
+      repeat (CAPTURES) @(negedge clk);
+    end
+    scan_en = 1'b0;
+    repeat (CAPTURES) @(negedge clk);
+    if (after < 2) begin
+      fail($sformatf("scan_en changes at %0.3f ns with fewer than two rising edges of clk after it", changed_at), 1'b1);
+    end
+    if (changes != 2) begin
+      fail($sformatf("%0d changes of scan_en checked, the stimulus makes 2", changes), 1'b1);
     end
 
     // Results by chain
@@ -337,7 +469,8 @@ TAIL = """\
     end
 
     if (errors == 0) begin
-      $display("SCAN PASS: %0d chains, %0d flops, %0d shifts", CHAINS, FLOPS, SHIFTS);
+      $display("SCAN PASS: %0d chains, %0d flops, %0d shifts, %0d changes of scan_en at the shift period",
+               CHAINS, FLOPS, SHIFTS, changes);
     end else begin
       $display("SCAN FAIL: %0d errors", errors);
     end

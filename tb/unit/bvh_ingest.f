@@ -1,0 +1,1 @@
+tb/unit/bvh_ingest_tb.sv

@@ -1,0 +1,1 @@
+tb/unit/mbist_collar_tb.sv

@@ -1777,15 +1777,111 @@ module kenitra_bvh_tb;
     print_split_figure();
   endtask
 
-  // Stuck-at faults found with their macro number and address. The
-  // model path is matched at its end; a flattened netlist may join the
-  // levels with '/', so that spelling is tried when the first finds
+  // Macro map table: every macro with its controller, macro number and
+  // depth, as the specification and the interface give them
+  localparam int MAP_MACROS = 22;
+
+  string map_instance   [MAP_MACROS];
+  string map_controller [MAP_MACROS];
+  int    map_number     [MAP_MACROS];
+  int    map_depth      [MAP_MACROS];
+  bit    map_faulted    [MAP_MACROS];
+  int    map_rows = 0;
+
+  task automatic load_map();
+    string path;
+    string line;
+    string macro_path;
+    string kit_cell;
+    string controller;
+    string collar;
+    int    number;
+    int    depth;
+    int    handle;
+    int    first;
+    path   = "tests/cases/bist_map.txt";
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"map table missing: ", path});
+      finish_run();
+    end
+    map_rows = 0;
+    while ($fgets(line, handle) > 0) begin
+      first = 0;
+      while (first < line.len() && (line[first] == " " || line[first] == "\t")) begin
+        first++;
+      end
+      if (first >= line.len() || line[first] == "#" || line[first] == "\n" || line[first] == "\r") begin
+        continue;
+      end
+      if ($sscanf(line, "%s %s %s %s %d %d", macro_path, kit_cell, controller, collar, number, depth) != 6) begin
+        fail({"map table: unparsed row: ", line});
+        continue;
+      end
+      if (map_rows == MAP_MACROS) begin
+        fail($sformatf("map table: more than %0d rows", MAP_MACROS));
+        break;
+      end
+      map_instance[map_rows]   = macro_path;
+      map_controller[map_rows] = controller;
+      map_number[map_rows]     = number;
+      map_depth[map_rows]      = depth;
+      map_faulted[map_rows]    = 1'b0;
+      map_rows++;
+    end
+    $fclose(handle);
+    if (map_rows != MAP_MACROS) begin
+      fail($sformatf("map table: %0d rows, %0d macros expected", map_rows, MAP_MACROS));
+      finish_run();
+    end
+  endtask
+
+  function automatic int map_row(input string macro_path);
+    for (int i = 0; i < map_rows; i++) begin
+      if (map_instance[i] == macro_path) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Every controller and depth of the map needs a faulted macro
+  task automatic check_map_coverage();
+    bit covered;
+    for (int i = 0; i < map_rows; i++) begin
+      covered = 1'b0;
+      for (int j = 0; j < map_rows; j++) begin
+        if (map_faulted[j] && map_controller[j] == map_controller[i] && map_depth[j] == map_depth[i]) begin
+          covered = 1'b1;
+        end
+      end
+      if (!covered) begin
+        fail($sformatf("no fault run covers %s with %0d words (%s)", map_controller[i], map_depth[i], map_instance[i]));
+      end
+    end
+  endtask
+
+  // Stuck-at faults found with the map's macro number and their address.
+  // The model path is matched at its end; a flattened netlist may join
+  // the levels with '/', so that spelling is tried when the first finds
   // nothing.
-  task automatic mbist_with_fault(input string path, input int macro_number, input int address,
-                                  input int bit_number, input bit value);
+  task automatic mbist_with_fault(input string path, input int address, input int bit_number, input bit value);
     int    start_edge;
     int    done_edge;
+    int    row;
+    int    macro_number;
     string spelling;
+    row = map_row(path);
+    if (row < 0) begin
+      fail({"fault run on a macro that the map table lacks: ", path});
+      return;
+    end
+    if (address >= map_depth[row]) begin
+      fail($sformatf("fault address %0d beyond the %0d words of %s", address, map_depth[row], path));
+      return;
+    end
+    macro_number     = map_number[row];
+    map_faulted[row] = 1'b1;
     for (int attempt = 0; attempt < 2; attempt++) begin
       spelling = path;
       if (attempt == 1) begin
@@ -1810,21 +1906,26 @@ module kenitra_bvh_tb;
       if (mbist_fail || attempt == 1) begin
         check_mbist_result(1'b1, macro_number, address,
                            $sformatf("fault in %s word %0d bit %0d stuck at %b", spelling, address, bit_number, value));
-        $display("fault in %s word %0d: macro %0d found in %0d cycles", spelling, address, macro_number, done_edge - start_edge);
+        $display("fault in %s word %0d: macro %0d (%s) found in %0d cycles", spelling, address, macro_number,
+                 map_controller[row], done_edge - start_edge);
         break;
       end
       $display("no fault found with model path %s, trying another spelling", spelling);
     end
   endtask
 
+  // One macro of each controller and depth: 64 and 128 words on the
+  // queue controller, 256 on the bank controller
   task automatic test_mbist_fault();
     int start_edge;
     int done_edge;
     mbist_allowed = 1'b1;
     begin_test(22000);
-    mbist_with_fault("u_node_asm.g_slice[2].u_ram.u_macro", 20, 63, 17, 1'b1);
-    mbist_with_fault("u_bank3.u_ram_hi.u_macro", 7, 255, 63, 1'b0);
-    mbist_with_fault("u_queue.u_fifo_ram.u_macro", 17, 77, 0, 1'b1);
+    load_map();
+    mbist_with_fault("u_node_asm.g_slice[2].u_ram.u_macro", 63, 17, 1'b1);
+    mbist_with_fault("u_bank3.u_ram_hi.u_macro", 255, 63, 1'b0);
+    mbist_with_fault("u_queue.u_fifo_ram.u_macro", 77, 0, 1'b1);
+    check_map_coverage();
 
     // A clean test clears the fault report
     raise_mbist_start(start_edge);

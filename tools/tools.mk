@@ -41,21 +41,23 @@ $(CHECKS_DIR)/models/asap7_%.v: $(KIT_MODELS)
 #   $(1) log  $(2) pass line
 sim_verdict = status=$$?; tail -n 30 $(1); test $$status -eq 0 && grep -q "^$(2)" $(1)
 
-# Scan shift through every chain of the latest placed database, or of
-# SCAN_DB. The database is read by the program that wrote it.
-SCAN_DB    ?= $(lastword $(sort $(wildcard build/flow/[3-6]_*.odb)))
-SCAN_ORDER ?= build/flow/scan_chains.txt
-SCAN_DIR   ?= $(CHECKS_DIR)/scan
+# Scan shift through every chain of the final database, in the hand-off
+# order that make handoff-scan traces through it. Another database needs
+# its own order in SCAN_ORDER, such as the stitched build/flow/scan_chains.txt.
+# The database is read by the program that wrote it.
+SCAN_DB       ?= build/flow/6_final.odb
+SCAN_ORDER    ?= build/handoff/kenitra_bvh_scan_chains.txt
+SCAN_DIR      ?= $(CHECKS_DIR)/scan
+SCAN_PLUSARGS ?=
 
 .PHONY: scan-sim
-scan-sim: $(VT_MODELS)
-	test -n "$(SCAN_DB)"
+scan-sim: $(VT_MODELS) $(SCAN_DB) $(SCAN_ORDER)
 	mkdir -p $(SCAN_DIR)
 	ODB_FILE=$(abspath $(SCAN_DB)) VERILOG_FILE=$(abspath $(SCAN_DIR))/kenitra_bvh.v \
 	  $(LAYOUT_EXE) -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_verilog.tcl > $(SCAN_DIR)/netlist.log 2>&1
 	python3 scripts/scan_shift.py --chains $(SCAN_ORDER) --netlist $(SCAN_DIR)/kenitra_bvh.v --out $(SCAN_DIR)/scan_shift_tb.sv
 	$(SIM) $(NETLIST_MODELS) $(SCAN_DIR)/kenitra_bvh.v $(SCAN_DIR)/scan_shift_tb.sv --top scan_shift_tb --threads 4 \
-	  > $(SCAN_DIR)/scan_sim.log 2>&1; $(call sim_verdict,$(SCAN_DIR)/scan_sim.log,SCAN PASS)
+	  $(SCAN_PLUSARGS) > $(SCAN_DIR)/scan_sim.log 2>&1; $(call sim_verdict,$(SCAN_DIR)/scan_sim.log,SCAN PASS)
 
 # Four-state reset from an unknown start, on the RTL and on the
 # synthesized netlist
@@ -88,14 +90,15 @@ clock-report:
 	  CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR)
 
 # ----------------------------------------------------------------------
-# Equivalence of a placed netlist with the RTL
+# Equivalence of the placed and the routed netlist with the RTL
 # ----------------------------------------------------------------------
 
 # The netlist is written from EQUIV_DB, or taken from EQUIV_NETLIST, and
-# proved against a reference of rtl/files.f with the synthesis stages as
+# proved against a reference of EQUIV_RTL with the synthesis stages as
 # hints. scan_out, which the RTL ties to 0, comes off both sides.
 EQUIV_DB      ?= build/flow/3_6_place_repair_timing.odb
 EQUIV_NETLIST ?=
+EQUIV_RTL     ?= rtl/files.f
 EQUIV_STAGES  ?= build/synth/stages
 EQUIV_DIR     ?= build/ci/equiv
 EQUIV_WALL_S  ?= 1800
@@ -110,26 +113,59 @@ EQUIV_LIBS    = $(foreach vt,RVT LVT SLVT, \
                   $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                 $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(EQUIV_LIB_DIR)/$(macro).lib)
 
+# Tap, fill and decap cells have no pins and no model in these libraries.
+# Their instances come off the copy, and any that is left stops the job.
+EQUIV_PHYSICAL = (TAPCELL|FILLER|DECAP)[A-Za-z0-9]*_ASAP7_75t_[RLS]+
+
+# The proof runs under golden_x: free, so the netlist must agree whatever
+# an x of the reference holds. The reference may keep x only as constants
+# (x Const), such as the default inputs of the one-hot selects that enable
+# extraction builds, which the register's own enable or the reset masks.
+# Any other x (a read past an array's end, an undefined operator result)
+# leaves the value to synthesis. It is refused before the proof, as are
+# an undriven net, a case pragma, z, a latch and a stop.
+EQUIV_REFUSED = ^(x|undriven|full_case|parallel_case|z|latch|stop)( |$$)
+EQUIV_ALLOWED = x Const in kenitra_bvh
+
 # eqcheck refuses a path through a link and inputs in its working folder,
 # so it runs in the real folder with its inputs in in/. Only exit 0 passes.
 .PHONY: equiv
 equiv: $(or $(EQUIV_NETLIST),$(EQUIV_DB))
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(if $(EQUIV_NETLIST),cp $(EQUIV_NETLIST) $(EQUIV_DIR)/placed.v, \
-	  ODB_FILE=$(abspath $(EQUIV_DB)) VERILOG_FILE=$(abspath $(EQUIV_DIR))/placed.v \
+	$(if $(EQUIV_NETLIST),cp $(EQUIV_NETLIST) $(EQUIV_DIR)/netlist.v, \
+	  ODB_FILE=$(abspath $(EQUIV_DB)) VERILOG_FILE=$(abspath $(EQUIV_DIR))/netlist.v \
 	  $(LAYOUT_EXE) -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_verilog.tcl > $(EQUIV_DIR)/netlist.log 2>&1)
-	python3 scripts/strip_ports.py --top kenitra_bvh --port scan_out $(EQUIV_DIR)/placed.v $(EQUIV_DIR)/in/netlist.v
+
+	sed -E '/^ *$(EQUIV_PHYSICAL) [^ ]+ \(\);$$/d' $(EQUIV_DIR)/netlist.v > $(EQUIV_DIR)/logic.v
+	@if grep -nE '^ *$(EQUIV_PHYSICAL) ' $(EQUIV_DIR)/logic.v; then \
+	  echo "equiv: physical-only cells are left in the netlist copy"; exit 1; fi
+	python3 scripts/strip_ports.py --top kenitra_bvh --port scan_out $(EQUIV_DIR)/logic.v $(EQUIV_DIR)/in/netlist.v
+
 	gatesyn ref --top kenitra_bvh $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v $$(cat rtl/files.f) > $(EQUIV_DIR)/ref.log 2>&1
+	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v $$(cat $(EQUIV_RTL)) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@test -s $(EQUIV_DIR)/findings.txt || { echo "equiv: no findings from the reference"; exit 1; }
+	@grep -E '$(EQUIV_REFUSED)' $(EQUIV_DIR)/findings.txt | grep -vxF '$(EQUIV_ALLOWED)' > $(EQUIV_DIR)/refused.txt; \
+	if [ -s $(EQUIV_DIR)/refused.txt ]; then \
+	  echo "equiv: the reference holds what golden_x: free cannot settle ($(EQUIV_DIR)/findings.txt):"; \
+	  cat $(EQUIV_DIR)/refused.txt; grep '^warning .*:[0-9]*:' $(EQUIV_DIR)/findings.txt; exit 1; fi
 	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+
 	libs=$$(printf "'%s', " $(EQUIV_LIBS)); \
-	golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/findings.txt; then golden_x=dont_care; fi; \
-	sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@GOLDEN_X@|$$golden_x|" \
-	  -e "s|@WALL_S@|$(EQUIV_WALL_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	status=$$?; grep -h Verdict eqcheck.out; exit $$status
+
+# The routed netlist as the flow writes it for hand-off, which already
+# leaves out the physical-only cells
+EQUIV_FINAL_NETLIST ?= build/flow/final/kenitra_bvh.v
+
+.PHONY: equiv-final
+equiv-final:
+	$(MAKE) --no-print-directory -f tools/tools.mk equiv \
+	  EQUIV_NETLIST=$(EQUIV_FINAL_NETLIST) EQUIV_DIR=$(CHECKS_DIR)/equiv-final
 
 # The including Makefile keeps its own default target
 .DEFAULT_GOAL :=

@@ -114,11 +114,13 @@ export PORT_CLOCK_SCENE       = slow
 export PORT_CLOCK_WINDOW      = 15
 export PORT_CLOCK_BUFFER      = BUFx4f_ASAP7_75t_R
 
-# Repair after the tree, once the port budgets follow it
+# Repair after the tree, once the port budgets follow it. Hold repair
+# keeps the setup margin, so 25 ps of it keeps hold buffers off the paths
+# that bind setup, and sign-off's extraction reads the paths better still.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_finish.tcl
 export REPAIR_SDC_FILE        = $(PROJECT_DIR)/flow/repair.sdc
-export SETUP_SLACK_MARGIN     = 5
+export SETUP_SLACK_MARGIN     = 25
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------

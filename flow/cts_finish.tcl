@@ -119,10 +119,10 @@ proc platform_lead {inst names scene} {
 }
 
 # Delay from a point of the tree to the macro pin, in ps at the fast
-# corner: the buffer and its short wire, and the wire from the point to
-# the buffer, plus what was measured beyond that
+# corner: the tap buffer, the wire from it to the macro's buffer, and that
+# buffer with its short wire, plus what was measured beyond that
 proc point_delay {distance correction} {
-  expr {15.0 + 0.1 * $distance + $correction}
+  expr {27.0 + 0.05 * $distance + $correction}
 }
 
 # Point within reach of the macro pin, on a net with room for another
@@ -152,13 +152,15 @@ proc pick_point {points taken mean correction pin_x pin_y lead_low lead_high rea
 }
 
 # Each macro gets a clock buffer of its own beside its clock pins, so
-# that their load (25 fF each) stays off the register tree, which carries
-# only the buffer's input. The buffer hangs on the tree below the same net, at
-# a point that leads the pin's channel registers by lead_low to
-# lead_high ps at the fast corner, which protects the macros' hold
-# times. At most three buffers share a net, so that no branch of the tree
-# is slowed much. Later passes correct the delay from the point to the
-# pin by the measured one, for pins still outside that range.
+# that their load (25 fF each) stays off the register tree. The buffer is
+# fed from a tap buffer, which hangs on the tree below the same net at a
+# point that leads the pin's channel registers by lead_low to lead_high ps
+# at the fast corner, which protects the macros' hold times. The tap buffer
+# sits at that point, so that the tree net carries only its input: with
+# the wire of up to the reach on the tree net, three such branches on the
+# root net delayed its sinks unevenly and skewed the whole tree. At most
+# three taps share a net. Later passes correct the delay from the point to
+# the pin by the measured one, for pins still outside that range.
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set reach $::env(MACRO_CLOCK_REACH)
 set pins_of [dict create]
@@ -177,11 +179,16 @@ dict for {inst pins} $pins_of {
     puts "cts: [llength [dict get $points_of $net_name]] tree points below $net_name"
   }
 
-  # One buffer drives every clock pin of the macro
+  # One buffer drives every clock pin of the macro, fed by the tap buffer
   set buffer [odb::dbInst_create $block $buffer_master "[$inst getName]_clock_buffer"]
   set net [odb::dbNet_create $block "[$inst getName]_clock"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
+  set tap [odb::dbInst_create $block $buffer_master "[$inst getName]_clock_tap"]
+  set feed [odb::dbNet_create $block "[$inst getName]_clock_feed"]
+  $feed setSigType CLOCK
+  [$tap findITerm Y] connect $feed
+  [$buffer findITerm A] connect $feed
   set sum 0.0
   set count 0
   set names {}
@@ -205,14 +212,16 @@ dict for {inst pins} $pins_of {
   }
   $buffer setLocation [expr {int($x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
+  $tap setLocation [expr {int($x)}] [expr {int($pin_y)}]
+  $tap setPlacementStatus PLACED
   lappend hookups [dict create inst $inst pin [lindex $names 0] names $names net $net_name buffer $buffer \
-    mean $mean count $count x $pin_x y $pin_y correction 0.0 point "" lead ""]
+    tap $tap mean $mean count $count x $pin_x y $pin_y correction 0.0 point "" lead ""]
 }
 detailed_placement
 
 # Macros one at a time, those with the fewest points in range first: a
 # few tries each, the delay from the point to the pin corrected by the
-# measured one after each
+# measured one after each, and the reach 20 um longer at each try
 set ranked {}
 foreach hookup $hookups {
   set choices 0
@@ -230,10 +239,12 @@ set taken [dict create]
 foreach hookup $hookups {
   dict with hookup {
     set clock_pin [lindex [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "lib_pin_name == $pin"] 0]
-    set input [$buffer findITerm A]
+    set input [$tap findITerm A]
     for {set try 0} {$try < 5} {incr try} {
-      set point [pick_point [dict get $points_of $net] $taken $mean $correction $x $y $lead_low $lead_high $reach]
+      set point [pick_point [dict get $points_of $net] $taken $mean $correction $x $y $lead_low $lead_high \
+        [expr {$reach + 20 * $try}]]
       set tap_net [lindex $point 0]
+      $tap setLocation [expr {int([lindex $point 1])}] [expr {int([lindex $point 2])}]
       if {[$input getNet] ne "NULL"} {
         dict incr taken [[$input getNet] getName] -1
         $input disconnect
@@ -257,6 +268,7 @@ foreach hookup $hookups {
       if {$try == 0 || $miss < $best_miss} {
         set best_miss $miss
         set best_net $tap_net
+        set best_point $point
       }
       if {$miss == 0.0} break
     }
@@ -264,6 +276,7 @@ foreach hookup $hookups {
     # The best try stands where none met the range, and is reported
     # even where it is the last one
     if {$best_net ne [$input getNet]} {
+      $tap setLocation [expr {int([lindex $best_point 1])}] [expr {int([lindex $best_point 2])}]
       dict incr taken [[$input getNet] getName] -1
       $input disconnect
       $input connect $best_net
@@ -275,7 +288,9 @@ foreach hookup $hookups {
     }
   }
   set_dont_touch [sta::db_inst_to_sta [dict get $hookup buffer]]
+  set_dont_touch [sta::db_inst_to_sta [dict get $hookup tap]]
 }
+detailed_placement
 
 # ----------------------------------------------------------------------
 # Port registers near the mean arrival

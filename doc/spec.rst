@@ -53,7 +53,9 @@ Memory test                       March C- over 22 macros within 6,000 cycles
 Scan                              16 chains within 5% of each other in length
 SLVT share                        at most 25% of cells
 Static IR drop                    at most 3% per rail
-Cells                             about 50,000 (ceiling 100,000)
+Cells                             about 64,000, corrected from 50,000 by
+                                  the first synthesis (section 5.4);
+                                  ceiling 100,000
 Utilization at the floorplan      52%, outline 3:2 with the long edge north
 Signal layers                     M1 to M7; M8 and M9 for power
 ================================  ==============================================
@@ -205,6 +207,45 @@ still meets the 4,600-cycle job time with 239 cycles to spare. With 4 lanes
 a binned row is merged in two halves and binned rows issue at most once every
 two cycles.
 
+5.4 Planned size
+----------------
+
+The first estimate of about 50,000 cells is corrected to about 64,000 cells
+with 19,617 flip-flops. The estimate counted logic and registers but not the
+inverters that the cell library adds behind registers. Every ASAP7 flip-flop
+that the flow maps to, and every scan flip-flop, has only an inverted output,
+and synthesis keeps each register's own polarity so that the equivalence
+proofs can match registers by name. In the synthesized netlist of the frozen
+RTL with the emitter change of section 9 (63,709 cells), 10,875 inverters are
+driven directly by a flip-flop's output, and 11,249 sit next to a flip-flop on
+its input or output. Without them the block would be about 52,500 cells, near
+the first estimate. The count by unit is given in the following table, from a
+synthesis that keeps every unit's borders (``make synth-units``), which
+optimizes less across units than the flat netlist of the flow.
+
+==================================  ======  ======  ========
+Unit                                Cells   Flops   Area um2
+==================================  ======  ======  ========
+linear emitter (``u_emit``)         18,630  7,184   3,319.7
+split unit (``u_split``)            12,123  3,138   1,962.5
+bins (``u_bins``)                   9,741   1,424   1,293.0
+merge tree (``u_merge``)            7,181   2,594   1,121.4
+record banks (``u_bank0`` to 7)     8,257   2,416   12,174.2
+node assembler (``u_node_asm``)     3,435   989     1,408.5
+ingest (``u_ingest``)               2,755   959     412.1
+task queue (``u_queue``)            1,888   475     812.1
+registers (``u_regs``)              528     131     74.4
+read scheduler (``u_read_sched``)   502     152     73.9
+memory test controllers (two)       562     151     80.4
+reset pipeline and top level        110     4       10.3
+Total                               65,712  19,617  22,742.7
+==================================  ======  ======  ========
+
+Areas include the macros of each unit. The emitter is larger than the plan's
+11,000 because its 30-entry open-node stack and 42-entry run queue are
+registers (7,184 flip-flops with their inverters), and the cell count follows
+the register count in every unit.
+
 6 Memories and memory test
 ==========================
 
@@ -246,8 +287,9 @@ macro's hold requirement is a flat 50 ps at every corner, and the channel
 register to macro pin path is short, so each macro's clock must arrive at
 least 45 ps before the clock of its channel registers at FF. The offset shrinks
 with the buffers' delay from SS to FF, so it is set at FF, about 75 ps at SS.
-The macro input paths keep about 650 ps of setup slack at SS, which pays for
-the early macro clock. Port registers lie within 30 ps of the mean clock
+The macro input paths keep about 650 ps of setup slack at SS (an estimate,
+since the macros' timing views are typical only), which pays for the early
+macro clock. Port registers lie within 30 ps of the mean clock
 arrival, and the tree's skew, insertion delay and macro offsets are reported
 by the project's own script.
 
@@ -354,18 +396,25 @@ macros account for 16 x 1.2 + 6 x 0.8 = 24 mW in the analysis.
 
 The RTL is frozen at commit 5618bc7 (``LANES`` = 4), the RTL of the first
 whole sign-off run. A later change to the RTL needs a reason from a report,
-a review or a failing test, named in its commit.
+a review or a failing test, named in its commit. One change has been made
+since: the equivalence report showed two reads in the linear emitter that
+could pass the end of their arrays (the run queue's head entry and the item
+queue's shift), so the proof had to let unknown bits of the reference take
+any value. Both reads now select only entries that exist (commit 206e367),
+with no change of behaviour at the ports.
 
 The outline for the frozen netlist is given in the following table. The flow
-prints the same derivation at every floorplan.
+prints the same derivation at every floorplan, from the netlist that it reads
+(63,687 standard cells after the emitter change, against 64,229 at the
+freeze), and keeps the outline fixed.
 
 =========================================  ==================
 Item                                       Value
 =========================================  ==================
-standard cells (64,229)                    10,238 um2
+standard cells (63,687)                    10,202 um2
 scan flip-flops over plain ones (19,617)   1,430 um2
 macros (22)                                12,734 um2
-core needed at 52% utilization             46,928 um2
+core needed at 52% utilization             46,857 um2
 core (rows and macro pins on 2.16 um)      267.84 x 177.12 um
 die (2.16 um margin)                       272.16 x 181.44 um
 utilization at the floorplan               51.4%

@@ -83,7 +83,7 @@ $(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/stamps/1_synth.sha
 	$(ORFS) do-1_synth
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
-$(eval $(call layout_stage,2_1_floorplan,$(FLOW_DIR)/1_synth.odb flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl,,$(ORFS_REPORTS)/2_outline.txt))
+$(eval $(call layout_stage,2_1_floorplan,$(FLOW_DIR)/1_synth.odb flow/outline.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl,,$(ORFS_REPORTS)/2_outline.txt))
 $(eval $(call layout_stage,2_2_floorplan_macro,$(FLOW_DIR)/2_1_floorplan.odb flow/macros.tcl))
 $(eval $(call layout_stage,2_3_floorplan_tapcell,$(FLOW_DIR)/2_2_floorplan_macro.odb))
 $(eval $(call layout_stage,2_4_floorplan_pdn,$(FLOW_DIR)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/grid_check.tcl,do-2_floorplan do-2_floorplan.sdc))
@@ -133,6 +133,16 @@ check-layout-final: $(FLOW_DIR)/6_final.odb
 	python3 scripts/check_layout.py --def $(FINAL_DIR)/kenitra_bvh.def \
 	  --floorplan $(FLOW_DIR)/2_4_floorplan_pdn.def --config flow/config.mk \
 	  --chains $(FLOW_DIR)/scan_chains.txt
+
+# Placed pins against the pin order file. The routed layout's pins are
+# also held against the abstract, so the hand-off views come first.
+.PHONY: check-pins check-pins-final
+check-pins: $(FLOW_DIR)/3_6_place_repair_timing.odb
+	python3 scripts/check_pins.py --def $(FLOW_DIR)/3_6_place_repair_timing.def --order flow/pin_order.txt
+
+check-pins-final: $(FLOW_DIR)/6_final.odb
+	python3 scripts/check_pins.py --def $(FINAL_DIR)/kenitra_bvh.def --order flow/pin_order.txt \
+	  --lef $(HANDOFF_DIR)/kenitra_bvh.lef
 
 # Constraints and taps before routing
 .PHONY: signoff-early
@@ -195,32 +205,136 @@ layout-image: $(FLOW_DIR)/6_final.odb
 	  IMAGE_FILE=$(CURDIR)/doc/layout.png IMAGE_WIDTH=800
 
 # Hand-off views of the routed block for integration: GDS, abstract LEF,
-# a timing model at each corner, netlist, extracted parasitics, each
-# mode's constraints with every figure resolved, and the scan order.
-HANDOFF_DIR   := build/handoff
-HANDOFF_VIEWS := slow fast func shift mbist
+# a timing model at each corner for every mode, netlists with and without
+# physical cells, sign-off's extracted parasitics at each corner,
+# each mode's constraints with every figure resolved, the pin list, the
+# memory test map and the scan order. HANDOFF_FLOW and HANDOFF_SPEF_DIR
+# name the layout and the extraction that the models, abstract, netlists
+# and constraints are written from.
+HANDOFF_DIR      := build/handoff
+HANDOFF_FLOW     ?= $(FLOW_DIR)
+HANDOFF_SPEF_DIR ?= build/signoff-full/parasitics
+HANDOFF_VIEWS    := slow fast layout func shift mbist
+HANDOFF_SCAN     := $(HANDOFF_DIR)/kenitra_bvh_scan_chains.txt
+HANDOFF_FILES    := kenitra_bvh.gds kenitra_bvh.lef kenitra_bvh.v kenitra_bvh_logic.v \
+                    kenitra_bvh_slow.lib kenitra_bvh_fast.lib kenitra_bvh_SS.spef kenitra_bvh_FF.spef \
+                    kenitra_bvh_func.sdc kenitra_bvh_shift.sdc kenitra_bvh_mbist.sdc
+
+# Sign-off's corner of each flow corner
+handoff_spef = $(HANDOFF_SPEF_DIR)/$(if $(filter fast%,$(1)),FF,SS).spef
 
 .PHONY: handoff
-handoff: $(addprefix $(HANDOFF_DIR)/views/,$(HANDOFF_VIEWS))
-	cp $(FINAL_DIR)/kenitra_bvh.gds $(FINAL_DIR)/kenitra_bvh.v $(HANDOFF_DIR)/
-	cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF_DIR)/kenitra_bvh.spef
-	cp $(FLOW_DIR)/scan_chains.txt $(HANDOFF_DIR)/kenitra_bvh_scan_chains.txt
-	ls -l $(HANDOFF_DIR)
+handoff: $(addprefix $(HANDOFF_DIR)/views/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/abstract.pass $(HANDOFF_DIR)/kenitra_bvh.gds \
+         $(HANDOFF_DIR)/kenitra_bvh_SS.spef $(HANDOFF_DIR)/kenitra_bvh_FF.spef handoff-scan handoff-pins handoff-bist
+	@for file in $(HANDOFF_FILES); do \
+	  test -s $(HANDOFF_DIR)/$$file || { echo "handoff: $$file is missing or empty" >&2; exit 1; }; done
+	@ls -l $(HANDOFF_DIR)/kenitra_bvh*
 
-$(HANDOFF_DIR)/stamp.sha: $(FLOW_DIR)/6_final.odb flow/handoff.tcl flow/handoff.sdc $(CONSTRAINTS) FORCE
-	$(content_stamp)
-
-# One session for each corner or mode
-$(HANDOFF_DIR)/views/%: $(HANDOFF_DIR)/stamp.sha
-	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/logs
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$* \
-	  LOG_DIR=$(abspath $(HANDOFF_DIR))/logs HANDOFF_VIEW=$* HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-	  HANDOFF_DB=$(abspath $(FLOW_DIR)/6_final.odb) HANDOFF_SPEF=$(abspath $(ORFS_RESULTS)/6_final.spef) \
-	  HANDOFF_SDC=flow/handoff.sdc
+# Abstract pins where the routed DEF has them, signal layers obstructed
+$(HANDOFF_DIR)/abstract.pass: $(HANDOFF_DIR)/views/layout scripts/check_abstract.py
+	rm -f $@
+	python3 scripts/check_abstract.py --def $(HANDOFF_FLOW)/final/kenitra_bvh.def --lef $(HANDOFF_DIR)/kenitra_bvh.lef
 	touch $@
 
-# Whole sign-off of the final views, then the project's own checks on
-# them. Every check runs; the target fails if any of them fails.
+$(HANDOFF_DIR)/kenitra_bvh.gds: $(HANDOFF_FLOW)/6_final.odb
+	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_FLOW)/final/kenitra_bvh.gds $@
+
+$(HANDOFF_DIR)/kenitra_bvh_%.spef: $(HANDOFF_SPEF_DIR)/%.spef $(HANDOFF_DIR)/stamp.sha
+	cp $< $@
+
+# The flow extracts nothing for hand-off: without sign-off's files the
+# views stop here.
+$(HANDOFF_SPEF_DIR)/%.spef:
+	@echo "handoff: $@ is missing; sign-off's extraction writes it" >&2; exit 1
+
+# Scan chain order traced through the final database from each scan_in
+# port to its scan_out port, and held to the order written at stitching.
+# The scan shift simulation reads this same file.
+.PHONY: handoff-scan
+handoff-scan: $(HANDOFF_SCAN)
+
+$(HANDOFF_SCAN): $(FLOW_DIR)/6_final.odb scripts/scan_trace.tcl scripts/scan_compare.py scripts/scan_shift.py
+	mkdir -p $(HANDOFF_DIR)/logs
+	SCAN_DB=$(abspath $(FLOW_DIR)/6_final.odb) SCAN_ORDER=$(abspath $@).new \
+	  $(LAYOUT_EXE) -no_init -no_splash -exit scripts/scan_trace.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/scan_trace.log
+	python3 scripts/scan_compare.py $@.new $(FLOW_DIR)/scan_chains.txt
+	mv $@.new $@
+
+# An extraction older than the final database belongs to an earlier layout
+HANDOFF_SPEFS := $(HANDOFF_SPEF_DIR)/SS.spef $(HANDOFF_SPEF_DIR)/FF.spef
+
+$(HANDOFF_DIR)/stamp.sha: $(HANDOFF_FLOW)/6_final.odb $(HANDOFF_SPEFS) \
+                          flow/handoff.tcl flow/handoff.sdc $(CONSTRAINTS) FORCE
+	@for spef in $(HANDOFF_SPEFS); do test $$spef -nt $(HANDOFF_FLOW)/6_final.odb || \
+	  { echo "handoff: $$spef is older than $(HANDOFF_FLOW)/6_final.odb" >&2; exit 1; }; done
+	$(content_stamp)
+
+# One session for each corner or mode, with its working folders kept
+# under the hand-off folder
+$(HANDOFF_DIR)/views/%: $(HANDOFF_DIR)/stamp.sha
+	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/logs
+	$(ORFS) run WORK_HOME=$(abspath $(HANDOFF_DIR))/orfs RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
+	  RUN_LOG_NAME_STEM=handoff_$* LOG_DIR=$(abspath $(HANDOFF_DIR))/logs \
+	  HANDOFF_VIEW=$* HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_DB=$(abspath $(HANDOFF_FLOW)/6_final.odb) \
+	  HANDOFF_SPEF=$(abspath $(call handoff_spef,$*))
+	touch $@
+
+# Each corner's model timed in a top of one instance with the budgets of
+# every mode, against the flat block with the same corner's parasitics.
+# A check fails on a port with paths on one side only, or whose model
+# slack leaves the bounds that its report states.
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
+HANDOFF_CHECKS    := $(foreach corner,slow fast,$(foreach mode,func shift mbist,$(corner)_$(mode)))
+
+.PHONY: handoff-check
+handoff-check: $(HANDOFF_CHECKS:%=$(HANDOFF_CHECK_DIR)/%.pass)
+	@for check in $(HANDOFF_CHECKS); do sed -n '1,2p;/port checks on paths/,$$p' $(HANDOFF_CHECK_DIR)/$$check.txt; echo; done
+
+$(HANDOFF_CHECK_DIR)/%.pass: $(addprefix $(HANDOFF_DIR)/views/,slow fast layout) flow/model_check.tcl $(CONSTRAINTS)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	rm -f $@
+	for side in block model; do \
+	  $(ORFS) run WORK_HOME=$(abspath $(HANDOFF_DIR))/orfs RUN_SCRIPT=$(CURDIR)/flow/model_check.tcl \
+	    RUN_LOG_NAME_STEM=$*_$$side LOG_DIR=$(abspath $(HANDOFF_CHECK_DIR)) CHECK_SIDE=$$side \
+	    CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
+	    CHECK_DIR=$(abspath $(HANDOFF_CHECK_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	    HANDOFF_DB=$(abspath $(HANDOFF_FLOW)/6_final.odb) \
+	    HANDOFF_SPEF=$(abspath $(call handoff_spef,$*)) || exit 1; \
+	done
+	touch $@
+
+# Placed pin list of the routed block, written only when the pins pass
+# the order check
+.PHONY: handoff-pins
+handoff-pins: $(FLOW_DIR)/6_final.odb
+	python3 scripts/check_pins.py --def $(FINAL_DIR)/kenitra_bvh.def --order flow/pin_order.txt \
+	  --list $(HANDOFF_DIR)/kenitra_bvh_pins.txt
+
+# Macro to memory test controller map, traced through the final netlist
+# and placed from the final DEF, and its check against the documents'
+# table. The cell functions come from the kit's typical Liberty.
+BIST_MAP       ?= $(HANDOFF_DIR)/kenitra_bvh_bist_map.txt
+BIST_EXPECTED  ?= tests/cases/bist_map.txt
+BIST_NETLIST   ?= $(FINAL_DIR)/kenitra_bvh.v
+BIST_DEF       ?= $(FINAL_DIR)/kenitra_bvh.def
+BIST_KIT_CELLS := fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+BIST_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+BIST_LIBS      := $(wildcard $(BIST_LIB_DIR)/asap7sc7p5t_*_RVT_TT_*.lib*) $(BIST_KIT_CELLS:%=$(BIST_LIB_DIR)/%.lib)
+BIST_ARGS       = --netlist $(BIST_NETLIST) --def $(BIST_DEF) \
+                  $(addprefix --liberty ,$(BIST_LIBS)) $(addprefix --kit-cell ,$(BIST_KIT_CELLS))
+
+.PHONY: handoff-bist check-bist-map
+handoff-bist: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(dir $(BIST_MAP))
+	python3 scripts/bist_map.py write $(BIST_ARGS) --map $(BIST_MAP)
+
+check-bist-map: handoff-bist
+	python3 scripts/bist_map.py check $(BIST_ARGS) --map $(BIST_MAP) --expected $(BIST_EXPECTED)
+
+# Whole sign-off of the final views, then the hand-off views, which read
+# sign-off's extraction, then the project's own checks on them. Every step
+# runs; the target fails if any of them fails.
 SIGNOFF_DIR := build/signoff-full
 # --record after a change that moves the figures, to rewrite runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -229,6 +343,8 @@ SIGNOFF_FLAGS ?=
 signoff: $(FLOW_DIR)/6_final.odb
 	status=0; \
 	signoff run signoff/kenitra_bvh.toml --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	exit $$status
 
@@ -248,6 +364,9 @@ signoff-checks: $(FLOW_DIR)/6_final.odb
 	python3 scripts/check_vt.py $(FINAL_DIR)/kenitra_bvh.def || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory check-layout-final || status=1; \
+	$(MAKE) --no-print-directory check-pins-final || status=1; \
+	$(MAKE) --no-print-directory check-bist-map || status=1; \
+	$(MAKE) --no-print-directory -f tools/tools.mk equiv-final || status=1; \
 	exit $$status
 
 .PHONY: clean-flow
@@ -266,7 +385,7 @@ CI_DIR   := build/ci
 CI_STEP  := scripts/ci_step.sh $(CI_DIR)/steps
 CI_JOBS  ?= 6
 CI_UNITS := $(sort $(basename $(notdir $(wildcard tb/unit/*.f))))
-CI_STEPS := function synth place placed-timing supply check-layout early equiv \
+CI_STEPS := function synth place placed-timing supply check-layout check-pins early equiv \
             model $(addprefix unit-,$(CI_UNITS))
 
 # Steps after placement read the placed databases as they stand, so that
@@ -321,6 +440,9 @@ ci-supply: ci-place
 
 ci-check-layout: ci-place
 	@$(CI_STEP) check-layout place -- $(CI_MAKE) check-layout $(CI_PLACED)
+
+ci-check-pins: ci-place
+	@$(CI_STEP) check-pins place -- $(CI_MAKE) check-pins $(CI_PLACED)
 
 ci-early: ci-place
 	@$(CI_STEP) early place -- signoff run signoff/kenitra_bvh.toml \

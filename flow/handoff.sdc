@@ -1,16 +1,25 @@
 # ----------------------------------------------------------------------
 # handoff.sdc
-# Functional mode for the block's timing models
+# Core clock and derates for the block's timing models
 # ----------------------------------------------------------------------
 
 # The models give the block's own arcs. The top brings its own driving
-# cells, loads, margins and derates, so none of them is set here: a
-# driving cell on the clock port would be counted into every arc.
+# cells, loads and margins, so none of them is set here: a driving cell
+# on the clock port would be counted into every arc.
 create_clock -name clk -period 943 [get_ports clk]
 
-# Scan shift is off in function.
-set_case_analysis 0 [get_ports scan_en]
+# The block's derates go into the models' setup and hold checks, which
+# hold the block's own clock and data paths and which the top's derates
+# do not reach. The models' delay arcs are written without them, and the
+# top derates those as it derates its cells.
+source constraints/clock.sdc
+set_clock_uncertainty 0 [get_clocks clk]
 
-# Every collar holds its mode bit (bus_q[11]) at 0 in function, so the
-# macros see their unit's pins. The flop drives the bit inverted on QN.
-set_case_analysis 1 [get_pins {*collar*.bus_q[11]*/QN}]
+# No case analysis, so one model at each corner serves every mode.
+# Liberty holds one arc of a kind between two pins, whatever the mode, and
+# the top times each arc at its own clock's period. Held at 0 here,
+# scan_en would lose its arcs, and the top would see neither its setup in
+# shift nor its hold, which no period relaxes. Left free it keeps them,
+# and the top removes them with the case analysis on scan_en that it sets
+# in function and memory test. The collars' mode bits change no port's
+# arcs, and every other port has the same arcs either way.

@@ -15,21 +15,29 @@ set out  $::env(HANDOFF_DIR)
 set name $::env(DESIGN_NAME)
 
 # Every net that carries a wire must have extracted parasitics. Drivers
-# without a wire (unread inputs, open outputs) have none by nature.
+# without a wire (unread inputs, open outputs such as an adder's unused
+# carry) have none by nature.
 proc check_parasitics {} {
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated} $text -> count]} {
     error "handoff: no annotation count in the parasitics report"
   }
+  set block [ord::get_db_block]
   set wired {}
   foreach line [lrange [split $text \n] 1 end] {
     set pin [string trim $line]
     if {$pin eq "" || [string match Found* $pin]} continue
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-    if {$net eq ""} { set net [get_nets -quiet -of_objects [get_ports -quiet $pin]] }
-    if {$net eq ""} { error "handoff: unannotated driver $pin has no net" }
-    set db_net [[ord::get_db_block] findNet [get_full_name $net]]
-    if {$db_net eq "NULL" || [$db_net getWire] ne "NULL"} { lappend wired $pin }
+    set pin_object [get_pins -quiet $pin]
+    if {$pin_object ne ""} {
+      set db_net [[sta::sta_to_db_pin $pin_object] getNet]
+      if {$db_net eq "NULL"} continue
+    } else {
+      set bterm [$block findBTerm $pin]
+      if {$bterm eq "NULL"} { error "handoff: unannotated driver $pin is neither a pin nor a port" }
+      set db_net [$bterm getNet]
+      if {$db_net eq "NULL"} continue
+    }
+    if {[$db_net getWire] ne "NULL"} { lappend wired $pin }
   }
   if {[llength $wired]} {
     error "handoff: [llength $wired] wired drivers lack parasitics, the SPEF is not of this layout: [lrange $wired 0 4]"

@@ -7,44 +7,78 @@
 Kenitra-BVH integration notes
 ===============================
 
-This document tells a chip integrator what the routed block delivers and
-what it expects of the top. Ports, registers, formats and protocols are
-specified in the Kenitra-BVH interface document; the plan, budgets and
-floorplan in the Kenitra-BVH specification. Figures here come from the
-run named with each and are kept current with the README.
+Kenitra-BVH is delivered as a routed, signed-off block with its timing
+models, abstract, netlists, parasitics, constraints and the maps that the
+top needs for pins, memory test and scan. Ports, registers, formats and
+protocols are specified in the Kenitra-BVH interface document, and the
+plan, budgets and floorplan in the Kenitra-BVH specification. Figures
+here name the run that made them. Figures that rest on the memories'
+typical-only timing views or on their stated power are estimates, and
+are marked so.
 
 1 Views
 =======
 
 ``make handoff`` writes the views of the routed block to
-``build/handoff/`` from the final database, one tool session for each
-corner or mode.
+``build/handoff/`` after a whole sign-off, one tool session for each
+corner or mode. It reads the sign-off's extraction and stops if that is
+missing, older than the final database or of another layout. ``make
+signoff`` runs it after the sign-off, then ``make handoff-check``, which
+times each model in a top of one instance against the flat block. The
+views listed below were written from the layout and extraction of run 12.
 
-===============================  ====================================================
-File                             Contents
-===============================  ====================================================
-``kenitra_bvh.gds``              layout; the three memory cells in it are empty
-``kenitra_bvh.lef``              abstract: size, pins, obstructions on M1 to M9
-``kenitra_bvh_slow.lib``         timing model at SS, 0.63 V, 100 C
-``kenitra_bvh_fast.lib``         timing model at FF
-``kenitra_bvh.v``                netlist of the routed block
-``kenitra_bvh.spef``             extracted parasitics of the routed block
-``kenitra_bvh_func.sdc``         function mode's constraints, every figure resolved
-``kenitra_bvh_shift.sdc``        scan shift mode's constraints, likewise
-``kenitra_bvh_mbist.sdc``        memory test mode's constraints, likewise
-``kenitra_bvh_scan_chains.txt``  scan chain order, with each inverting stage
-===============================  ====================================================
+=================================  =====================================================  ====================
+File                               Contents                                               Written by
+=================================  =====================================================  ====================
+``kenitra_bvh.gds``                layout; the three memory cells in it are empty         ``make final``
+``kenitra_bvh.lef``                abstract: size, pins as in the final DEF,              ``make handoff``
+                                   obstructions on M1 to M9
+``kenitra_bvh_slow.lib``           timing model at SS, 0.63 V, 100 C, every mode          ``make handoff``
+``kenitra_bvh_fast.lib``           timing model at FF, every mode                         ``make handoff``
+``kenitra_bvh.v``                  routed netlist with every cell and supply pin          ``make handoff``
+``kenitra_bvh_logic.v``            the same without fill, decap and tap cells             ``make handoff``
+``kenitra_bvh_SS.spef``            sign-off's extracted parasitics at SS                  ``make handoff``
+``kenitra_bvh_FF.spef``            the same at FF                                         ``make handoff``
+``kenitra_bvh_func.sdc``           function mode's constraints, every figure resolved     ``make handoff``
+``kenitra_bvh_shift.sdc``          scan shift mode's constraints, likewise                ``make handoff``
+``kenitra_bvh_mbist.sdc``          memory test mode's constraints, likewise               ``make handoff``
+``kenitra_bvh_pins.txt``           placed signal pins in order along each edge            ``make handoff-pins``
+``kenitra_bvh_bist_map.txt``       macro to memory test controller map                    ``make handoff-bist``
+``kenitra_bvh_scan_chains.txt``    scan chain order with ports, lengths and inversions    ``make handoff-scan``
+=================================  =====================================================  ====================
 
 The kit ships its memory macros as abstracts, timing views and models
-without drawn layout, so the memory cells in the GDS hold no shapes.
+without drawn layout, so the memory cells in the GDS hold no shapes. The
+kit has one set of extraction rules, so the SS and FF parasitics are the
+same file under two names.
 
-The timing models are extracted in function mode (``scan_en`` at 0, the
-memory collars in function) from constraints that set no driving cell,
-load, margin or derate, since the top applies its own; a driving cell on
-the clock port would otherwise be counted into every arc. Each corner is
-written in a session of its own, so that the fast model carries only fast
-delays. The arcs count from the block's ``clk`` pin and so include the
-block's clock insertion delay.
+The timing models are written without case analysis and with the block's
+derates, but with no driving cell, load or margin, since the top applies
+its own. One model at each corner therefore serves all three modes. The
+top must hold ``scan_en`` at 0 in function and memory test, which removes
+the arcs of ``scan_en``, and times them in shift at 5 ns. The derates sit
+in the models' setup and hold checks, which hold the block's own clock
+and data paths; the top derates the delay arcs like its own cells and
+must not derate the checks again. Each corner is written in a session of
+its own, so that the fast model carries only fast delays. The arcs count
+from the block's ``clk`` pin and include its insertion delay.
+
+The following table gives the models' ranges from run 12's views.
+
+===============================================  ================  ================
+Figure                                           SS                FF
+===============================================  ================  ================
+Hold requirement at an input, largest entry      193 to 322 ps     117 to 172 ps
+Clock to output at the smallest load             429 to 608 ps     230 to 324 ps
+===============================================  ================  ================
+
+Timed in a top of one instance with the specification's port budgets,
+and with the top's registers clocked as the flat analysis clocks its
+reference register, the models' input slacks agree with the flat block
+within -5.9 to +1.8 ps at SS and -4.4 to +1.7 ps at FF, and the output
+slacks read 8.0 to 29.1 ps (SS) and 2.6 to 18.0 ps (FF) lower, which is
+pessimism of the model (run 10 describes the check). No port path runs
+through a memory macro.
 
 2 Outline, pins and supplies
 ============================
@@ -53,25 +87,37 @@ The block is 272.16 um by 181.44 um (LEF class BLOCK) and uses M1 to M7
 for signals. The north edge carries the 516 stream pins (``in_data``,
 ``in_valid``, ``in_ready``, ``out_data``, ``out_valid``, ``out_ready``,
 west to east); every other port sits on the south edge in the centre gap
-between the inner bank units. Signal pins are on M2 to M7.
+between the inner bank units. Signal pins alternate between M5 and M7.
+
+The order of the signal pins along each edge is kept in the pin order
+file of the layout scripts (``flow/pin_order.txt``), one port a line with
+its edge, west to east along that edge. The floorplan places the pins in
+that order, spread evenly over the edge. The project's pin check holds
+the placed and the routed layout to the file, and the abstract's pins to
+the routed layout. ``kenitra_bvh_pins.txt`` gives the edge, position
+along the edge, layer and centre (x and y in um) of every signal pin of
+the routed block.
 
 The supplies ``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps
 (0.48 um wide at a 10.8 um pitch on each layer, the two nets side by side
-0.16 um apart), which the top reaches on M9. Static IR drop within the
-block was 2.77% (19.4 mV of 0.63 V) with the grid fed over all of its top
-straps, the sign-off command's default (run 08); the drop of the top's
-own grid and bumps to those straps comes on top of that. Power on the
-workload was 131.2 mW at the typical corner, 107.2 mW of it in the
-macros' stated figures (run 08).
+0.16 um apart). The top must deliver both on M9, onto those straps.
+Static IR drop within the block was 2.77% (19.4 mV of 0.63 V, an
+estimate, with the macros at their stated power) with ideal supplies over
+the 25 M9 pin shapes of each net, the sign-off command's default (run
+12). The specification's 3% is shared between the levels, so the top's
+own grid and bumps may add at most 0.23% at these pins. Power on the
+workload was 131.0 mW at the typical corner, 107.2 mW of it in the
+macros' stated figures (an estimate, run 12).
 
 3 Clock and port timing
 =======================
 
 ``clk`` is the only clock: 943 ps in function and memory test, 5 ns in
-scan shift. Inside the block the clock reaches the flip-flops 374.8 ps
-after the ``clk`` pin on average at SS (195.7 ps at FF), with 29.6 ps of
-skew at SS (run 08, the project's clock report). Every port budget
-counts from that mean arrival:
+scan shift. Inside the block the clock reaches the flip-flops 360.8 ps
+after the ``clk`` pin on average at SS and 192.5 ps at FF, with 33.2 ps
+(SS) and 26.4 ps (FF) of skew (run 12, the project's clock report with
+sign-off's extraction). Every port budget counts from that mean arrival,
+as given in the following table.
 
 ===============================================  ===========  ===========
 Ports                                            Input max    Output max
@@ -80,33 +126,73 @@ north (``in_*``, ``out_*``)                      377 ps       377 ps
 south (all others)                               470 ps       470 ps
 ===============================================  ===========  ===========
 
-Minimum delays are 0 ps. The top's registers that talk to the block
-should be clocked close to the block's mean arrival, that is, the top's
-tree should reach the block's ``clk`` pin about that insertion delay ahead
-of its own registers on these paths; the timing models express this as
-hold requirements of 175 to 257 ps on the inputs and clock-to-output
-delays of 445 to 633 ps at the smallest load, both at SS (run 08's
-models). The block was signed off with driving cells
-``BUFx4_ASAP7_75t_R`` on every input and loads of 3 fF (north) and 8 fF
-(south) on the outputs.
+Minimum delays are 0 ps. The top's tree must reach the block's ``clk``
+pin ahead of its own registers that talk to the block by the block's
+insertion delay, 360.8 ps at SS and 192.5 ps at FF, so that those
+registers are clocked at the block's mean arrival. The block was signed
+off with driving cells ``BUFx4_ASAP7_75t_R`` on every input and loads of
+3 fF (north) and 8 fF (south) on the outputs. Paths into the memory
+macros rest on their typical-only views and are estimates; their clock
+leads ahead of the channel registers are 48.2 ps or more at FF (an
+estimate, run 11).
 
 4 Reset, scan and memory test
 =============================
 
 ``rst_n`` is active low and synchronous, sampled by two registers in
-series; the minimum reset is one cycle (interface document, section
-Reset timing). The block has no asynchronous reset.
+series. The minimum reset is one cycle, and the ports follow the reset
+with a fixed latency (interface document, section Reset timing). The
+block has no asynchronous reset, and the top drives ``rst_n`` within the
+south budget of 470 ps like any other input.
 
 The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` (interface
-document, section Scan), 1,226 or 1,227 flip-flops each in run 08.
-``scan_en`` changes only while ``clk`` runs at the 5 ns shift period and
-is held low in function and memory test. Every
-scan flip-flop drives its inverted output into the chain; the chain
-order file marks each register whose value the chain carries inverted.
-Chains were flushed through the final netlist by the project's scan shift
-simulation; no capture patterns have been generated.
+document, section Scan). The tester must keep to the shift protocol of
+that section: ``scan_en`` changes only between two rising edges of
+``clk`` 5 ns apart, with ``clk`` at 5 ns for one more period on each side,
+and is held low in function and memory test. The flow's repair relies on
+that protocol for ``scan_en``, and the scan shift simulation asserts it.
+``kenitra_bvh_scan_chains.txt`` is traced through the final database from
+each ``scan_in`` port to its ``scan_out`` port. It gives a table of each
+chain's ports, length (1,226 or 1,227 flip-flops) and inverting stages,
+then every flip-flop in shift order with the polarity at which the chain
+carries its value. The scan shift simulation of the final netlist reads
+that same file. No capture patterns have been generated.
 
 The memory test starts on ``mbist_start`` and reports on ``mbist_done``
-and ``mbist_fail``; register ``MBIST`` holds the first fault's macro
-number and word address (interface document, sections Register map and
-Memory test). A test overwrites every memory.
+and ``mbist_fail``. Register ``MBIST`` holds the first fault's macro number
+and word address (interface document, sections Register map and Memory
+test), and a test overwrites every memory. ``kenitra_bvh_bist_map.txt``
+lists the 22 macros. Each row gives the macro instance, its kit cell and
+use, its controller (``u_mbist_bank`` or ``u_mbist_queue``), its collar,
+the macro number that ``MBIST`` reports for a fault in it, its depth in
+words, and the lower left corner and orientation of the placed macro. The
+map is traced through the final netlist: the collar is the one whose
+registers drive the macro's pins and capture its read data, the
+controller is the one that the collar's fail register drives, and the
+number is worked out through the gates from that register to ``MBIST``.
+The record banks (macros 0 to 15, 256 words) are tested by
+``u_mbist_bank``; the task stack and FIFO (16 and 17, 128 words) and the
+node staging slices (18 to 21, 64 words) by ``u_mbist_queue``. ``make
+check-bist-map`` holds the map to the specification's memory table and
+the interface document's numbering, and the testbench's fault runs take
+the numbers they expect from the same table.
+
+5 What the top provides
+=======================
+
+The top must provide the following.
+
+=====================  ==================================================================
+Item                   Requirement
+=====================  ==================================================================
+Clock                  ``clk`` at 943 ps (5 ns in shift), reaching the block's pin 360.8 ps
+                       (SS) and 192.5 ps (FF) ahead of the top's registers on its ports
+Supplies               ``VDD`` and ``VSS`` on M9 over the block's straps, with at most 0.23%
+                       of drop in the top at those pins
+Reset                  ``rst_n`` low for at least one cycle, synchronous to ``clk``
+Scan                   the shift protocol of the interface document, ``scan_en`` held at 0
+                       in function and memory test (also by case analysis in the top's SDC)
+Memory test            ``mbist_start`` raised to start a test, which waits for a running
+                       job's last node; the result is read from ``MBIST``
+Ports                  the pin order of ``kenitra_bvh_pins.txt``, the budgets of section 3
+=====================  ==================================================================

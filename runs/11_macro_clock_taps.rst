@@ -62,17 +62,17 @@ take the worst paths down to that margin. ``SETUP_SLACK_MARGIN`` is now
 layout, at 8 threads as in the flow. The following table gives its own
 estimates after repair.
 
-=======================================  ==========  ==========  ============  ===========
-Clock step                               Port regs   Mean (SS)   Setup (flow)  Macros kept
-                                         (ps)        (ps)        (ps)          outside aim
-=======================================  ==========  ==========  ============  ===========
-First layout, buffer beside macro        -46.6/+28.4 431.5       +6.5          2
-Root nets left out                       -23.5/+11.7 403.0       +9.2          4
-Buffer at the tree point                 -11.9/+10.5 382.7       +28.0         14
-Tap buffer and macro buffer              -12.0/+12.2 374.6       +33.3         4
-The same, reach growing at each try      -12.4/+13.9 378.9       +9.4          3
-The same, setup margin 25 ps             -12.4/+13.9 378.9       +32.6         3
-=======================================  ==========  ==========  ============  ===========
+=======================================  ============  ==========  ============  ===========
+Clock step                               Port regs     Mean (SS)   Setup (flow)  Macros kept
+                                         (ps)          (ps)        (ps)          outside aim
+=======================================  ============  ==========  ============  ===========
+First layout, buffer beside macro        -46.6/+28.4   431.5       +6.5          2
+Root nets left out                       -23.5/+11.7   403.0       +9.2          4
+Buffer at the tree point                 -11.9/+10.5   382.7       +28.0         14
+Tap buffer and macro buffer              -12.0/+12.2   374.6       +33.3         4
+The same, reach growing at each try      -12.4/+13.9   378.9       +9.4          3
+The same, setup margin 25 ps             -12.4/+13.9   378.9       +32.6         3
+=======================================  ============  ==========  ============  ===========
 
 The last row went into the flow (commit 6359e48). A reach of 120 um from
 the first try was also tried and gave +12.8 ps with three macros outside,

@@ -29,6 +29,11 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-23  07 port gates, old floorplan    clock tree         +25.2 ps   0          +9.9 ps    .                   .      .
 2026-12-23  07 macros on the site grid      final, GDS         +29.8 ps   0          +6.1 ps    3 tracks, 3 edges   0      26,428 um2
 2026-12-23  08 make signoff, clean clone    sign-off           +41.8 ps   0          +6.2 ps    .                   0      26,428 um2
+2026-12-23  09 equivalence, emitter reads   proof              .          .          .          .                   .      63,709 cells
+2026-12-23  10 models for every mode        hand-off           .          .          .          .                   .      .
+2026-12-23  11 new netlist, first layout    sign-off slack     +20.3 ps   0          +5.3 ps    .                   0      26,673 um2
+2026-12-23  11 macro clock tap buffers      sign-off slack     +56.1 ps   0          +4.4 ps    .                   0      26,291 um2
+2026-12-23  12 release bars                 sign-off           +56.1 ps   0          +4.4 ps    .                   0      26,291 um2
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2).

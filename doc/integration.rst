@@ -25,7 +25,8 @@ corner or mode. It reads the sign-off's extraction and stops if that is
 missing, older than the final database or of another layout. ``make
 signoff`` runs it after the sign-off, then ``make handoff-check``, which
 times each model in a top of one instance against the flat block. The
-views listed below were written from the layout and extraction of run 12.
+views listed below were written from the layout and extraction of run 12,
+and again by the clean release run 13 (release 1.0, commit 5c80ec8).
 
 =================================  =====================================================  ====================
 File                               Contents                                               Written by

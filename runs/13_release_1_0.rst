@@ -116,22 +116,22 @@ and the mode's constraints), and the model's with the top's registers
 clocked as the flat analysis clocks its reference register, with the
 difference.
 
-===============  ======  =====  ==========  ==========  ==========
-Port             Mode    Check  Block       Model       Difference
-===============  ======  =====  ==========  ==========  ==========
-``in_data[5]``   func    setup  290.3       291.8       +1.5
-                         hold   60.8        58.9        -2.0
-``out_data[5]``  func    setup  331.3       318.9       -12.4
-                         hold   62.1        54.1        -8.0
-``reg_req``      func    setup  144.0       145.5       +1.5
-``reg_rdata[0]`` func    setup  156.0       143.4       -12.7
-``mbist_start``  func    setup  146.0       147.4       +1.4
-``mbist_done``   func    setup  161.1       148.8       -12.3
-``scan_en``      shift   setup  3,375.2     3,376.6     +1.4
-                         hold   128.2       126.3       -1.9
-``scan_in[0]``   shift   hold   65.8        63.5        -2.3
-``scan_out[0]``  shift   setup  4,266.8     4,254.2     -12.6
-===============  ======  =====  ==========  ==========  ==========
+================  ======  =====  ==========  ==========  ==========
+Port              Mode    Check  Block       Model       Difference
+================  ======  =====  ==========  ==========  ==========
+``in_data[5]``    func    setup  290.3       291.8       +1.5
+                          hold   60.8        58.9        -2.0
+``out_data[5]``   func    setup  331.3       318.9       -12.4
+                          hold   62.1        54.1        -8.0
+``reg_req``       func    setup  144.0       145.5       +1.5
+``reg_rdata[0]``  func    setup  156.0       143.4       -12.7
+``mbist_start``   func    setup  146.0       147.4       +1.4
+``mbist_done``    func    setup  161.1       148.8       -12.3
+``scan_en``       shift   setup  3,375.2     3,376.6     +1.4
+                          hold   128.2       126.3       -1.9
+``scan_in[0]``    shift   hold   65.8        63.5        -2.3
+``scan_out[0]``   shift   setup  4,266.8     4,254.2     -12.6
+================  ======  =====  ==========  ==========  ==========
 
 Over every port, inputs agree within -5.9 to +1.8 ps at SS and -4.4 to
 +1.7 ps at FF; outputs read 8.0 to 29.1 ps (SS) and 2.6 to 18.0 ps (FF)

@@ -34,7 +34,7 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-23  11 new netlist, first layout    sign-off slack     +20.3 ps   0          +5.3 ps    .                   0      26,673 um2
 2026-12-23  11 macro clock tap buffers      sign-off slack     +56.1 ps   0          +4.4 ps    .                   0      26,291 um2
 2026-12-23  12 release bars                 sign-off           +56.1 ps   0          +4.4 ps    .                   0      26,291 um2
-2026-12-23  13 release 1.0, clean clone     sign-off, hand-off +56.1 ps   0          +4.4 ps    .                   0      26,291 um2
+2026-12-23  13 release 1.0, clean clone     sign-off, views    +56.1 ps   0          +4.4 ps    .                   0      26,291 um2
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2).

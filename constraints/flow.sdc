@@ -3,7 +3,8 @@
 # Layout repair at the core clock, test inputs free
 # ----------------------------------------------------------------------
 
-create_clock -name clk -period 943 [get_ports clk]
+source constraints/grade.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 source constraints/clock.sdc
 
 # No case analysis: scan_en and the collar selects stay free, so repair

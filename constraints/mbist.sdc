@@ -3,7 +3,8 @@
 # Memory test at the core clock
 # ----------------------------------------------------------------------
 
-create_clock -name clk -period 943 [get_ports clk]
+source constraints/grade.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 source constraints/clock.sdc
 
 # Scan shift is off during the memory test. The collar selects stay

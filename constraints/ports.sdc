@@ -20,12 +20,12 @@ set_load 8 $south_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set_input_delay  {*}$outside -max 377 $north_inputs
+set_input_delay  {*}$outside -max $north_budget $north_inputs
 set_input_delay  {*}$outside -min 0   $north_inputs
-set_output_delay {*}$outside -max 377 $north_outputs
+set_output_delay {*}$outside -max $north_budget $north_outputs
 set_output_delay {*}$outside -min 0   $north_outputs
 
-set_input_delay  {*}$outside -max 470 $south_inputs
+set_input_delay  {*}$outside -max $south_budget $south_inputs
 set_input_delay  {*}$outside -min 0   $south_inputs
-set_output_delay {*}$outside -max 470 $south_outputs
+set_output_delay {*}$outside -max $south_budget $south_outputs
 set_output_delay {*}$outside -min 0   $south_outputs

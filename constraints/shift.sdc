@@ -3,6 +3,7 @@
 # Scan shift at 200 MHz
 # ----------------------------------------------------------------------
 
+source constraints/grade.sdc
 create_clock -name clk -period 5000 [get_ports clk]
 source constraints/clock.sdc
 

@@ -6,7 +6,8 @@
 # The models give the block's own arcs. The top brings its own driving
 # cells, loads and margins, so none of them is set here: a driving cell
 # on the clock port would be counted into every arc.
-create_clock -name clk -period 943 [get_ports clk]
+source constraints/grade.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 
 # The block's derates go into the models' setup and hold checks, which
 # hold the block's own clock and data paths and which the top's derates

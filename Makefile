@@ -3,6 +3,35 @@
 # Build targets of kenitra_bvh
 # ----------------------------------------------------------------------
 
+# ======================================================================
+# Speed grade
+# ======================================================================
+
+# GRADE empty builds release 1.0 at 943 ps into build/. GRADE=1g2 builds
+# the 833 ps speed grade into build/1g2/, with its own flow settings and
+# sign-off configuration. The constraints read SPEED_GRADE.
+GRADE ?=
+
+ifeq ($(GRADE),)
+BUILD_DIR      := build
+SIGNOFF_CONFIG := signoff/kenitra_bvh.toml
+LAYOUT_CONFIG  := flow/config.mk
+export SPEED_GRADE := 1g0
+else
+BUILD_DIR      := build/$(GRADE)
+SIGNOFF_CONFIG := signoff/kenitra_bvh_$(GRADE).toml
+LAYOUT_CONFIG  := flow/config_$(GRADE).mk
+export SPEED_GRADE := $(GRADE)
+endif
+export BUILD_DIR
+
+ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
+$(error speed grade '$(GRADE)' has no sign-off configuration $(SIGNOFF_CONFIG))
+endif
+ifeq ($(wildcard $(LAYOUT_CONFIG)),)
+$(error speed grade '$(GRADE)' has no flow settings $(LAYOUT_CONFIG))
+endif
+
 include tools/tools.mk
 
 SHELL       := /bin/bash
@@ -20,7 +49,7 @@ endef
 # Synthesis
 # ======================================================================
 
-SYNTH_DIR   := build/synth
+SYNTH_DIR   := $(BUILD_DIR)/synth
 RTL_FILES   := $(shell cat rtl/files.f)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
@@ -45,16 +74,16 @@ $(SYNTH_DIR)/units/reports/cells_by_unit.txt: $(SYNTH_DIR)/stamp.sha
 # Layout: floorplan, power grid, scan and placement
 # ======================================================================
 
-FLOW_DIR     := build/flow
+FLOW_DIR     := $(BUILD_DIR)/flow
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/kenitra_bvh/base
 ORFS_LOGS    := $(FLOW_DIR)/orfs/logs/asap7/kenitra_bvh/base
 ORFS_REPORTS := $(FLOW_DIR)/orfs/reports/asap7/kenitra_bvh/base
-FLOW_CONFIG  := flow/config.mk flow/plan.tcl
+FLOW_CONFIG  := $(sort flow/config.mk $(LAYOUT_CONFIG)) flow/plan.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs FLOW_VARIANT=base \
+  DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs FLOW_VARIANT=base \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
 
-# Stage: its database and DEF under build/flow, redone when the content
+# Stage: its database and DEF under $(FLOW_DIR), redone when the content
 # of the stage before it, its scripts or the settings change.
 #   $(1) stage  $(2) inputs  $(3) further flow targets  $(4) files to keep
 define layout_stage
@@ -124,14 +153,14 @@ placed-timing: $(foreach stage,$(PLACED_STAGES),$(FLOW_DIR)/reports/$(stage)_tim
 .PHONY: check-layout
 check-layout: $(FLOW_DIR)/3_6_place_repair_timing.odb
 	python3 scripts/check_layout.py --def $(FLOW_DIR)/3_6_place_repair_timing.def \
-	  --floorplan $(FLOW_DIR)/2_4_floorplan_pdn.def --config flow/config.mk \
+	  --floorplan $(FLOW_DIR)/2_4_floorplan_pdn.def --config $(LAYOUT_CONFIG) \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 
 # The same checks on the routed layout, wires included
 .PHONY: check-layout-final
 check-layout-final: $(FLOW_DIR)/6_final.odb
 	python3 scripts/check_layout.py --def $(FINAL_DIR)/kenitra_bvh.def \
-	  --floorplan $(FLOW_DIR)/2_4_floorplan_pdn.def --config flow/config.mk \
+	  --floorplan $(FLOW_DIR)/2_4_floorplan_pdn.def --config $(LAYOUT_CONFIG) \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 
 # Placed pins against the pin order file. The routed layout's pins are
@@ -147,7 +176,7 @@ check-pins-final: $(FLOW_DIR)/6_final.odb
 # Constraints and taps before routing
 .PHONY: signoff-early
 signoff-early: $(FLOW_DIR)/3_6_place_repair_timing.odb
-	signoff run signoff/kenitra_bvh.toml --early $(FLOW_DIR)/3_6_place_repair_timing.def --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_6_place_repair_timing.def --out $(BUILD_DIR)/signoff-early
 
 # ======================================================================
 # Layout: clock tree, routing and final views
@@ -211,9 +240,9 @@ layout-image: $(FLOW_DIR)/6_final.odb
 # memory test map and the scan order. HANDOFF_FLOW and HANDOFF_SPEF_DIR
 # name the layout and the extraction that the models, abstract, netlists
 # and constraints are written from.
-HANDOFF_DIR      := build/handoff
+HANDOFF_DIR      := $(BUILD_DIR)/handoff
 HANDOFF_FLOW     ?= $(FLOW_DIR)
-HANDOFF_SPEF_DIR ?= build/signoff-full/parasitics
+HANDOFF_SPEF_DIR ?= $(BUILD_DIR)/signoff-full/parasitics
 HANDOFF_VIEWS    := slow fast layout func shift mbist
 HANDOFF_SCAN     := $(HANDOFF_DIR)/kenitra_bvh_scan_chains.txt
 HANDOFF_FILES    := kenitra_bvh.gds kenitra_bvh.lef kenitra_bvh.v kenitra_bvh_logic.v \
@@ -335,14 +364,14 @@ check-bist-map: handoff-bist
 # Whole sign-off of the final views, then the hand-off views, which read
 # sign-off's extraction, then the project's own checks on them. Every step
 # runs; the target fails if any of them fails.
-SIGNOFF_DIR := build/signoff-full
+SIGNOFF_DIR := $(BUILD_DIR)/signoff-full
 # --record after a change that moves the figures, to rewrite runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-checks
 signoff: $(FLOW_DIR)/6_final.odb
 	status=0; \
-	signoff run signoff/kenitra_bvh.toml --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
@@ -381,7 +410,7 @@ FORCE:
 # Continuous integration
 # ======================================================================
 
-CI_DIR   := build/ci
+CI_DIR   := $(BUILD_DIR)/ci
 CI_STEP  := scripts/ci_step.sh $(CI_DIR)/steps
 CI_JOBS  ?= 6
 CI_UNITS := $(sort $(basename $(notdir $(wildcard tb/unit/*.f))))
@@ -411,7 +440,7 @@ ci:
 
 # Function: sign-off of the sources, the model's tests and the unit tests
 ci-function:
-	@$(CI_STEP) function -- signoff run signoff/kenitra_bvh.toml \
+	@$(CI_STEP) function -- signoff run $(SIGNOFF_CONFIG) \
 	  --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
 
 ci-model:
@@ -445,7 +474,7 @@ ci-check-pins: ci-place
 	@$(CI_STEP) check-pins place -- $(CI_MAKE) check-pins $(CI_PLACED)
 
 ci-early: ci-place
-	@$(CI_STEP) early place -- signoff run signoff/kenitra_bvh.toml \
+	@$(CI_STEP) early place -- signoff run $(SIGNOFF_CONFIG) \
 	  --early $(FLOW_DIR)/3_6_place_repair_timing.def --out $(CI_DIR)/signoff-early
 
 ci-equiv: ci-place

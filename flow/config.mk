@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+NETLIST_DIR ?= $(PROJECT_DIR)/build/synth
 
 export DESIGN_NAME     = kenitra_bvh
 export DESIGN_NICKNAME = kenitra_bvh
@@ -13,8 +14,8 @@ export PLATFORM        = asap7
 # Netlist, constraints and libraries
 # ----------------------------------------------------------------------
 
-export VERILOG_FILES       = $(PROJECT_DIR)/build/synth/kenitra_bvh.v
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/kenitra_bvh.v
+export VERILOG_FILES       = $(NETLIST_DIR)/kenitra_bvh.v
+export SYNTH_NETLIST_FILES = $(NETLIST_DIR)/kenitra_bvh.v
 export SDC_FILE            = $(PROJECT_DIR)/constraints/flow.sdc
 
 # The first threshold voltage gives taps, ties, fillers and hold buffers

@@ -23,8 +23,12 @@ class CheckError(Exception):
 SETTING = re.compile(r"^(?:override\s+)?(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|=)\s*(.*)$")
 
 
+INCLUDE = re.compile(r"^include\s+\$\(PROJECT_DIR\)/(\S+)$")
+
+
 def read_settings(path):
     settings = {}
+    project_dir = os.path.dirname(os.path.dirname(os.path.abspath(path)))
     with open(path) as handle:
         lines = handle.read().split("\n")
     number = 0
@@ -36,6 +40,10 @@ def read_settings(path):
             number += 1
         text = line.strip()
         if not text or text.startswith("#"):
+            continue
+        included = INCLUDE.match(text)
+        if included:
+            settings.update(read_settings(os.path.join(project_dir, included.group(1))))
             continue
         match = SETTING.match(text)
         if not match:

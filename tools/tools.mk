@@ -25,7 +25,8 @@ LAYOUT_THREADS = 8
 # Project checks: netlist models, scan shift, reset and clock tree
 # ----------------------------------------------------------------------
 
-CHECKS_DIR = build/checks
+BUILD_DIR ?= build
+CHECKS_DIR = $(BUILD_DIR)/checks
 
 # The kit models only its RVT cells. The LVT and SLVT cells share their
 # function, so copies under their names are made at run time.
@@ -43,10 +44,10 @@ sim_verdict = status=$$?; tail -n 30 $(1); test $$status -eq 0 && grep -q "^$(2)
 
 # Scan shift through every chain of the final database, in the hand-off
 # order that make handoff-scan traces through it. Another database needs
-# its own order in SCAN_ORDER, such as the stitched build/flow/scan_chains.txt.
+# its own order in SCAN_ORDER, such as the stitched flow/scan_chains.txt under $(BUILD_DIR).
 # The database is read by the program that wrote it.
-SCAN_DB       ?= build/flow/6_final.odb
-SCAN_ORDER    ?= build/handoff/kenitra_bvh_scan_chains.txt
+SCAN_DB       ?= $(BUILD_DIR)/flow/6_final.odb
+SCAN_ORDER    ?= $(BUILD_DIR)/handoff/kenitra_bvh_scan_chains.txt
 SCAN_DIR      ?= $(CHECKS_DIR)/scan
 SCAN_PLUSARGS ?=
 
@@ -62,7 +63,7 @@ scan-sim: $(VT_MODELS) $(SCAN_DB) $(SCAN_ORDER)
 # Four-state reset from an unknown start, on the RTL and on the
 # synthesized netlist
 RESET_RTL     ?= rtl/files.f
-RESET_NETLIST ?= build/synth/kenitra_bvh.v
+RESET_NETLIST ?= $(BUILD_DIR)/synth/kenitra_bvh.v
 RESET_DIR     ?= $(CHECKS_DIR)/reset
 
 .PHONY: reset-sim reset-sim-netlist
@@ -78,7 +79,7 @@ reset-sim-netlist: $(VT_MODELS)
 
 # Clock tree figures of a database after clock tree synthesis. It runs
 # through the layout flow's make, so it is called from the top Makefile.
-CLOCK_DB  ?= build/flow/4_1_cts.odb
+CLOCK_DB  ?= $(BUILD_DIR)/flow/4_1_cts.odb
 CLOCK_DIR ?= $(CHECKS_DIR)/clock
 CLOCK_SPEF_DIR ?=
 
@@ -96,11 +97,11 @@ clock-report:
 # The netlist is written from EQUIV_DB, or taken from EQUIV_NETLIST, and
 # proved against a reference of EQUIV_RTL with the synthesis stages as
 # hints. scan_out, which the RTL ties to 0, comes off both sides.
-EQUIV_DB      ?= build/flow/3_6_place_repair_timing.odb
+EQUIV_DB      ?= $(BUILD_DIR)/flow/3_6_place_repair_timing.odb
 EQUIV_NETLIST ?=
 EQUIV_RTL     ?= rtl/files.f
-EQUIV_STAGES  ?= build/synth/stages
-EQUIV_DIR     ?= build/ci/equiv
+EQUIV_STAGES  ?= $(BUILD_DIR)/synth/stages
+EQUIV_DIR     ?= $(BUILD_DIR)/ci/equiv
 EQUIV_WALL_S  ?= 1800
 EQUIV_THREADS ?= 4
 
@@ -160,7 +161,7 @@ equiv: $(or $(EQUIV_NETLIST),$(EQUIV_DB))
 
 # The routed netlist as the flow writes it for hand-off, which already
 # leaves out the physical-only cells
-EQUIV_FINAL_NETLIST ?= build/flow/final/kenitra_bvh.v
+EQUIV_FINAL_NETLIST ?= $(BUILD_DIR)/flow/final/kenitra_bvh.v
 
 .PHONY: equiv-final
 equiv-final:

@@ -361,6 +361,31 @@ handoff-bist: $(FLOW_DIR)/6_final.odb
 check-bist-map: handoff-bist
 	python3 scripts/bist_map.py check $(BIST_ARGS) --map $(BIST_MAP) --expected $(BIST_EXPECTED)
 
+# Slice 0 of the node staging FIFO written at the falling clock edge, as
+# mutant 17 does. Only a setup check sees it, so the write pins must fail
+# setup at that edge in every mode listed. The rising edge is timed beside
+# it for reference. The layout is read with sign-off's SS extraction.
+FALLING_WRITE_DIR   := $(CHECKS_DIR)/falling_write
+FALLING_WRITE_SPEF  ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+FALLING_WRITE_MODES ?= func mbist
+FALLING_WRITE_LOGS   = $(foreach mode,$(FALLING_WRITE_MODES),$(FALLING_WRITE_DIR)/$(mode)_fall.log $(FALLING_WRITE_DIR)/$(mode)_rise.log)
+
+.PHONY: falling-write
+falling-write: $(FLOW_DIR)/6_final.odb flow/falling_write.tcl $(CONSTRAINTS)
+	mkdir -p $(FALLING_WRITE_DIR)
+	rm -f $(FALLING_WRITE_DIR)/*.log $(FALLING_WRITE_DIR)/*.txt
+	status=0; \
+	for mode in $(FALLING_WRITE_MODES); do \
+	  for edge in fall rise; do \
+	    $(ORFS) run WORK_HOME=$(abspath $(FALLING_WRITE_DIR))/orfs RUN_SCRIPT=$(CURDIR)/flow/falling_write.tcl \
+	      RUN_LOG_NAME_STEM=$${mode}_$$edge LOG_DIR=$(abspath $(FALLING_WRITE_DIR)) \
+	      WRITE_DB=$(abspath $(FLOW_DIR)/6_final.odb) WRITE_SPEF=$(abspath $(FALLING_WRITE_SPEF)) \
+	      WRITE_MODE=$$mode WRITE_EDGE=$$edge WRITE_DIR=$(abspath $(FALLING_WRITE_DIR)) || status=1; \
+	  done; \
+	done; \
+	echo; grep -h -E '^(falling|rising) write.*: [a-z]+ (setup slack|FAIL) ' $(FALLING_WRITE_LOGS); \
+	exit $$status
+
 # Whole sign-off of the final views, then the hand-off views, which read
 # sign-off's extraction, then the project's own checks on them. Every step
 # runs; the target fails if any of them fails.
@@ -395,6 +420,7 @@ signoff-checks: $(FLOW_DIR)/6_final.odb
 	$(MAKE) --no-print-directory check-layout-final || status=1; \
 	$(MAKE) --no-print-directory check-pins-final || status=1; \
 	$(MAKE) --no-print-directory check-bist-map || status=1; \
+	$(MAKE) --no-print-directory falling-write || status=1; \
 	$(MAKE) --no-print-directory -f tools/tools.mk equiv-final || status=1; \
 	exit $$status
 

@@ -62,13 +62,15 @@ export MACRO_ROWS_HALO_Y    = 2
 export BANK_CHANNEL         = 20
 export SOUTH_GAP            = 36
 
-# Power grid; straps as width, spacing, pitch and offset in um
+# Power grid; straps as width, spacing, pitch and offset in um, the last
+# row over the macros alone (empty for none)
 export PDN_TCL              = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL         = $(PROJECT_DIR)/flow/grid_check.tcl
 export PDN_M5_STRAPS        = 0.12  0.072 5.4  0.3
 export PDN_M6_STRAPS        = 0.288 0.096 5.4  0.513
 export PDN_M8_STRAPS        = 0.48  0.16  10.8 2.7
 export PDN_M9_STRAPS        = 0.48  0.16  10.8 2.7
+export PDN_MACRO_M5_STRAPS  =
 
 # ----------------------------------------------------------------------
 # Placement
@@ -102,11 +104,13 @@ export CTS_WIRE_LAYER         = M5
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
 
 # Macro clock lead over the channel registers, in ps at the fast corner,
-# and the buffer that drives each macro clock pin
+# the buffer that drives each macro clock pin, how far in um its tap
+# buffer may sit from the macro, and how many taps a tree net may carry
 export MACRO_CLOCK_SCENE      = fast
 export MACRO_CLOCK_LEAD       = 50 85
 export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_R
 export MACRO_CLOCK_REACH      = 80
+export MACRO_CLOCK_TAPS       = 3
 
 # A clock gate with port registers behind it is moved where its
 # registers' mean clock arrival at the slow corner lies more than this

@@ -139,7 +139,7 @@ proc pick_point {points taken mean correction pin_x pin_y lead_low lead_high rea
     set lead [expr {$mean - $time - [point_delay $distance $correction]}]
     set cost [expr {abs($lead - $aim) + 0.05 * $distance}]
     if {$lead < $lead_low || $lead > $lead_high} { set cost [expr {$cost + 1e3}] }
-    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 3} {
+    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $::env(MACRO_CLOCK_TAPS)} {
       set cost [expr {$cost + 1e4}]
     }
     if {$distance > $reach} { set cost [expr {$cost + 1e6 + $distance}] }
@@ -159,8 +159,9 @@ proc pick_point {points taken mean correction pin_x pin_y lead_low lead_high rea
 # sits at that point, so that the tree net carries only its input: with
 # the wire of up to the reach on the tree net, three such branches on the
 # root net delayed its sinks unevenly and skewed the whole tree. At most
-# three taps share a net. Later passes correct the delay from the point to
-# the pin by the measured one, for pins still outside that range.
+# MACRO_CLOCK_TAPS taps share a net. Later passes correct the delay from
+# the point to the pin by the measured one, for pins still outside that
+# range.
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set reach $::env(MACRO_CLOCK_REACH)
 set pins_of [dict create]

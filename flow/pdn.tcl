@@ -34,3 +34,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.34 0.34}
 define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} \
   -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Denser M5 over the macros where PDN_MACRO_M5_STRAPS is set. A 64x64
+# register file is 8.4 um wide, so the core's 5.4 um pitch crosses each
+# of its M4 supply pins only once or twice for each net.
+if {[llength $::env(PDN_MACRO_M5_STRAPS)]} {
+  lassign $::env(PDN_MACRO_M5_STRAPS) width spacing pitch offset
+  add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+  add_pdn_connect -grid macros -layers {M5 M6}
+  add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
+}

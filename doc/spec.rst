@@ -22,7 +22,8 @@ bit. Every internal node leaves the block as one 256-bit beat.
 The block is flat, has one clock and is built in ASAP7 with 22 SRAM macros.
 It runs at 943 ps (1.06 GHz) at the slow corner (SS, 0.63 V, 100 C). Memory
 BIST and full scan with clock gating are part of the design from the first
-netlist.
+netlist. A faster speed grade of the same block runs at 833 ps (1.20 GHz) in
+the same outline and pin order (section 10).
 
 The ports, registers, data formats and tree rules are specified in the
 Kenitra-BVH interface document, which is the contract for verification. The
@@ -422,3 +423,47 @@ utilization at the floorplan               51.4%
 
 The status of the implementation, the measured figures and the runs that
 produced them are kept in the README and the run records.
+
+10 Speed grade 1g2
+==================
+
+The engine's faster bin needs the same block at 1.20 GHz. Speed grade 1g2
+is built from the same RTL (``LANES`` = 4) and drops into the same place as
+release 1.0, so its outline, pin order, layers and port functions are those
+of 1.0. The netlist is synthesized again for the shorter period, and the
+layout, clock tree and repair are the grade's own. ``make GRADE=1g2``
+builds it into ``build/1g2``, and its sign-off configuration is
+``kenitra_bvh_1g2``.
+
+The targets of the grade are listed in the following table. Items that are
+not listed are those of section 2.
+
+==========================  ===========  ===========  ==========================================
+Item                        1.0          1g2          Reason
+==========================  ===========  ===========  ==========================================
+Core clock, func and mbist  943 ps       833 ps       1.20 GHz at SS 0.63 V 100 C, the bin's
+                                                      clock
+Uncertainty, setup, hold    28 ps, 8 ps  28 ps, 8 ps  same clock source and tree method
+OCV derate                  5%           5%           same process and corners
+Scan shift                  5 ns         5 ns         the tester's shift clock does not change
+North port budgets          377 ps       333 ps       40% of the period, as in 1.0, since the
+                                                      neighbour closes at the same clock
+South port budgets          470 ps       415 ps       the same share of the period as in 1.0
+Macro power, 256x64, 1R1W   1.2, 0.8 mW  1.36,        stated power scaled with the clock
+                                         0.91 mW      (943/833)
+Static IR drop              3% per rail  3% per rail  same supply and top
+SLVT share                  25%          25%          same leakage budget
+Outline, pins, layers       section 2    unchanged    drop-in for 1.0 (die 272.16 x 181.44 um,
+                                                      49,381 um2, same pin order file)
+Cells                       100,000      100,000      same ceiling
+Job, split, memory test     4,600, 40,   4,600, 40,   the same RTL, so the same cycle counts;
+                            6,000        6,000        each cycle is shorter
+Scan                        16 within    16 within    same tester
+                            5%           5%
+==========================  ===========  ===========  ==========================================
+
+Setup closes at SS with OCV in ``func`` and ``mbist``, and hold closes at
+SS and FF in every mode, as for 1.0. The modes of section 7.3 are the same,
+with the core clock at 833 ps in ``func`` and ``mbist``. The testbench of
+1.0 runs unchanged at the grade's period.
+

@@ -146,9 +146,13 @@ Mutant   Change                                              Test that fails on 
 Mutant 17 writes at the falling edge. The staging FIFO reads a word two
 edges after its write pins load, and March C- never reads and writes one
 word in a cycle, so no simulation at the ports or in the units sees the
-half cycle. A setup check does: timing the write pins at the falling edge
-on run 08's layout gave -64.5 ps in ``func`` and -160.7 ps in ``mbist``
-(a script outside the project, not the sign-off). Mutant 94 shows only
+half cycle. A setup check does. ``make falling-write`` times the write
+pins of slice 0 at the falling edge on the routed database with the
+sign-off's SS extraction, and fails unless both modes are negative. On
+this run's layout it gives -75.8 ps in ``func`` and -222.8 ps in
+``mbist`` (+409.3 and +262.3 ps at the rising edge). The figures first
+given here (-64.5 and -160.7 ps, on run 08's layout) came from a script
+that was not committed; the make target replaced it. Mutant 94 shows only
 where the macro drives its output unknown between reads, as the kit's own
 model does, so the collar's unit test plays the macro that way; the
 project's memory models hold the output, and no port can see it.

@@ -128,6 +128,11 @@ export REPAIR_SDC_FILE        = $(PROJECT_DIR)/flow/repair.sdc
 export SETUP_SLACK_MARGIN     = 25
 export HOLD_SLACK_MARGIN      = 10
 
+# Hold margin of scan inputs alone and the buffer that pads them; empty
+# for none
+export SCAN_HOLD_MARGIN       =
+export SCAN_HOLD_BUFFER       = BUFx2_ASAP7_75t_R
+
 # ----------------------------------------------------------------------
 # Routing, fill and final views
 # ----------------------------------------------------------------------

@@ -311,6 +311,36 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# ----------------------------------------------------------------------
+# Scan inputs with more hold margin
+# ----------------------------------------------------------------------
+
+# Only the flip-flop ahead in the chain drives a scan input, so a buffer
+# at that pin delays no functional path. Where SCAN_HOLD_MARGIN is set,
+# scan inputs are held to it, above the margin of the flow's own repair,
+# which would pad shared paths that bind setup at the ports.
+if {$::env(SCAN_HOLD_MARGIN) ne ""} {
+  set scan_inputs [get_pins -quiet */SI]
+  set scan_buffer [get_lib_cells */$::env(SCAN_HOLD_BUFFER)]
+  set added 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -to $scan_inputs -slack_max $::env(SCAN_HOLD_MARGIN) \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      lappend ends [get_property $path endpoint]
+    }
+    if {![llength $ends]} break
+    foreach end $ends {
+      incr added
+      insert_buffer -buffer_cell $scan_buffer -load_pins $end \
+        -buffer_name scan_hold_$added -net_name scan_hold_net_$added
+    }
+    estimate_parasitics -placement
+  }
+  puts "cts: $added scan hold buffers for a margin of $::env(SCAN_HOLD_MARGIN) ps"
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -37,5 +37,6 @@ export MACRO_CLOCK_REACH   = 120
 export MACRO_CLOCK_TAPS    = 8
 
 # Scan connections between gated branches held only 7.9 ps at FF after
-# extraction with a 10 ps aim
-export HOLD_SLACK_MARGIN   = 15
+# extraction with a 10 ps aim. A 15 ps aim for every end put hold buffers
+# on the port paths that bind setup, so only scan inputs get it.
+export SCAN_HOLD_MARGIN    = 15

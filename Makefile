@@ -440,8 +440,10 @@ CI_DIR   := $(BUILD_DIR)/ci
 CI_STEP  := scripts/ci_step.sh $(CI_DIR)/steps
 CI_JOBS  ?= 6
 CI_UNITS := $(sort $(basename $(notdir $(wildcard tb/unit/*.f))))
+CI_GRADE := 1g2
 CI_STEPS := function synth place placed-timing supply check-layout check-pins early equiv \
-            model $(addprefix unit-,$(CI_UNITS))
+            model $(addprefix unit-,$(CI_UNITS)) \
+            $(addprefix grade-,function synth place placed-timing check-layout check-pins early)
 
 # Steps after placement read the placed databases as they stand, so that
 # steps running side by side never redo the layout's stamps.
@@ -505,3 +507,34 @@ ci-early: ci-place
 
 ci-equiv: ci-place
 	@$(CI_STEP) equiv place -- $(CI_MAKE) equiv $(CI_PLACED)
+
+# The speed grade: its bench at its own period, synthesis and placement
+# into its own build folder, with the same placed checks and the early
+# sign-off of its configuration
+CI_GRADE_MAKE   := $(CI_MAKE) GRADE=$(CI_GRADE)
+CI_GRADE_FLOW   := build/$(CI_GRADE)/flow
+CI_GRADE_PLACED := $(foreach stage,$(PLACED_STAGES),-o $(CI_GRADE_FLOW)/$(stage).odb)
+
+ci-grade-function:
+	@$(CI_STEP) grade-function -- signoff run signoff/kenitra_bvh_$(CI_GRADE).toml \
+	  --only lock,design,bench --out $(CI_DIR)/signoff-$(CI_GRADE)
+
+ci-grade-synth:
+	@$(CI_STEP) grade-synth -- $(CI_GRADE_MAKE) synth
+
+ci-grade-place: ci-grade-synth
+	@$(CI_STEP) grade-place grade-synth -- $(CI_GRADE_MAKE) place
+
+ci-grade-placed-timing: ci-grade-place
+	@$(CI_STEP) grade-placed-timing grade-place -- $(CI_GRADE_MAKE) placed-timing $(CI_GRADE_PLACED)
+
+ci-grade-check-layout: ci-grade-place
+	@$(CI_STEP) grade-check-layout grade-place -- $(CI_GRADE_MAKE) check-layout $(CI_GRADE_PLACED)
+
+ci-grade-check-pins: ci-grade-place
+	@$(CI_STEP) grade-check-pins grade-place -- $(CI_GRADE_MAKE) check-pins $(CI_GRADE_PLACED)
+
+ci-grade-early: ci-grade-place
+	@$(CI_STEP) grade-early grade-place -- signoff run signoff/kenitra_bvh_$(CI_GRADE).toml \
+	  --early $(CI_GRADE_FLOW)/3_6_place_repair_timing.def --out $(CI_DIR)/signoff-early-$(CI_GRADE)
+

@@ -14,3 +14,18 @@ kenitra_bvh,setup_slack_ns,0.056108
 kenitra_bvh,synth_cells,63687
 kenitra_bvh,timed_endpoints,143226
 kenitra_bvh,wire_length_um,674651
+kenitra_bvh_1g2,bench_job_cycles,4361
+kenitra_bvh_1g2,bench_mbist_cycles,2568
+kenitra_bvh_1g2,bench_split_cycles,32
+kenitra_bvh_1g2,cell_area_um2,13446.2
+kenitra_bvh_1g2,core_area_um2,47439.8
+kenitra_bvh_1g2,die_area_um2,49380.7
+kenitra_bvh_1g2,excepted_endpoints,0
+kenitra_bvh_1g2,exceptions,3
+kenitra_bvh_1g2,hold_slack_ns,0.008294
+kenitra_bvh_1g2,period_ns,0.833
+kenitra_bvh_1g2,power_mw,147.651
+kenitra_bvh_1g2,setup_slack_ns,0.040225
+kenitra_bvh_1g2,synth_cells,64599
+kenitra_bvh_1g2,timed_endpoints,143226
+kenitra_bvh_1g2,wire_length_um,680244

@@ -35,6 +35,16 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-23  11 macro clock tap buffers      sign-off slack     +56.1 ps   0          +4.4 ps    .                   0      26,291 um2
 2026-12-23  12 release bars                 sign-off           +56.1 ps   0          +4.4 ps    .                   0      26,291 um2
 2026-12-23  13 release 1.0, clean clone     sign-off, views    +56.1 ps   0          +4.4 ps    .                   0      26,291 um2
+2026-12-23  14 1g2, 1.0 settings            sign-off           +46.4 ps   0          +7.9 ps    .                   0      .
+2026-12-23  15 1g2 A, LVT tree              final, GDS         +42.3 ps   0          +13.1 ps   .                   .      .
+2026-12-23  15 1g2 B, tap reach 120 um      final, GDS         +38.1 ps   0          +7.1 ps    .                   .      .
+2026-12-23  15 1g2 C, eight taps a net      final, GDS         +24.5 ps   0          +5.7 ps    .                   .      .
+2026-12-23  15 1g2 D, A and C               final, GDS         +35.8 ps   0          +13.1 ps   .                   .      .
+2026-12-23  15 1g2 E, macro M5 straps       sign-off slack     +27.5 ps   0          +11.8 ps   .                   0      .
+2026-12-23  15 1g2 F, scan hold aim         sign-off slack     +40.2 ps   0          +8.3 ps    .                   .      .
+2026-12-23  16 1g2 whole sign-off           sign-off, views    +40.2 ps   0          +8.3 ps    .                   0      26,377 um2
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
-Area is the cell and macro area (macros 12,734 um2).
+Area is the cell and macro area (macros 12,734 um2). Rows marked 1g2 are
+the speed grade at 833 ps; their slacks are the flow's final report for
+tries A to D and the sign-off's otherwise.

@@ -197,3 +197,77 @@ Memory test            ``mbist_start`` raised to start a test, which waits for a
                        job's last node; the result is read from ``MBIST``
 Ports                  the pin order of ``kenitra_bvh_pins.txt``, the budgets of section 3
 =====================  ==================================================================
+
+6 Speed grade 1g2
+=================
+
+The speed grade is the same block at 833 ps (1.20 GHz), a drop-in
+replacement for release 1.0 in the same outline, pin order, pins, layers,
+ports and register map (specification, section Speed grade 1g2). ``make
+handoff GRADE=1g2`` writes its views to ``build/1g2/handoff/`` under the
+file names of section 1, and ``make signoff GRADE=1g2`` runs it after the
+grade's whole sign-off, with ``make handoff-check`` and every own check.
+The grade's figures below come from run 16. In shift the clock stays at
+5 ns.
+
+The following table gives what differs from release 1.0.
+
+==============================  ==========================  ==========================
+Item                            Release 1.0                 Speed grade 1g2
+==============================  ==========================  ==========================
+Clock, func and mbist           943 ps                      833 ps
+Port budgets, north and south   377 ps, 470 ps              333 ps, 415 ps
+Netlist                         synthesized at 943 ps       synthesized at 833 ps,
+                                (63,687 cells)              64,599 cells
+Clock tree buffers              RVT                         LVT
+Macro clock taps                3 a tree net                8 a tree net, within
+                                                            120 um
+Grid over the macros            M5 straps of the core       extra M5 straps at 1.35 um
+                                                            over every macro
+Scan input hold margin          10 ps, as every end         15 ps
+Stated macro power              1.2 mW, 0.8 mW              1.36 mW, 0.91 mW
+==============================  ==========================  ==========================
+
+The views of the two are not interchangeable: each timing model, SPEF
+and netlist belongs to its own layout. Chain lengths (1,226 or 1,227),
+the memory test map and the macro placement are the same, but the
+flip-flops' order in the chains follows the grade's placement, so the
+grade's scan order file must be used with its netlist.
+
+The following table gives the grade's clock and port figures, measured by
+the project's clock report with the sign-off's extraction. Port budgets
+count from the mean arrival, as in section 3.
+
+=============================================  ============  ============
+Figure                                         SS            FF
+=============================================  ============  ============
+Mean clock arrival at the flip-flops           308.7 ps      181.6 ps
+Earliest and latest flip-flop arrival          296.1, 327.1  167.2, 198.1
+Flip-flop skew                                 30.9 ps       30.9 ps
+Port registers from the mean, largest          12.5 ps       14.6 ps
+Smallest macro clock lead (est.)               86.5 ps       50.0 ps
+=============================================  ============  ============
+
+The top's tree must therefore reach the block's ``clk`` pin ahead of its
+own registers on the block's ports by 308.7 ps at SS and 181.6 ps at FF.
+Timed as in section 1, the grade's models' input slacks agree with the flat block within -0.7
+to +0.5 ps at SS and -0.6 to +0.5 ps at FF, and their output slacks read
+11.8 to 12.6 ps (SS) and 6.0 to 14.0 ps (FF) lower. The models' ranges
+are given in the following table.
+
+===============================================  ================  ================
+Figure                                           SS                FF
+===============================================  ================  ================
+Hold requirement at an input, largest entry      152 to 254 ps     117 to 155 ps
+Clock to output at the smallest load             379 to 540 ps     219 to 305 ps
+===============================================  ================  ================
+
+Static IR drop within the block was 2.45% on ``VDD`` and 2.60% on
+``VSS`` (18.2 mV, an estimate, with the macros at the grade's stated
+power), so the top may add at most 0.40% at the block's M9 pins. Power on
+the workload was 147.7 mW at the typical corner, 121.1 mW of it in the
+macros' stated figures (an estimate).
+
+For the grade the top provides the items of section 5 with ``clk`` at
+833 ps (5 ns in shift), its tree ahead of the block's pin by the grade's
+mean arrival above, and at most 0.40% of drop at the block's pins.

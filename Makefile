@@ -16,11 +16,13 @@ ifeq ($(GRADE),)
 BUILD_DIR      := build
 SIGNOFF_CONFIG := signoff/kenitra_bvh.toml
 LAYOUT_CONFIG  := flow/config.mk
+LAYOUT_IMAGE   := doc/layout.png
 export SPEED_GRADE := 1g0
 else
 BUILD_DIR      := build/$(GRADE)
 SIGNOFF_CONFIG := signoff/kenitra_bvh_$(GRADE).toml
 LAYOUT_CONFIG  := flow/config_$(GRADE).mk
+LAYOUT_IMAGE   := doc/layout_$(GRADE).png
 export SPEED_GRADE := $(GRADE)
 endif
 export BUILD_DIR
@@ -231,7 +233,7 @@ final: $(FLOW_DIR)/6_final.odb
 layout-image: $(FLOW_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=openroad RUN_SCRIPT=$(CURDIR)/flow/layout_image.tcl \
 	  RUN_LOG_NAME_STEM=layout_image IMAGE_DEF=$(CURDIR)/$(FINAL_DIR)/kenitra_bvh.def \
-	  IMAGE_FILE=$(CURDIR)/doc/layout.png IMAGE_WIDTH=800
+	  IMAGE_FILE=$(CURDIR)/$(LAYOUT_IMAGE) IMAGE_WIDTH=800
 
 # Hand-off views of the routed block for integration: GDS, abstract LEF,
 # a timing model at each corner for every mode, netlists with and without

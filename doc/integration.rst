@@ -208,7 +208,12 @@ handoff GRADE=1g2`` writes its views to ``build/1g2/handoff/`` under the
 file names of section 1, and ``make signoff GRADE=1g2`` runs it after the
 grade's whole sign-off, with ``make handoff-check`` and every own check.
 The grade's figures below come from run 16. In shift the clock stays at
-5 ns.
+5 ns. The grade's routed layout is shown below (``make layout-image
+GRADE=1g2``).
+
+.. image:: layout_1g2.png
+   :width: 480
+   :alt: routed kenitra_bvh, speed grade 1g2
 
 The following table gives what differs from release 1.0.
 

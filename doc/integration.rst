@@ -26,7 +26,8 @@ missing, older than the final database or of another layout. ``make
 signoff`` runs it after the sign-off, then ``make handoff-check``, which
 times each model in a top of one instance against the flat block. The
 views listed below were written from the layout and extraction of run 12,
-and again by the clean release run 13 (release 1.0, commit 5c80ec8).
+and again by the clean release runs 13 (release 1.0, commit 5c80ec8) and
+17 (release 1.1, commit cdb76ca), on the same layout.
 
 =================================  =====================================================  ====================
 File                               Contents                                               Written by
@@ -64,13 +65,17 @@ must not derate the checks again. Each corner is written in a session of
 its own, so that the fast model carries only fast delays. The arcs count
 from the block's ``clk`` pin and include its insertion delay.
 
-The following table gives the models' ranges from run 12's views.
+The following table gives the models' ranges from run 17's views, whose
+layout is run 12's. The hold figure is the largest entry of each input's
+hold tables, and the clock to output figure the first entry (smallest
+clock slew and load) of each output's delay tables, over every port with
+arcs.
 
 ===============================================  ================  ================
 Figure                                           SS                FF
 ===============================================  ================  ================
-Hold requirement at an input, largest entry      193 to 322 ps     117 to 172 ps
-Clock to output at the smallest load             429 to 608 ps     230 to 324 ps
+Hold requirement at an input, largest entry      227 to 330 ps     127 to 181 ps
+Clock to output at the smallest load             428 to 611 ps     230 to 324 ps
 ===============================================  ================  ================
 
 Timed in a top of one instance with the specification's port budgets,
@@ -207,7 +212,8 @@ ports and register map (specification, section Speed grade 1g2). ``make
 handoff GRADE=1g2`` writes its views to ``build/1g2/handoff/`` under the
 file names of section 1, and ``make signoff GRADE=1g2`` runs it after the
 grade's whole sign-off, with ``make handoff-check`` and every own check.
-The grade's figures below come from run 16. In shift the clock stays at
+The grade's figures below come from run 16, and equal those of the
+clean release run 17 (release 1.1). In shift the clock stays at
 5 ns. The grade's routed layout is shown below (``make layout-image
 GRADE=1g2``).
 
@@ -257,14 +263,15 @@ The top's tree must therefore reach the block's ``clk`` pin ahead of its
 own registers on the block's ports by 308.7 ps at SS and 181.6 ps at FF.
 Timed as in section 1, the grade's models' input slacks agree with the flat block within -0.7
 to +0.5 ps at SS and -0.6 to +0.5 ps at FF, and their output slacks read
-11.8 to 12.6 ps (SS) and 6.0 to 14.0 ps (FF) lower. The models' ranges
-are given in the following table.
+11.8 to 12.6 ps (SS) and 6.0 to 14.0 ps (FF) lower. The models' ranges,
+read as in section 1 from run 17's views, are given in the following
+table.
 
 ===============================================  ================  ================
 Figure                                           SS                FF
 ===============================================  ================  ================
 Hold requirement at an input, largest entry      152 to 254 ps     117 to 155 ps
-Clock to output at the smallest load             379 to 540 ps     219 to 305 ps
+Clock to output at the smallest load             379 to 549 ps     219 to 306 ps
 ===============================================  ================  ================
 
 Static IR drop within the block was 2.45% on ``VDD`` and 2.60% on

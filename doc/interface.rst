@@ -129,7 +129,8 @@ and a write to it is acknowledged and ignored. Bits not listed read 0.
 =======  ==============  ======  ==============================================================
 Addr     Name            Access  Contents
 =======  ==============  ======  ==============================================================
-0x00     ``ID``          R       0x4B42_0100 plus ``LANES`` in bits 7:0 (0x4B42_0104 as built)
+0x00     ``ID``          R       0x4B42 in bits 31:16, node format revision in bits 15:8,
+                                 ``LANES`` in bits 7:0 (section 6.2)
 0x04     ``CTRL``        W       bit 0 ``START``: write 1 to start a job; reads 0
 0x08     ``STATUS``      R/W1C   job and test status, below
 0x0C     ``JOB_COUNT``   R/W     bits 11:0, number of records of the next job (1 to 2,048)
@@ -260,8 +261,21 @@ Bits      Field
 185:165   right child reference
 196:186   node index
 197       last-node flag, set only on the job's final beat
-255:198   0
+208:198   left child count (revision 0x02), else 0
+219:209   right child count (revision 0x02), else 0
+255:220   0
 ========  =====================================================
+
+A child's count is the number of records in its range, 1 for a leaf and at
+most 2,047. Two node formats exist, and ``ID`` bits 15:8 tell them apart.
+The following table lists them.
+
+========  ===========  ============  ==========================================
+Revision  ``ID``       Bits 219:198  Builds
+========  ===========  ============  ==========================================
+0x01      0x4B42_0104  0             releases 1.0 and 1.1 (``NODE_COUNTS`` = 0)
+0x02      0x4B42_0204  child counts  release 1.2 (``NODE_COUNTS`` = 1)
+========  ===========  ============  ==========================================
 
 A child reference is 21 bits. Bit 20 set marks a leaf, and bits 19:0 then
 hold its primitive ID. Bit 20 clear marks an internal node, and bits 10:0
@@ -270,7 +284,8 @@ hold its node index with bits 19:11 at 0.
 The root is node 0 and is never a child, so an internal reference to node 0
 means that there is no child. It occurs only in the single node of a
 one-record job, whose right reference and right box are then 0 and must be
-ignored by the consumer.
+ignored by the consumer. In revision 0x02 that node carries a left count of
+1 and a right count of 0.
 
 7 Node indices
 ==============

@@ -467,3 +467,45 @@ SS and FF in every mode, as for 1.0. The modes of section 7.3 are the same,
 with the core clock at 833 ps in ``func`` and ``mbist``. The testbench of
 1.0 runs unchanged at the grade's period.
 
+
+11 Child counts (revision 0x02)
+===============================
+
+The engine's refit and treelet passes read the number of records under each
+child of a node, so that they need not walk a subtree to find it. Revision
+0x02 of the node format carries these counts in node bits 208:198 (left)
+and 219:209 (right). A count is the number of records in the child's range
+(1 for a leaf, at most 2,047), and the single node of a one-record job
+carries a left count of 1 and a right count of 0. ``ID`` reads 0x02 in bits
+15:8 (0x4B42_0204), so that software can tell the formats apart. The
+interface document gives the format.
+
+The change stands behind the top-level parameter ``NODE_COUNTS``, whose
+default is taken from the define ``KENITRA_NODE_COUNTS`` (0 when the define
+is absent). With 0 the sources synthesize to the netlists of releases 1.0
+and 1.1, byte for byte, so those releases are rebuilt unchanged. The counts
+are formed as follows.
+
+* The split unit takes the left and right counts of the chosen boundary,
+  which its child tasks already carry.
+* The linear emitter takes each child's size from the record indices of the
+  subtrees that it joins: the right child (or both children of a direct
+  close) from its first and last record, and a popped node's left child from
+  the distance between the left subtree's first record and the right
+  child's first record. A linear range holds at most 64 records, so the
+  differences are taken on the low seven index bits, and an assertion holds
+  every subtree of the walk inside that width.
+* Both feed 22 more bits of the node assembler's write register, staging
+  slice 3 and the output slice with its skid register.
+
+The job, split and memory test cycle counts do not change, since no control
+path waits on the counts.
+
+Both released layouts take the change as a functional ECO on their routed
+databases (``make ECO=counts``, with ``GRADE=1g2`` for the grade). A patch is
+computed from the released and the new netlist, which the same synthesis
+script writes, and is placed and routed into the released layout without
+moving any of its cells. The configurations ``kenitra_bvh_counts`` and
+``kenitra_bvh_1g2_counts`` sign each revision off against its grade's
+limits, with a frozen-layout check against the released database. The run
+records give the patch, its cells and its timing.

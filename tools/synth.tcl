@@ -67,7 +67,14 @@ foreach line [split [read $list_file] \n] {
 }
 close $list_file
 
-read_rtl -top $top {*}$sources
+# NODE_COUNTS=1 builds the node format with child counts (revision 0x02);
+# without it the sources build as released
+set defines {}
+if {[info exists ::env(NODE_COUNTS)] && $::env(NODE_COUNTS) ne ""} {
+  lappend defines -define KENITRA_NODE_COUNTS=$::env(NODE_COUNTS)
+}
+
+read_rtl -top $top {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
 
 # Placement and repair lose part of the estimate's slack, so synthesis

@@ -25,6 +25,30 @@ LAYOUT_CONFIG  := flow/config_$(GRADE).mk
 LAYOUT_IMAGE   := doc/layout_$(GRADE).png
 export SPEED_GRADE := $(GRADE)
 endif
+
+# ======================================================================
+# Functional ECO
+# ======================================================================
+
+# ECO=NAME builds the revision that eco/NAME.mk describes as an ECO on the
+# grade's routed database. The grade's own layout is made first in its
+# folder; synthesis of the new sources, the patch, the ECO stage, sign-off
+# and hand-off go to $(BUILD_DIR)/eco_NAME.
+ECO ?=
+
+ifneq ($(ECO),)
+ifeq ($(wildcard eco/$(ECO).mk),)
+$(error ECO '$(ECO)' has no settings eco/$(ECO).mk)
+endif
+include eco/$(ECO).mk
+BASE_DIR       := $(BUILD_DIR)
+BUILD_DIR      := $(BASE_DIR)/eco_$(ECO)
+SIGNOFF_CONFIG := signoff/kenitra_bvh$(if $(GRADE),_$(GRADE))_$(ECO).toml
+LAYOUT_IMAGE   := doc/layout$(if $(GRADE),_$(GRADE))_$(ECO).png
+ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
+$(error ECO '$(ECO)' has no sign-off configuration $(SIGNOFF_CONFIG))
+endif
+endif
 export BUILD_DIR
 
 ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
@@ -58,7 +82,13 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 .PHONY: synth
 synth: $(SYNTH_DIR)/kenitra_bvh.v
 
-$(SYNTH_DIR)/stamp.sha: rtl/files.f $(RTL_FILES) $(SYNTH_SCRIPTS) $(CONSTRAINTS) FORCE
+# The build's parameters from the environment are an input like the files
+$(SYNTH_DIR)/parameters.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo "NODE_COUNTS=$(NODE_COUNTS) SPEED_GRADE=$(SPEED_GRADE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/stamp.sha: rtl/files.f $(RTL_FILES) $(SYNTH_SCRIPTS) $(CONSTRAINTS) $(SYNTH_DIR)/parameters.txt FORCE
 	$(content_stamp)
 
 $(SYNTH_DIR)/kenitra_bvh.v: $(SYNTH_DIR)/stamp.sha
@@ -102,6 +132,8 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1).sha
 $(1): $(FLOW_DIR)/$(1).odb
 endef
 
+ifeq ($(ECO),)
+
 # The synthesized netlist and the flow's constraints enter the flow as its
 # first results.
 $(FLOW_DIR)/stamps/1_synth.sha: $(SYNTH_DIR)/kenitra_bvh.v $(CONSTRAINTS) $(FLOW_CONFIG) FORCE
@@ -124,6 +156,8 @@ $(eval $(call layout_stage,3_3_place_gp,$(FLOW_DIR)/3_2_place_iop.odb))
 $(eval $(call layout_stage,3_4_place_resized,$(FLOW_DIR)/3_3_place_gp.odb))
 $(eval $(call layout_stage,3_5_place_dp,$(FLOW_DIR)/3_4_place_resized.odb,do-3_place do-3_place.sdc))
 $(eval $(call layout_stage,3_6_place_repair_timing,$(FLOW_DIR)/3_5_place_dp.odb flow/place_repair.tcl))
+
+endif
 
 .PHONY: floorplan place
 floorplan: 2_4_floorplan_pdn
@@ -151,18 +185,21 @@ $(foreach stage,$(PLACED_STAGES),$(eval $(call placed_timing,$(stage))))
 placed-timing: $(foreach stage,$(PLACED_STAGES),$(FLOW_DIR)/reports/$(stage)_timing.txt)
 	@for stage in $(PLACED_STAGES); do sed -n '1,7p' $(FLOW_DIR)/reports/$${stage}_timing.txt; done
 
-# Floorplan and scan targets held against the placed design
+# Floorplan and scan targets held against the placed design. An ECO
+# revision's placed design is its grade's.
+PLACED_DIR := $(if $(ECO),$(BASE_DIR)/flow,$(FLOW_DIR))
+
 .PHONY: check-layout
-check-layout: $(FLOW_DIR)/3_6_place_repair_timing.odb
-	python3 scripts/check_layout.py --def $(FLOW_DIR)/3_6_place_repair_timing.def \
-	  --floorplan $(FLOW_DIR)/2_4_floorplan_pdn.def --config $(LAYOUT_CONFIG) \
-	  --chains $(FLOW_DIR)/scan_chains.txt
+check-layout: $(PLACED_DIR)/3_6_place_repair_timing.odb
+	python3 scripts/check_layout.py --def $(PLACED_DIR)/3_6_place_repair_timing.def \
+	  --floorplan $(PLACED_DIR)/2_4_floorplan_pdn.def --config $(LAYOUT_CONFIG) \
+	  --chains $(PLACED_DIR)/scan_chains.txt
 
 # The same checks on the routed layout, wires included
 .PHONY: check-layout-final
 check-layout-final: $(FLOW_DIR)/6_final.odb
 	python3 scripts/check_layout.py --def $(FINAL_DIR)/kenitra_bvh.def \
-	  --floorplan $(FLOW_DIR)/2_4_floorplan_pdn.def --config $(LAYOUT_CONFIG) \
+	  --floorplan $(PLACED_DIR)/2_4_floorplan_pdn.def --config $(LAYOUT_CONFIG) \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 
 # Placed pins against the pin order file. The routed layout's pins are
@@ -186,6 +223,8 @@ signoff-early: $(FLOW_DIR)/3_6_place_repair_timing.odb
 
 FINAL_DIR   := $(FLOW_DIR)/final
 CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/port_clock.tcl flow/repair.sdc
+
+ifeq ($(ECO),)
 
 # The stock clock tree step reads the placement from before setup repair,
 # so the repaired database is put in its place first.
@@ -223,9 +262,84 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/6_final.sha
 	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/kenitra_bvh.v
 	cp $(ORFS_RESULTS)/6_final.odb $@
 
-.PHONY: grt route final
+.PHONY: grt route
 grt: 5_1_grt
 route: 5_3_fillcell
+
+else
+
+# ======================================================================
+# ECO stage on the grade's routed database
+# ======================================================================
+
+BASE_FLOW    := $(BASE_DIR)/flow
+ECO_RESULTS  := $(FLOW_DIR)/orfs/results/asap7/kenitra_bvh/eco
+ECO_LOGS     := $(FLOW_DIR)/orfs/logs/asap7/kenitra_bvh/eco
+ECO_REPORTS  := $(FLOW_DIR)/orfs/reports/asap7/kenitra_bvh/eco
+ECO_PATCH    := $(FLOW_DIR)/patch/patch.tcl
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs FLOW_VARIANT=eco \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
+
+# The grade's own layout, built or found up to date in its folder
+.PHONY: eco-base
+eco-base:
+	$(MAKE) --no-print-directory GRADE=$(GRADE) ECO= NODE_COUNTS= final
+
+$(BASE_FLOW)/6_final.odb $(BASE_DIR)/synth/kenitra_bvh.v: eco-base
+
+# Patch from the released and the new netlist onto the routed database
+ECO_LEF_DIR  := $(FLOW_HOME)/platforms/asap7/lef
+ECO_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LEFS     := $(wildcard $(ECO_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
+                $(wildcard $(ECO_LEF_DIR)/asap7sc7p5t_DF*.lef) \
+                $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(ECO_LEF_DIR)/$(macro).lef)
+ECO_LIBS     := $(foreach vt,RVT LVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+$(FLOW_DIR)/stamps/eco_patch.sha: $(BASE_DIR)/synth/kenitra_bvh.v $(SYNTH_DIR)/kenitra_bvh.v \
+                                  $(BASE_FLOW)/6_final.odb scripts/eco_patch.py FORCE
+	$(content_stamp)
+
+$(ECO_PATCH): $(FLOW_DIR)/stamps/eco_patch.sha
+	mkdir -p $(dir $@)
+	ODB_FILE=$(abspath $(BASE_FLOW)/6_final.odb) VERILOG_FILE=$(abspath $(dir $@))/layout.v \
+	  $(LAYOUT_EXE) -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_verilog.tcl > $(dir $@)/layout.log 2>&1
+	python3 scripts/eco_patch.py --before $(BASE_DIR)/synth/kenitra_bvh.v --after $(SYNTH_DIR)/kenitra_bvh.v \
+	  --layout $(dir $@)/layout.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBS)) \
+	  --tcl $@.new --report $(dir $@)/patch.txt
+	mv $@.new $@
+
+.PHONY: eco-patch
+eco-patch: $(ECO_PATCH)
+
+# The ECO stage starts from the grade's final database and ends where the
+# flow's final steps take over: fill, final report and GDS
+$(FLOW_DIR)/stamps/eco.sha: $(ECO_PATCH) $(BASE_FLOW)/6_final.odb flow/eco.tcl flow/route_prepare.tcl \
+                            flow/final_prepare.tcl flow/final_timing.tcl $(FLOW_CONFIG) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/eco.sha
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(FLOW_DIR)/reports
+	cp $(BASE_FLOW)/6_final.odb $(ECO_RESULTS)/eco_base.odb
+	cp $(BASE_FLOW)/6_final.sdc $(ECO_RESULTS)/eco_base.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_REPORT_DIR=$(abspath $(FLOW_DIR))/reports \
+	  ECO_SCAN_CHAINS=$(abspath $(BASE_FLOW))/scan_chains.txt \
+	  ECO_SCAN_CHAINS_OUT=$(abspath $(FLOW_DIR))/scan_chains.txt
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ECO_ORFS) do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds \
+	  $(ECO_RESULTS)/6_final.sdc $(ECO_REPORTS)/final_timing.txt $(FLOW_DIR)/
+	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/kenitra_bvh.def
+	cp $(ECO_RESULTS)/6_final.gds $(FINAL_DIR)/kenitra_bvh.gds
+	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/kenitra_bvh.v
+	cp $(ECO_RESULTS)/6_final.odb $@
+
+endif
+
+.PHONY: final
 final: $(FLOW_DIR)/6_final.odb
 
 # Picture of the routed block for the documents
@@ -445,7 +559,8 @@ CI_UNITS := $(sort $(basename $(notdir $(wildcard tb/unit/*.f))))
 CI_GRADE := 1g2
 CI_STEPS := function synth place placed-timing supply check-layout check-pins early equiv \
             model $(addprefix unit-,$(CI_UNITS)) \
-            $(addprefix grade-,function synth place placed-timing check-layout check-pins early)
+            $(addprefix grade-,function synth place placed-timing check-layout check-pins early) \
+            counts-function
 
 # Steps after placement read the placed databases as they stand, so that
 # steps running side by side never redo the layout's stamps.
@@ -520,6 +635,11 @@ CI_GRADE_PLACED := $(foreach stage,$(PLACED_STAGES),-o $(CI_GRADE_FLOW)/$(stage)
 ci-grade-function:
 	@$(CI_STEP) grade-function -- signoff run signoff/kenitra_bvh_$(CI_GRADE).toml \
 	  --only lock,design,bench --out $(CI_DIR)/signoff-$(CI_GRADE)
+
+# The child-count revision: its sources and bench with NODE_COUNTS set
+ci-counts-function:
+	@$(CI_STEP) counts-function -- signoff run signoff/kenitra_bvh_counts.toml \
+	  --only lock,design,bench --out $(CI_DIR)/signoff-counts
 
 ci-grade-synth:
 	@$(CI_STEP) grade-synth -- $(CI_GRADE_MAKE) synth

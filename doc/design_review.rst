@@ -109,3 +109,55 @@ would lose data or misreport.
      - medium
      - An internal reference to node 0 means no child, since the root is never a child; the right box is 0
      - bench run ``small`` (one-record job)
+
+3 Child counts (revision 0x02)
+==============================
+
+The change of section 11 of the specification was reviewed twice by readers
+who had no part in it. The first review took the whole change: the
+emitter's pop, direct and single nodes, runs of equal keys and their
+midpoint pass, the split unit's binned children, the staging FIFO and the
+output skid under long stalls, the one-record job, children of 2,047
+records, the ``ID`` register and the build with ``NODE_COUNTS`` at 0. It
+ran unit benches of the emitter and the node assembler and a top-level
+bench that rebuilds every node's ranges from the node indices alone, with
+count mutants that each failed them. The second review took the later
+narrowing of the emitter's differences to seven bits, with directed tasks
+that cross multiples of 128 and 1,024 and every split position of
+64-record tasks. Neither found a wrong node. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``NODE_COUNTS=1 make synth`` after a default build did nothing, because the synthesis stamp hashed files only and the switch came from the environment; the released netlist was reused
+     - medium
+     - The stamp hashes a parameters file written from the environment, and the ECO's build of its base layout clears ``NODE_COUNTS``
+     - ``make ECO=counts final`` builds the base with ``NODE_COUNTS=`` and its netlist stays byte-identical to release 1.0's (run 18)
+   * - C2
+     - A revision 0x02 netlist was proved against a reference built without the define, and the proof ended NOT-EQUIVALENT
+     - medium
+     - The equivalence job writes the define first in the reference's sources with the build's ``NODE_COUNTS``
+     - ``make equiv-final`` in ``make ECO=counts signoff`` (runs 18 and 19)
+   * - C3
+     - The first form of the seven-bit differences was evaluated at the count's width, so a left count of 1 read 1,921 (job ``workload_2048``, node 1023)
+     - high
+     - Each difference goes into a seven-bit signal before it is widened; found by the bench before the change was committed
+     - bench runs ``workload`` and ``generated`` with ``KENITRA_NODE_COUNTS=1``
+   * - C4
+     - An 11-bit subtract on the emit path of the count register missed the grade's 833 ps by 43.5 ps in the first ECO layout (item queue to ``u_emit.g_counts.counts[21]``)
+     - medium
+     - The differences are taken on seven index bits, since a linear range holds at most 64 records
+     - runs 18 and 19 (setup at SS in ``func`` and ``mbist``)
+   * - C5
+     - A 65-record task, outside the contract, raised the width assertion only where its root left by a direct close, and never checked a popped node's left child
+     - low
+     - A second assertion holds the distance from the open node's first record to the current subtree within 64 records
+     - emitter assertions in every bench run

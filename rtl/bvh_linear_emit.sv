@@ -1130,6 +1130,8 @@ module bvh_linear_emit
         else $error("task of one key in the walk");
       assert (!(current_valid && (current.stop - current.start) >= IDX_W'(LEAF_MAX)))
         else $error("subtree wider than a linear range");
+      assert (!(current_valid && stack_valid[0] && (current.start - top.start) >= IDX_W'(LEAF_MAX)))
+        else $error("open node wider than a linear range");
     end
   end
 

@@ -304,7 +304,11 @@ set chains [dict create]
 set table [open $::env(ECO_SCAN_CHAINS) r]
 foreach line [split [read $table] \n] {
   if {[string match "#*" $line] || [string trim $line] eq ""} continue
-  lassign $line chain position inverted name
+  # Words, not a Tcl list: the names keep their escapes (\[ \]) as the
+  # database gives them
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] != 4} { fail "unparsed scan chain line: $line" }
+  lassign $words chain position inverted name
   dict lappend chains $chain $name
   if {$position ne "in" && $position ne "out"} { dict set chain_of $name $chain }
 }

@@ -337,6 +337,30 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/eco.sha
 	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/kenitra_bvh.v
 	cp $(ECO_RESULTS)/6_final.odb $@
 
+# Worst paths of the block and through the patch's cells, with the
+# sign-off's extraction: setup at SS in func and mbist, hold at FF in
+# every mode
+ECO_PATHS_DIR  := $(CHECKS_DIR)/eco_paths
+ECO_PATHS_RUNS := func_slow mbist_slow func_fast shift_fast mbist_fast
+
+.PHONY: eco-paths
+eco-paths: $(FLOW_DIR)/6_final.odb flow/eco_paths.tcl $(CONSTRAINTS)
+	mkdir -p $(ECO_PATHS_DIR)
+	rm -f $(ECO_PATHS_DIR)/*.log $(ECO_PATHS_DIR)/*.txt
+	status=0; \
+	for run in $(ECO_PATHS_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  spef=$(abspath $(SIGNOFF_DIR))/parasitics/$$(test $$corner = slow && echo SS || echo FF).spef; \
+	  $(ECO_ORFS) run WORK_HOME=$(abspath $(ECO_PATHS_DIR))/orfs RUN_SCRIPT=$(CURDIR)/flow/eco_paths.tcl \
+	    RUN_LOG_NAME_STEM=$$run LOG_DIR=$(abspath $(ECO_PATHS_DIR)) \
+	    ECO_PATHS_DB=$(abspath $(FLOW_DIR)/6_final.odb) ECO_PATHS_SPEF=$$spef \
+	    ECO_PATHS_MODE=$$mode ECO_PATHS_CORNER=$$corner ECO_PATHS_PATCH=$(abspath $(ECO_PATCH)) \
+	    ECO_PATHS_ECO_REPORT=$(abspath $(FLOW_DIR))/reports/eco_report.txt \
+	    ECO_PATHS_DIR=$(abspath $(ECO_PATHS_DIR)) || status=1; \
+	done; \
+	echo; grep -h -E '^eco paths: ' $(ECO_PATHS_RUNS:%=$(ECO_PATHS_DIR)/%.log); \
+	exit $$status
+
 endif
 
 .PHONY: final
@@ -538,6 +562,7 @@ signoff-checks: $(FLOW_DIR)/6_final.odb
 	$(MAKE) --no-print-directory check-bist-map || status=1; \
 	$(MAKE) --no-print-directory falling-write || status=1; \
 	$(MAKE) --no-print-directory -f tools/tools.mk equiv-final || status=1; \
+	$(if $(ECO),$(MAKE) --no-print-directory eco-paths || status=1;) \
 	exit $$status
 
 .PHONY: clean-flow

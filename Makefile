@@ -337,6 +337,15 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/eco.sha
 	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/kenitra_bvh.v
 	cp $(ECO_RESULTS)/6_final.odb $@
 
+# Picture of the patch's cells over the part of the block that holds them
+PATCH_IMAGE := doc/layout$(if $(GRADE),_$(GRADE))_$(ECO)_patch.png
+PATCH_AREA  ?= 120 0 272.16 181.44
+
+.PHONY: patch-image
+patch-image: $(FLOW_DIR)/6_final.odb scripts/patch_picture.py
+	python3 scripts/patch_picture.py --start $(BASE_FLOW)/6_final.def --final $(FINAL_DIR)/kenitra_bvh.def \
+	  $(addprefix --lef ,$(ECO_LEFS)) --area $(PATCH_AREA) --scale 4 --out $(PATCH_IMAGE)
+
 # Worst paths of the block and through the patch's cells, with the
 # sign-off's extraction: setup at SS in func and mbist, hold at FF in
 # every mode

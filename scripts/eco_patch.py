@@ -6,15 +6,17 @@
 """Compute a functional ECO patch.
 
 The released netlist (--before) and the new one (--after) come from the
-same synthesis script. Both are simulated over the same random patterns,
+same synthesis script. Both, and the layout's netlist (--layout, written
+from the routed database), are simulated over the same random patterns,
 which registers, macros, clock gates and input ports take by name. A
 register, macro or output port input whose function differs between the
 two, or that only the new netlist has, is a changed endpoint. Its fan-in
 cone in the new netlist is copied as far as nets whose function the
 released netlist already has (with enough of both levels in the patterns
-to tell functions apart); those nets are found in the layout (--layout,
-written from the routed database) through the instance and pin that drive
-them. The equivalence checks of the final layout against the new netlist
+to tell functions apart). Those nets are found in the layout through the
+instance and pin that drive them, and kept only where the layout gives
+them the same value; otherwise a layout net of that value nearby is
+taken. The equivalence checks of the final layout against the new netlist
 and the RTL prove what the patterns only suggest.
 
 The patch is written as Tcl lists for the ECO stage, with a report.
@@ -356,6 +358,15 @@ def main():
     width = args.patterns
     val_before = simulate(before, functions, width, args.seed)
     val_after = simulate(after, functions, width, args.seed)
+    val_layout = simulate(layout, functions, width, args.seed)
+
+    # Nets of the layout by value. Repair can move an inverter so that a
+    # net keeps its released name and carries the complement, so a net
+    # found by name is used only where the layout gives it the same value.
+    layout_known = {}
+    for net in sorted(val_layout):
+        if entropy(val_layout[net], width) >= args.min_level:
+            layout_known.setdefault(val_layout[net], net)
 
     # Nets of the released netlist by value, where the patterns show enough
     # of both levels to tell functions apart; the first by name wins
@@ -387,6 +398,38 @@ def main():
             raise SystemExit(f"{name} ({master}) is not in the new netlist as the same cell")
 
     # Resolution of a released net to the layout's net
+    def nearby(net, value, depth=3):
+        """A layout net of that value among the cells around a net."""
+        frontier = [net]
+        seen = {net}
+        for _ in range(depth):
+            reached = []
+            for current in frontier:
+                cells = [name for kind, name, _ in layout.loads.get(current, []) if kind == "inst"]
+                kind, name, _ = layout.driver.get(current, (None, None, None))
+                if kind == "inst":
+                    cells.append(name)
+                for cell in cells:
+                    for pin, other in layout.pins[cell].items():
+                        if other in seen or other.startswith(("1'b", "1'h")):
+                            continue
+                        seen.add(other)
+                        if val_layout.get(other) == value:
+                            return other
+                        reached.append(other)
+            frontier = reached
+        return None
+
+    def checked(net, value):
+        """The layout net for a value, the named one where it agrees."""
+        if val_layout.get(net) == value:
+            return net
+        found = nearby(net, value) or layout_known.get(value)
+        if found is None:
+            raise LookupError(f"layout net {net} differs from its released function, and no layout net has it")
+        renamed.append(f"layout net {net} differs from its released function; {found} carries it")
+        return found
+
     def layout_net(net, trail=()):
         kind, name, pin = before.driver[net]
         if kind == "port":
@@ -424,6 +467,7 @@ def main():
     ties = []
     clock_pins = []
     unresolved = []
+    renamed = []
 
     def net_for(net):
         """Layout or new net for a net of the new netlist."""
@@ -440,11 +484,14 @@ def main():
         kind, name, _ = after.driver.get(net, (None, None, None))
         boundary = kind == "port" or (kind == "inst" and BOUNDARY.match(after.cells[name]))
         if boundary and (kind == "port" or name in before.cells):
-            existing[net] = layout_net(before_net(net))
+            found = layout_net(before_net(net))
+            if val_layout.get(found) != value:
+                raise SystemExit(f"boundary net {net} has another function at {found} in the layout")
+            existing[net] = found
             return existing[net]
         if value in known and entropy(value, width) >= args.min_level:
             try:
-                existing[net] = layout_net(known[value])
+                existing[net] = checked(layout_net(known[value]), value)
                 return existing[net]
             except LookupError as error:
                 # Released logic that the layout has rebuilt: copied again
@@ -611,7 +658,8 @@ def main():
         out.write(f"layout nets reused     {len(set(existing.values()))}\n")
         out.write(f"layout sinks moved     {len(moves)}\n")
         out.write(f"new clock sinks        {len(clock_pins)}\n")
-        out.write(f"released nets copied   {len(unresolved)}\n\n")
+        out.write(f"released nets copied   {len(unresolved)}\n")
+        out.write(f"layout nets by value   {len(renamed)}\n\n")
         out.write("new cells by unit (cells, registers)\n")
         for unit in sorted(units):
             out.write(f"  {unit:16s} {units[unit][0]:6d} {units[unit][1]:6d}\n")
@@ -620,6 +668,9 @@ def main():
             out.write(f"  {kind:5s} {name}{'/' + pin if pin else ''}\n")
         out.write("\nreleased nets that the layout rebuilt, copied from the new netlist\n")
         for line in unresolved:
+            out.write(f"  {line}\n")
+        out.write("\nreleased nets whose layout name carries another function\n")
+        for line in renamed:
             out.write(f"  {line}\n")
         out.write("\nlayout sinks moved\n")
         for kind, name, pin, target in moves:

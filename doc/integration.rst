@@ -283,3 +283,73 @@ macros' stated figures (an estimate).
 For the grade the top provides the items of section 5 with ``clk`` at
 833 ps (5 ns in shift), its tree ahead of the block's pin by the grade's
 mean arrival above, and at most 0.40% of drop at the block's pins.
+
+7 Child counts (release 1.2)
+============================
+
+Release 1.2 adds each child's record count to the node, as revision 0x02
+of the node format (interface document, node format). Both grades take
+it as a functional ECO on their released layouts, in the same outline,
+pins, pin order, clock tree and power grid: ``kenitra_bvh_counts`` at
+943 ps on release 1.0's layout, and ``kenitra_bvh_1g2_counts`` at 833 ps
+on release 1.1's. ``make handoff ECO=counts`` writes the views of the
+first to ``build/eco_counts/handoff/``, and ``make handoff GRADE=1g2
+ECO=counts`` those of the second to ``build/1g2/eco_counts/handoff/``,
+under the file names of section 1. ``make signoff ECO=counts`` (with
+``GRADE=1g2`` for the grade) runs them after the revision's whole
+sign-off, with ``make handoff-check`` and every own check.
+
+The top and the software see the following changes.
+
+======================================  ==============================================================
+Item                                    Change
+======================================  ==============================================================
+Node bits 208:198 and 219:209           left and right child counts; bits 255:220 stay 0
+``ID``                                  0x4B42_0204 (revision 0x02 in bits 15:8)
+``out_data[198]`` to ``out_data[219]``  driven by the output slice's registers, timed with the
+                                        north budget; in 1.0 and 1.1 they were tied to 0 and had
+                                        no arcs in the models
+Job, split and memory test cycles       unchanged (4,361, 32 and 2,568 on the bench)
+======================================  ==============================================================
+
+The layouts changed as follows. Each ECO placed the patch's cells in free
+sites beside their loads with every released cell held in place, and
+routed only the nets that it changed. Figures are those of the sign-off's
+frozen-layout check and the ECO stage's report, runs 18 and 19.
+
+=====================================  ======================  ======================
+Item                                   1.0 to 1.2 (943 ps)     1.1 to 1.2 (833 ps)
+=====================================  ======================  ======================
+Cells added, removed                   492, 9                  506, 9
+Cells resized, moved                   0, 0                    0, 0
+Nets rerouted                          791                     830
+New registers and clock sinks          110                     110
+Scan chain lengths                     1,226 to 1,234          1,226 to 1,234
+Setup, func and mbist, SS              +56.3 ps                +40.2 ps
+Hold, every mode, FF                   +4.4 ps                 +8.3 ps
+Static IR drop                         2.77% (est.)            2.60% (est.)
+Power on the workload, TT              131.1 mW (est.)         147.8 mW (est.)
+=====================================  ======================  ======================
+
+The views differ from those of the released layouts as given in the
+following table. LEF, pin list and memory test map were written from both
+databases of each grade and compared.
+
+=================================  ==================================================================
+View                               Against 1.0's and 1.1's
+=================================  ==================================================================
+``kenitra_bvh.lef``                byte-identical
+``kenitra_bvh_pins.txt``           the same pins and positions; the header names other files
+``kenitra_bvh_bist_map.txt``       the same map; the header names other files
+``kenitra_bvh_scan_chains.txt``    differs: 110 more flops, each after its nearest register
+``kenitra_bvh.gds``, netlists      differ: new cells and wires
+SPEF at SS and FF                  differ: new and rerouted nets
+Timing models                      differ: arcs on ``out_data[198..219]``, new slacks on the others
+Mode constraints                   written from the same sources; not compared with 1.0's or 1.1's
+=================================  ==================================================================
+
+The mean clock arrival at the flip-flops moved by 0.3 ps or less, so the
+top's tree keeps the offsets of sections 3 and 6. A top built around release
+1.0 or 1.1 takes release 1.2 of the same grade with its new netlist,
+parasitics, models and scan order, and without a change of floorplan or
+power grid.

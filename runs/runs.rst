@@ -43,10 +43,17 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-23  15 1g2 E, macro M5 straps       sign-off slack     +27.5 ps   0          +11.8 ps   .                   0      .
 2026-12-23  15 1g2 F, scan hold aim         sign-off slack     +40.2 ps   0          +8.3 ps    .                   .      .
 2026-12-23  16 1g2 whole sign-off           sign-off, views    +40.2 ps   0          +8.3 ps    .                   0      26,377 um2
-2026-12-23  17 release 1.1, 1.0            sign-off, views    +56.1 ps   0          +4.4 ps    .                   0      26,291 um2
-2026-12-23  17 release 1.1, 1g2            release bars       +40.2 ps   0          +8.3 ps    .                   0      26,377 um2
+2026-12-23  17 release 1.1, 1.0             sign-off, views    +56.1 ps   0          +4.4 ps    .                   0      26,291 um2
+2026-12-23  17 release 1.1, 1g2             release bars       +40.2 ps   0          +8.3 ps    .                   0      26,377 um2
+2026-12-23  18 ECO 1.0, counts, try A       ECO stage          .          .          .          .                   .      .
+2026-12-23  18 ECO 1.0, counts, try B       sign-off           +56.3 ps   0          +4.4 ps    .                   0      .
+2026-12-23  18 ECO 1.0, counts, try C       sign-off, views    +56.3 ps   0          +4.4 ps    .                   0      26,361 um2
+2026-12-23  19 ECO 1g2, counts, try A       ECO stage          -43.5 ps   .          .          .                   .      .
+2026-12-23  19 ECO 1g2, counts, try B       sign-off (fail)    .          .          .          .                   0      .
+2026-12-23  19 ECO 1g2, counts, try C       sign-off, views    +40.2 ps   0          +8.3 ps    .                   0      26,447 um2
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2). Rows marked 1g2 are
 the speed grade at 833 ps; their slacks are the flow's final report for
-tries A to D and the sign-off's otherwise.
+run 15's tries A to D and run 19's try A, and the sign-off's otherwise.
+Rows marked ECO are the child counts laid into the released layouts.

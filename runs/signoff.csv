@@ -29,3 +29,33 @@ kenitra_bvh_1g2,setup_slack_ns,0.040225
 kenitra_bvh_1g2,synth_cells,64599
 kenitra_bvh_1g2,timed_endpoints,143226
 kenitra_bvh_1g2,wire_length_um,680244
+kenitra_bvh_1g2_counts,bench_job_cycles,4361
+kenitra_bvh_1g2_counts,bench_mbist_cycles,2568
+kenitra_bvh_1g2_counts,bench_split_cycles,32
+kenitra_bvh_1g2_counts,cell_area_um2,13516.5
+kenitra_bvh_1g2_counts,core_area_um2,47439.8
+kenitra_bvh_1g2_counts,die_area_um2,49380.7
+kenitra_bvh_1g2_counts,excepted_endpoints,0
+kenitra_bvh_1g2_counts,exceptions,3
+kenitra_bvh_1g2_counts,hold_slack_ns,0.008313
+kenitra_bvh_1g2_counts,period_ns,0.833
+kenitra_bvh_1g2_counts,power_mw,147.796
+kenitra_bvh_1g2_counts,setup_slack_ns,0.040225
+kenitra_bvh_1g2_counts,synth_cells,65270
+kenitra_bvh_1g2_counts,timed_endpoints,144060
+kenitra_bvh_1g2_counts,wire_length_um,691211
+kenitra_bvh_counts,bench_job_cycles,4361
+kenitra_bvh_counts,bench_mbist_cycles,2568
+kenitra_bvh_counts,bench_split_cycles,32
+kenitra_bvh_counts,cell_area_um2,13430.1
+kenitra_bvh_counts,core_area_um2,47439.8
+kenitra_bvh_counts,die_area_um2,49380.7
+kenitra_bvh_counts,excepted_endpoints,0
+kenitra_bvh_counts,exceptions,3
+kenitra_bvh_counts,hold_slack_ns,0.004361
+kenitra_bvh_counts,period_ns,0.943
+kenitra_bvh_counts,power_mw,131.123
+kenitra_bvh_counts,setup_slack_ns,0.056332
+kenitra_bvh_counts,synth_cells,64330
+kenitra_bvh_counts,timed_endpoints,144060
+kenitra_bvh_counts,wire_length_um,685238

@@ -161,3 +161,21 @@ following table.
      - low
      - A second assertion holds the distance from the open node's first record to the current subtree within 64 records
      - emitter assertions in every bench run
+
+Against release 1.1 (commit cdb76ca), the cases in ``tests/`` gain three
+files and their lines in the index, and ``tb/`` gains the counts' checks.
+Five lines of the bench changed, each so that it reads its expectation
+from the build's parameter. With ``NODE_COUNTS`` at 0 every one of them
+checks exactly what it checked before, as given in the following table.
+
+=================================  ============================================  ============================================
+Check                              Release 1.1                                   Now
+=================================  ============================================  ============================================
+Node bits 255:198                  zero on every node                            zero unless ``NODE_COUNTS`` is 1, then the
+                                                                                 counts are checked and bits 255:220 are zero
+``ID`` in ``workload``             0x4B42_01xx                                   ``ID_BASE`` (0x4B42_0100 or 0x4B42_0200)
+``ID`` after reset, ``regs``       bits 31:8 read 0x4B4201                       bits 31:8 of ``ID_BASE``
+``ID`` after a write, ``regs``     0x4B4201 and the lane count                   bits 31:8 of ``ID_BASE`` and the lane count
+``ID`` in the first cycle after    0x4B42_01xx                                   ``ID_BASE``
+a reset, ``reset``
+=================================  ============================================  ============================================

@@ -29,8 +29,9 @@ at the time.
 =====  ==============================================  =========================================  ===============================================
 Try    Change                                          Result                                     Cause and fix
 =====  ==============================================  =========================================  ===============================================
-A      first ECO stage                                 3 released cells moved                     legalization after repair moved neighbours; old
-                                                                                                  cells are now FIRM through legalization and repair
+A      first ECO stage                                 3 released cells moved; frozen figures     legalization after repair moved neighbours; old
+                                                       583 added, 9 removed, 0 resized, 3         cells are now FIRM through legalization and repair
+                                                       moved, 940 nets rerouted
 B      try A fixed                                     SIGNOFF PASS, 29 passed; own check         the ECO stage read the chain table as a Tcl list,
                                                        ``check-layout-final`` failed: 19,389      which dropped the escapes of ``\[`` and ``\]``;
                                                        flops missing from the chain table         it now reads words (commit c4d617f)

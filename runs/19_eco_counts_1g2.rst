@@ -38,7 +38,8 @@ C      patch checks layout values, this run            SIGNOFF PASS, 29 passed; 
                                                        passed
 =====  ==============================================  =========================================  ===============================================
 
-Try B's failures read (lines shortened)::
+Try B's frozen check passed; its figures were overwritten by try C's run
+and are not given. Its failures read (lines shortened)::
 
     fail final/test=workload: ... case workload_2048: node 0 child counts 0 and 124, expected 1048 and 1000
     fail registers: 44 of 19727 registers' next states differ from the synthesised netlist:

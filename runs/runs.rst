@@ -51,6 +51,8 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-23  19 ECO 1g2, counts, try A       ECO stage          -43.5 ps   .          .          .                   .      .
 2026-12-23  19 ECO 1g2, counts, try B       sign-off (fail)    .          .          .          .                   0      .
 2026-12-23  19 ECO 1g2, counts, try C       sign-off, views    +40.2 ps   0          +8.3 ps    .                   0      26,447 um2
+2026-12-23  20 release 1.2, 1.0 counts      release bars       +56.3 ps   0          +4.4 ps    .                   0      26,361 um2
+2026-12-23  20 release 1.2, 1g2 counts      release bars       +40.2 ps   0          +8.3 ps    .                   0      26,447 um2
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2). Rows marked 1g2 are

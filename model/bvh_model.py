@@ -15,7 +15,6 @@ BOX_BITS     = 72
 PRIM_BITS    = 20
 REF_BITS     = 21
 INDEX_BITS   = 11
-COUNT_BITS   = 11
 RECORD_BITS  = 128
 NODE_BITS    = 256
 LEAF_MAX     = 64
@@ -28,7 +27,6 @@ BOX_MASK     = (1 << BOX_BITS) - 1
 PRIM_MASK    = (1 << PRIM_BITS) - 1
 REF_MASK     = (1 << REF_BITS) - 1
 INDEX_MASK   = (1 << INDEX_BITS) - 1
-COUNT_MASK   = (1 << COUNT_BITS) - 1
 RECORD_MASK  = (1 << RECORD_BITS) - 1
 
 REC_KEY_LSB  = 0
@@ -42,12 +40,6 @@ NODE_LREF_LSB  = 144
 NODE_RREF_LSB  = 165
 NODE_INDEX_LSB = 186
 NODE_LAST_BIT  = 197
-
-# Node format revisions (ID bits 15:8); 0x02 adds the child counts
-REVISION_PLAIN  = 0x01
-REVISION_COUNTS = 0x02
-NODE_LCOUNT_LSB = 198
-NODE_RCOUNT_LSB = 209
 
 LEAF_FLAG = 1 << (REF_BITS - 1)
 ZERO_BOX  = (0, 0, 0, 0, 0, 0)
@@ -85,7 +77,6 @@ class Job:
     order_error: bool
     nodes: dict
     splits: list
-    counts: dict
 
 
 # ----------------------------------------------------------------------
@@ -280,13 +271,11 @@ def build(records):
     boxes = [record.box for record in records]
     nodes = {}
     splits = []
-    counts = {}
 
     # One record: root with a single leaf
     if count == 1:
         nodes[0] = Node(0, boxes[0], ZERO_BOX, leaf_ref(records[0].prim), 0)
-        counts[0] = (1, 0)
-        return Job(list(records), keys, order_error, nodes, splits, counts)
+        return Job(list(records), keys, order_error, nodes, splits)
 
     pending = [(0, count - 1, 0)]
     while pending:
@@ -312,10 +301,9 @@ def build(records):
                             range_box(boxes, first, point - 1),
                             range_box(boxes, point, last),
                             left_ref, right_ref)
-        counts[index] = (point - first, last - point + 1)
 
     assert sorted(nodes) == list(range(count - 1)), "node indices are not 0..N-2"
-    return Job(list(records), keys, order_error, nodes, splits, counts)
+    return Job(list(records), keys, order_error, nodes, splits)
 
 
 def run_job(beats, count):
@@ -326,19 +314,13 @@ def run_job(beats, count):
 # Node words
 # ----------------------------------------------------------------------
 
-# Revision 0x02 adds the child counts, given as (left, right)
-def pack_node(node, last=False, counts=None):
-    word = (pack_box(node.left_box) << NODE_LBOX_LSB
+def pack_node(node, last=False):
+    return (pack_box(node.left_box) << NODE_LBOX_LSB
             | pack_box(node.right_box) << NODE_RBOX_LSB
             | (node.left_ref & REF_MASK) << NODE_LREF_LSB
             | (node.right_ref & REF_MASK) << NODE_RREF_LSB
             | (node.index & INDEX_MASK) << NODE_INDEX_LSB
             | int(last) << NODE_LAST_BIT)
-    if counts is not None:
-        left, right = counts
-        assert 0 <= left <= COUNT_MASK and 0 <= right <= COUNT_MASK
-        word |= left << NODE_LCOUNT_LSB | right << NODE_RCOUNT_LSB
-    return word
 
 
 def unpack_node(word):
@@ -349,13 +331,5 @@ def unpack_node(word):
                 (word >> NODE_RREF_LSB) & REF_MASK)
 
 
-def unpack_counts(word):
-    return ((word >> NODE_LCOUNT_LSB) & COUNT_MASK,
-            (word >> NODE_RCOUNT_LSB) & COUNT_MASK)
-
-
-def expected_words(job, revision=REVISION_PLAIN):
-    assert revision in (REVISION_PLAIN, REVISION_COUNTS)
-    with_counts = revision == REVISION_COUNTS
-    return [pack_node(job.nodes[index], counts=job.counts[index] if with_counts else None)
-            for index in sorted(job.nodes)]
+def expected_words(job):
+    return [pack_node(job.nodes[index]) for index in sorted(job.nodes)]

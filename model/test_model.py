@@ -3,20 +3,17 @@
 # Cross-check of the reference model and the cases
 # ----------------------------------------------------------------------
 
-import filecmp
 import glob
 import itertools
 import math
 import os
 import random
-import subprocess
 import sys
 
 import pytest
 
 import bvh_model as model
 import bvh_timing as timing
-import gen_cases
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
@@ -111,10 +108,9 @@ def other_build(records):
     return nodes, order_error
 
 
-def other_pack(node, counts=(0, 0)):
+def other_pack(node):
     index, left_box, right_box, left_ref, right_ref = node
-    fields = [("0" * 36), format(counts[1], "011b"), format(counts[0], "011b"),
-              "0", format(index, "011b"), format(right_ref, "021b"), format(left_ref, "021b")]
+    fields = [("0" * 58), "0", format(index, "011b"), format(right_ref, "021b"), format(left_ref, "021b")]
     for box in (right_box, left_box):
         fields.append("".join(format(coord, "012b") for coord in reversed(box)))
     text = "".join(fields)
@@ -125,24 +121,6 @@ def other_pack(node, counts=(0, 0)):
 def as_tuples(nodes):
     return {index: (node.index, node.left_box, node.right_box, node.left_ref, node.right_ref)
             for index, node in nodes.items()}
-
-
-# Records under each child, counted from the leaves of the tree alone
-def leaf_counts(nodes, count):
-    if count == 1:
-        return {0: (1, 0)}
-    below = {}
-
-    def records_under(ref):
-        if ref & (1 << 20):
-            return 1
-        index = ref & 0x7FF
-        if index not in below:
-            _, _, _, left_ref, right_ref = nodes[index]
-            below[index] = records_under(left_ref) + records_under(right_ref)
-        return below[index]
-
-    return {index: (records_under(node[3]), records_under(node[4])) for index, node in nodes.items()}
 
 
 # ----------------------------------------------------------------------
@@ -220,7 +198,6 @@ def test_random_jobs_match(seed, count):
     assert job.order_error == order_error
     assert as_tuples(job.nodes) == nodes
     check_structure(job)
-    check_counts(job, nodes)
 
 
 # ----------------------------------------------------------------------
@@ -329,76 +306,6 @@ def test_pack_formats():
 
 
 # ----------------------------------------------------------------------
-# Child counts
-# ----------------------------------------------------------------------
-
-def check_counts(job, nodes):
-    count = len(job.records)
-    assert job.counts == leaf_counts(nodes, count)
-    if count > 1:
-        assert sum(job.counts[0]) == count
-    for index, (left, right) in job.counts.items():
-        assert 1 <= left <= 2047
-        assert (0 if count == 1 else 1) <= right <= 2047
-        assert left + right <= count
-    plain = model.expected_words(job)
-    counted = model.expected_words(job, model.REVISION_COUNTS)
-    for index, (plain_word, word) in enumerate(zip(plain, counted)):
-        assert plain_word >> 198 == 0
-        assert bits(word, 256, 208, 198) == job.counts[index][0]
-        assert bits(word, 256, 219, 209) == job.counts[index][1]
-        assert bits(word, 256, 255, 220) == 0
-        assert word & ~(((1 << 22) - 1) << 198) == plain_word
-        assert word == other_pack(nodes[index], job.counts[index])
-
-
-def test_single_record_counts():
-    job = model.build([model.Record(0x1234, (1, 2, 3, 4, 5, 6), 0xABCDE)])
-    assert job.counts == {0: (1, 0)}
-    word = model.expected_words(job, model.REVISION_COUNTS)[0]
-    assert model.unpack_counts(word) == (1, 0)
-    assert word >> 220 == 0
-    assert model.expected_words(job)[0] >> 198 == 0
-    nodes, _ = other_build([(0x1234, (1, 2, 3, 4, 5, 6), 0xABCDE)])
-    check_counts(job, nodes)
-
-
-# A full-size box alone at one end, 2,047 equal small boxes: the binned
-# root split isolates the full-size box.
-@pytest.mark.parametrize("lone,root", [(0, (1, 2047)), (2047, (2047, 1))])
-def test_largest_counts(lone, root):
-    if lone == 0:
-        keys = [0] + [(1 << 26) + (i << 16) for i in range(2047)]
-    else:
-        keys = [i << 16 for i in range(2047)] + [model.KEY_MASK]
-    boxes = [(100, 100, 100, 110, 110, 110)] * 2048
-    boxes[lone] = (0, 0, 0, 4095, 4095, 4095)
-    records = [model.Record(key, box, 0x100 + i) for i, (key, box) in enumerate(zip(keys, boxes))]
-    job = model.build(records)
-    assert job.splits[0].rule == "sah"
-    assert job.counts[0] == root
-    word = model.expected_words(job, model.REVISION_COUNTS)[0]
-    assert (bits(word, 256, 208, 198), bits(word, 256, 219, 209)) == root
-    nodes, _ = other_build([(r.key, r.box, r.prim) for r in records])
-    check_counts(job, nodes)
-
-
-def test_pack_counts():
-    rng = random.Random(5)
-    for _ in range(200):
-        node = model.Node(rng.randrange(2047), random_box(rng), random_box(rng),
-                          rng.getrandbits(21), rng.getrandbits(21))
-        counts = (rng.randint(1, 2047), rng.randint(0, 2047))
-        word = model.pack_node(node, counts=counts)
-        fields = (node.index, node.left_box, node.right_box, node.left_ref, node.right_ref)
-        assert word == other_pack(fields, counts)
-        assert model.unpack_node(word) == node
-        assert model.unpack_counts(word) == counts
-        assert model.unpack_counts(model.pack_node(node)) == (0, 0)
-        assert model.pack_node(node, last=True, counts=counts) == word | 1 << 197
-
-
-# ----------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------
 
@@ -440,50 +347,7 @@ def test_case_file(path):
     assert len({prim for _, _, prim in records}) == count
 
     job = model.run_job(beats, count)
-    check_counts(job, nodes)
     assert (header >> 16) & 0xFFFF == min(timing.estimate(job).cycles, 0xFFFF)
-
-
-def test_lone_cases():
-    for name, root in (("lone_first_2048", (1, 2047)), ("lone_last_2048", (2047, 1))):
-        words = read_case(os.path.join(CASE_DIR, name + ".memh"))
-        beats = words[1:1025]
-        nodes, _ = other_build(other_parse(beats, 2048))
-        assert leaf_counts(nodes, 2048)[0] == root
-
-
-def test_padded_single_record():
-    words = read_case(os.path.join(CASE_DIR, "n1_ones.memh"))
-    assert words[0] & 0xFFF == 1
-    assert words[1] == (1 << 256) - 1
-    assert words[2] == other_pack((0, (4095,) * 6, (0,) * 6, (1 << 21) - 1, 0))
-
-
-# The committed cases come from the generator unchanged
-def test_cases_regenerate(tmp_path):
-    subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), "--out", str(tmp_path)],
-                   check=True, stdout=subprocess.DEVNULL)
-    names = sorted(os.path.basename(path) for path in case_files()) + ["index.txt"]
-    match, mismatch, errors = filecmp.cmpfiles(CASE_DIR, str(tmp_path), names, shallow=False)
-    assert mismatch == [] and errors == []
-    assert sorted(match) == sorted(names)
-
-
-# Revision 0x02 files differ from the committed ones in the count fields alone
-@pytest.mark.parametrize("name", ["n1_ones", "n2", "n100", "lone_first_2048", "lone_last_2048"])
-def test_revision_two_case(tmp_path, name):
-    make = next(make for case_name, _, make in gen_cases.CASES if case_name == name)
-    gen_cases.write_case(str(tmp_path), name, make(gen_cases.case_rng(name)), model.REVISION_COUNTS)
-    words = read_case(os.path.join(str(tmp_path), name + ".memh"))
-    plain = read_case(os.path.join(CASE_DIR, name + ".memh"))
-    count = words[0] & 0xFFF
-    beats = words[1:1 + math.ceil(count / 2)]
-    expected = words[1 + len(beats):]
-    assert words[:1 + len(beats)] == plain[:1 + len(beats)]
-    nodes, _ = other_build(other_parse(beats, count))
-    counts = leaf_counts(nodes, count)
-    assert expected == [other_pack(nodes[index], counts[index]) for index in sorted(nodes)]
-    assert [word & ~(((1 << 22) - 1) << 198) for word in expected] == plain[1 + len(beats):]
 
 
 # ----------------------------------------------------------------------

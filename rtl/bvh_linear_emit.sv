@@ -5,9 +5,7 @@
 
 module bvh_linear_emit
   import bvh_pkg::*;
-#(
-  parameter bit NODE_COUNTS = 1'b0
-) (
+(
   input  logic          clk,
   input  logic          rst,
   input  logic          scan_en,
@@ -28,7 +26,6 @@ module bvh_linear_emit
   // Nodes
   output logic          node_valid,
   output node_t         node,
-  output counts_t       node_counts,
   input  logic          node_ready,
 
   output logic          idle
@@ -741,38 +738,9 @@ module bvh_linear_emit
     single_node.rbox  = '0;
   end
 
-  // Child counts of the node candidates. A popped node's left subtree
-  // ends just before current starts. The walk covers at most LEAF_MAX
-  // records, so the differences are taken on the low index bits alone,
-  // which keeps the subtractors short on the emit path.
-  localparam int SIZE_W = $clog2(LEAF_MAX) + 1;
-
-  typedef logic [SIZE_W-1:0] size_t;
-
-  size_t   top_size;
-  size_t   current_size;
-  size_t   upcoming_size;
-  counts_t pop_counts;
-  counts_t direct_counts;
-  counts_t single_counts;
-
-  always_comb begin
-    top_size      = size_t'(current.start) - size_t'(top.start);
-    current_size  = size_t'(current.stop) - size_t'(current.start) + size_t'(1);
-    upcoming_size = size_t'(upcoming.stop) - size_t'(upcoming.start) + size_t'(1);
-
-    pop_counts.lcount    = COUNT_W'(top_size);
-    pop_counts.rcount    = COUNT_W'(current_size);
-    direct_counts.lcount = COUNT_W'(current_size);
-    direct_counts.rcount = COUNT_W'(upcoming_size);
-    single_counts.lcount = COUNT_W'(1);
-    single_counts.rcount = '0;
-  end
-
   // Decision
   logic          emit;
   node_t         emit_node;
-  counts_t       emit_counts;
   stack_op_t     stack_op;
   entry_sel_t    entry_sel;
   logic          push_pair;
@@ -783,7 +751,6 @@ module bvh_linear_emit
   always_comb begin
     emit         = 1'b0;
     emit_node    = pop_node;
-    emit_counts  = pop_counts;
     take         = 2'd0;
     stack_op     = STACK_HOLD;
     entry_sel    = ENTRY_CURRENT;
@@ -838,10 +805,9 @@ module bvh_linear_emit
       if (!current.single) begin
         refill = 1'b1;
       end else if (can_emit) begin
-        emit        = 1'b1;
-        emit_node   = single_node;
-        emit_counts = single_counts;
-        refill      = 1'b1;
+        emit      = 1'b1;
+        emit_node = single_node;
+        refill    = 1'b1;
       end
 
     // Gap after current, closed at once when the gap after upcoming is
@@ -849,9 +815,8 @@ module bvh_linear_emit
     end else if (upcoming_valid) begin
       if (upcoming_closes && !(current_run && upcoming_run)) begin
         if (can_emit) begin
-          emit        = 1'b1;
-          emit_node   = direct_node;
-          emit_counts = direct_counts;
+          emit      = 1'b1;
+          emit_node = direct_node;
           if (current_run) begin
             enqueue_sel = ENQ_CURRENT_LEFT;
           end
@@ -1076,26 +1041,6 @@ module bvh_linear_emit
     skid <= emit_node;
   end
 
-  // Child counts beside the node and its skid register
-  if (NODE_COUNTS) begin : g_counts
-    counts_t counts;
-    counts_t skid_counts;
-
-    always_ff @(posedge clk) begin
-      if (out_free && (emit || skid_valid)) begin
-        counts <= skid_valid ? skid_counts : emit_counts;
-      end
-    end
-
-    always_ff @(posedge skid_gclk) begin
-      skid_counts <= emit_counts;
-    end
-
-    assign node_counts = counts;
-  end else begin : g_no_counts
-    assign node_counts = '0;
-  end
-
   // ------------------------------------------------------------------
   // Status
   // ------------------------------------------------------------------
@@ -1128,10 +1073,6 @@ module bvh_linear_emit
       assert (!(lane_em_valid && lane_row != slot_row[fill_ptr])) else $error("row out of order");
       assert (!(current_valid && current.closing && current_run && !stack_valid[0]))
         else $error("task of one key in the walk");
-      assert (!(current_valid && (current.stop - current.start) >= IDX_W'(LEAF_MAX)))
-        else $error("subtree wider than a linear range");
-      assert (!(current_valid && stack_valid[0] && (current.start - top.start) >= IDX_W'(LEAF_MAX)))
-        else $error("open node wider than a linear range");
     end
   end
 

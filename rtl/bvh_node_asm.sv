@@ -5,9 +5,7 @@
 
 module bvh_node_asm
   import bvh_pkg::*;
-#(
-  parameter bit NODE_COUNTS = 1'b0
-) (
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         port_rst,
@@ -20,12 +18,10 @@ module bvh_node_asm
   // Split node, always accepted under its reservation
   input  logic         split_valid,
   input  node_t        split_node,
-  input  counts_t      split_counts,
 
   // Emitter node
   input  logic         emit_valid,
   input  node_t        emit_node,
-  input  counts_t      emit_counts,
   output logic         emit_ready,
 
   // Reservations, one per binned task
@@ -46,9 +42,8 @@ module bvh_node_asm
   output logic [3:0]   mbist_fail
 );
 
-  localparam int DEPTH    = 64;
-  localparam int BEAT_W   = $bits(node_t) + 1;
-  localparam int COUNTS_W = $bits(counts_t);
+  localparam int DEPTH  = 64;
+  localparam int BEAT_W = $bits(node_t) + 1;
 
   // ------------------------------------------------------------------
   // Occupancy and reservations
@@ -161,21 +156,6 @@ module bvh_node_asm
     wdata_q <= {last, split_valid ? split_node : emit_node};
   end
 
-  // Child counts above the last-node flag, node bits 219:198
-  logic [255:0] wbeat;
-
-  if (NODE_COUNTS) begin : g_wcounts
-    counts_t wcounts_q;
-
-    always_ff @(posedge wdata_gclk) begin
-      wcounts_q <= split_valid ? split_counts : emit_counts;
-    end
-
-    assign wbeat = {{(256 - BEAT_W - COUNTS_W){1'b0}}, wcounts_q, wdata_q};
-  end else begin : g_no_wcounts
-    assign wbeat = {{(256 - BEAT_W){1'b0}}, wdata_q};
-  end
-
   // ------------------------------------------------------------------
   // Reads
   // ------------------------------------------------------------------
@@ -236,7 +216,10 @@ module bvh_node_asm
   // Staging macros, node bits 63:0 to 255:192
   // ------------------------------------------------------------------
 
+  logic [255:0] wbeat;
   logic [255:0] rbeat;
+
+  assign wbeat = {{(256 - BEAT_W){1'b0}}, wdata_q};
 
   for (genvar m = 0; m < 4; m++) begin : g_slice
 
@@ -350,24 +333,8 @@ module bvh_node_asm
     skid_q <= rbeat[BEAT_W-1:0];
   end
 
-  if (NODE_COUNTS) begin : g_out_counts
-    counts_t out_counts_q;
-    counts_t skid_counts_q;
-
-    always_ff @(posedge out_gclk) begin
-      out_counts_q <= skid_valid ? skid_counts_q : rbeat[BEAT_W +: COUNTS_W];
-    end
-
-    always_ff @(posedge skid_gclk) begin
-      skid_counts_q <= rbeat[BEAT_W +: COUNTS_W];
-    end
-
-    assign out_data = {{(256 - BEAT_W - COUNTS_W){1'b0}}, out_counts_q, out_q};
-  end else begin : g_no_out_counts
-    assign out_data = {{(256 - BEAT_W){1'b0}}, out_q};
-  end
-
   assign out_valid = out_valid_q & ~port_rst;
+  assign out_data  = {{(256 - BEAT_W){1'b0}}, out_q};
   assign node_sent = out_valid & out_ready;
   assign job_done  = node_sent & out_q[BEAT_W-1];
 

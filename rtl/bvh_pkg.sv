@@ -58,14 +58,6 @@ package bvh_pkg;
     box_t             lbox;
   } node_t;
 
-  // Child record counts, node bits 219:198 when NODE_COUNTS is set
-  localparam int COUNT_W = 11;
-
-  typedef struct packed {
-    logic [COUNT_W-1:0] rcount;
-    logic [COUNT_W-1:0] lcount;
-  } counts_t;
-
   // Memory test broadcast
   typedef struct packed {
     logic                mode;

@@ -4,8 +4,7 @@
 // ----------------------------------------------------------------------
 
 module bvh_regs #(
-  parameter int LANES       = 8,
-  parameter bit NODE_COUNTS = 1'b0
+  parameter int LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -61,9 +60,7 @@ module bvh_regs #(
   localparam logic [7:0] ADDR_NODE_COUNT = 8'h18;
   localparam logic [7:0] ADDR_MBIST      = 8'h1C;
 
-  // Revision 0x02 in bits 15:8 marks the node format with child counts
-  localparam logic [31:0] ID_BASE  = NODE_COUNTS ? 32'h4B42_0200 : 32'h4B42_0100;
-  localparam logic [31:0] ID_VALUE = ID_BASE | 32'(LANES);
+  localparam logic [31:0] ID_VALUE = 32'h4B42_0100 | 32'(LANES);
 
   localparam logic [11:0] MAX_COUNT = 12'd2048;
 

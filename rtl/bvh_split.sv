@@ -24,7 +24,6 @@ module bvh_split
   // Node and child tasks
   output logic                               node_valid,
   output node_t                              node,
-  output counts_t                            node_counts,
   output logic                               stk_push,
   output task_t                              stk_push_task,
   output logic                               fifo_push,
@@ -550,10 +549,6 @@ module bvh_split
     node.lref  = (best.left_count == 12'd1) ? leaf_ref(leaf_prim) : node_ref(best.left_last);
     node.rref  = (best.right_count == 12'd1) ? leaf_ref(leaf_prim) : node_ref(best.right_first);
   end
-
-  // Both children of a binned range hold at most 2,047 records
-  assign node_counts.lcount = best.left_count[COUNT_W-1:0];
-  assign node_counts.rcount = best.right_count[COUNT_W-1:0];
 
   // ------------------------------------------------------------------
   // Decision latency

@@ -3,15 +3,10 @@
 // BVH builder top level
 // ----------------------------------------------------------------------
 
-`ifndef KENITRA_NODE_COUNTS
-`define KENITRA_NODE_COUNTS 0
-`endif
-
 module kenitra_bvh
   import bvh_pkg::*;
 #(
-  parameter int LANES       = 4,
-  parameter bit NODE_COUNTS = `KENITRA_NODE_COUNTS
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -95,8 +90,7 @@ module kenitra_bvh
   logic [7:0]  queue_fail_addr;
 
   bvh_regs #(
-    .LANES       (LANES),
-    .NODE_COUNTS (NODE_COUNTS)
+    .LANES (LANES)
   ) u_regs (
     .clk              (clk),
     .rst              (rst),
@@ -443,9 +437,8 @@ module kenitra_bvh
     .snap_plen     (snap_plen)
   );
 
-  logic    split_node_valid;
-  node_t   split_node;
-  counts_t split_counts;
+  logic  split_node_valid;
+  node_t split_node;
   logic  split_stk_push;
   task_t split_stk_task;
   logic  split_fifo_push;
@@ -467,7 +460,6 @@ module kenitra_bvh
     .range_last_prim  (range_last_prim),
     .node_valid       (split_node_valid),
     .node             (split_node),
-    .node_counts      (split_counts),
     .stk_push         (split_stk_push),
     .stk_push_task    (split_stk_task),
     .fifo_push        (split_fifo_push),
@@ -516,14 +508,11 @@ module kenitra_bvh
   // Linear emitter
   // ------------------------------------------------------------------
 
-  logic    emit_valid;
-  node_t   emit_node;
-  counts_t emit_counts;
-  logic    emit_ready;
+  logic  emit_valid;
+  node_t emit_node;
+  logic  emit_ready;
 
-  bvh_linear_emit #(
-    .NODE_COUNTS (NODE_COUNTS)
-  ) u_emit (
+  bvh_linear_emit u_emit (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
@@ -538,7 +527,6 @@ module kenitra_bvh
     .lane_row      (lane_row),
     .node_valid    (emit_valid),
     .node          (emit_node),
-    .node_counts   (emit_counts),
     .node_ready    (emit_ready),
     .idle          ()
   );
@@ -547,9 +535,7 @@ module kenitra_bvh
   // Node assembler
   // ------------------------------------------------------------------
 
-  bvh_node_asm #(
-    .NODE_COUNTS (NODE_COUNTS)
-  ) u_node_asm (
+  bvh_node_asm u_node_asm (
     .clk          (clk),
     .rst          (rst),
     .port_rst     (rst_north),
@@ -558,10 +544,8 @@ module kenitra_bvh
     .job_n        (job_n),
     .split_valid  (split_node_valid),
     .split_node   (split_node),
-    .split_counts (split_counts),
     .emit_valid   (emit_valid),
     .emit_node    (emit_node),
-    .emit_counts  (emit_counts),
     .emit_ready   (emit_ready),
     .rsv_take     (rsv_take),
     .stg_space_ok (stg_space_ok),

@@ -3,10 +3,6 @@
 // Self-checking testbench of the block at its ports
 // ----------------------------------------------------------------------
 
-`ifndef KENITRA_NODE_COUNTS
-`define KENITRA_NODE_COUNTS 0
-`endif
-
 module kenitra_bvh_tb;
 
   timeunit 1ns;
@@ -39,10 +35,6 @@ module kenitra_bvh_tb;
   localparam int JOB_LIMIT    = 4600;
   localparam int NEVER        = 32'h3FFF_FFFF;
   localparam int FLAG_BIT     = 197;
-
-  // Node format revision 0x02 adds the child counts to every node
-  localparam bit          NODE_COUNTS = `KENITRA_NODE_COUNTS;
-  localparam logic [31:0] ID_BASE     = NODE_COUNTS ? 32'h4B42_0200 : 32'h4B42_0100;
 
   // ====================================================================
   // Ports and design
@@ -773,86 +765,6 @@ module kenitra_bvh_tb;
     end
   endtask
 
-  // Child counts from the expected tree. A node covers records [f, l], and
-  // an internal left child has index s-1 where the right range starts at s
-  // (Kenitra-BVH interface, section 7), so s follows from the left
-  // reference and the right reference must agree with it.
-  int count_left [MAX_RECORDS];
-  int count_right [MAX_RECORDS];
-  int count_largest [2];
-  int counts_checked;
-
-  task automatic derive_counts();
-    logic [255:0] node;
-    int           first [$];
-    int           last [$];
-    int           index [$];
-    int           f;
-    int           l;
-    int           i;
-    int           s;
-    int           visited;
-    if (case_records == 1) begin
-      count_left[0]  = 1;
-      count_right[0] = 0;
-      return;
-    end
-    first.push_back(0);
-    last.push_back(case_records - 1);
-    index.push_back(0);
-    visited = 0;
-    while (first.size() > 0 && visited < case_nodes) begin
-      f    = first.pop_back();
-      l    = last.pop_back();
-      i    = index.pop_back();
-      node = case_word[1 + case_beats + i];
-      s    = node[164] ? f + 1 : int'(node[154:144]) + 1;
-      if (s <= f || s > l || (node[185] ? s != l : int'(node[175:165]) != s)) begin
-        fail($sformatf("case %s: expected node %0d breaks the index rule for records %0d to %0d", case_name, i, f, l));
-        finish_run();
-      end
-      count_left[i]  = s - f;
-      count_right[i] = l - s + 1;
-      visited++;
-      if (!node[164]) begin
-        first.push_back(f);
-        last.push_back(s - 1);
-        index.push_back(s - 1);
-      end
-      if (!node[185]) begin
-        first.push_back(s);
-        last.push_back(l);
-        index.push_back(s);
-      end
-    end
-    if (visited != case_nodes || first.size() != 0) begin
-      fail($sformatf("case %s: expected tree reaches %0d of %0d nodes", case_name, visited, case_nodes));
-      finish_run();
-    end
-  endtask
-
-  // Counts and zero bits of a revision 0x02 node
-  task automatic check_counts(input logic [255:0] node, input int index);
-    if (node[255:220] != '0) begin
-      fail($sformatf("node bits 255:220 not zero: %h", node[255:220]));
-    end
-    if (index >= case_nodes) begin
-      return;
-    end
-    if (int'(node[208:198]) != count_left[index] || int'(node[219:209]) != count_right[index]) begin
-      fail($sformatf("case %s: node %0d child counts %0d and %0d, expected %0d and %0d",
-                     case_name, index, node[208:198], node[219:209], count_left[index], count_right[index]));
-      return;
-    end
-    counts_checked++;
-    if (count_left[index] > count_largest[0]) begin
-      count_largest[0] = count_left[index];
-    end
-    if (count_right[index] > count_largest[1]) begin
-      count_largest[1] = count_right[index];
-    end
-  endtask
-
   task automatic clear_after_reset();
     clear_job();
     exp_busy       = 1'b0;
@@ -958,18 +870,12 @@ module kenitra_bvh_tb;
     mask            = '1;
     mask[FLAG_BIT]  = 1'b0;
     index           = int'(node[196:186]);
-    if (NODE_COUNTS) begin
-      mask[219:198] = '0;
-    end
     if (!job_out_open) begin
       fail($sformatf("node sent with no job running: %s", node_text(node)));
       return;
     end
-    if (!NODE_COUNTS && node[255:198] != '0) begin
+    if (node[255:198] != '0) begin
       fail($sformatf("node bits 255:198 not zero: %h", node[255:198]));
-    end
-    if (NODE_COUNTS) begin
-      check_counts(node, index);
     end
     if (index >= case_nodes) begin
       fail($sformatf("case %s: node index %0d beyond %0d nodes", case_name, index, case_nodes));
@@ -1170,9 +1076,6 @@ module kenitra_bvh_tb;
   task automatic start_job(input int hold = 0, input bit write_count = 1'b1);
     clear_job();
     owe_leaves();
-    if (NODE_COUNTS) begin
-      derive_counts();
-    end
     if (write_count) begin
       reg_write_value(ADDR_JOB_COUNT, 32'(case_records), hold);
       exp_job_count = 12'(case_records);
@@ -1359,7 +1262,7 @@ module kenitra_bvh_tb;
   task automatic test_workload();
     int cycles;
     begin_test(8000);
-    expect_register(ADDR_ID, ID_BASE, 32'hFFFF_FF00, "ID");
+    expect_register(ADDR_ID, 32'h4B42_0100, 32'hFFFF_FF00, "ID");
     run_case("workload_2048");
     check_job_time(cycles);
     $display("FIGURE job_cycles %0d", cycles);
@@ -1371,7 +1274,6 @@ module kenitra_bvh_tb;
   task automatic test_small();
     begin_test(4000);
     run_cases('{"n1", "n2", "n3_r1", "n20", "n64", "n65", "n100", "n1"});
-    run_case("n1_ones");
     in_gap_percent    = 30;
     out_stall_percent = 20;
     out_stall_longest = 6;
@@ -1406,7 +1308,7 @@ module kenitra_bvh_tb;
     // State after reset
     reg_read_value(ADDR_ID, value);
     lanes = int'(value[7:0]);
-    if (value[31:8] != ID_BASE[31:8] || lanes < 4 || lanes > 8) begin
+    if (value[31:8] != 24'h4B4201 || lanes < 4 || lanes > 8) begin
       fail($sformatf("ID reads %h", value));
     end
     $display("ID %h, LANES %0d", value, lanes);
@@ -1440,7 +1342,7 @@ module kenitra_bvh_tb;
     reg_write_value(ADDR_NODE_COUNT, 32'hFFFF_FFFF);
     reg_write_value(ADDR_MBIST, 32'hFFFF_FFFF);
     reg_write_value(ADDR_STATUS, 32'hFFFF_FFFF);
-    expect_register(ADDR_ID, {ID_BASE[31:8], 8'(lanes)}, '1, "ID after write");
+    expect_register(ADDR_ID, {24'h4B4201, 8'(lanes)}, '1, "ID after write");
     expect_register(ADDR_JOB_CYCLES, '0, '1, "JOB_CYCLES after write");
     expect_register(ADDR_SPLIT_MAX, '0, '1, "SPLIT_MAX after write");
     expect_register(ADDR_NODE_COUNT, '0, '1, "NODE_COUNT after write");
@@ -1711,7 +1613,7 @@ module kenitra_bvh_tb;
 
     // An access in the first cycle after the reset ends
     apply_reset(1);
-    expect_register(ADDR_ID, ID_BASE, 32'hFFFF_FF00, "read in the first cycle after a reset");
+    expect_register(ADDR_ID, 32'h4B42_0100, 32'hFFFF_FF00, "read in the first cycle after a reset");
     if (last_request_edge != reset_r0 + 2) begin
       fail($sformatf("first access after reset sampled at edge %0d, R2 is %0d", last_request_edge, reset_r0 + 2));
     end
@@ -2124,13 +2026,6 @@ module kenitra_bvh_tb;
     run_case("workload_2048");
     check_job_time(cycles);
     $display("workload_2048 after the generated jobs: %0d cycles", cycles);
-
-    // Root children of 1 and 2,047 records, both ways round
-    run_cases('{"lone_first_2048", "lone_last_2048"});
-    if (NODE_COUNTS && (count_largest[0] != 2047 || count_largest[1] != 2047)) begin
-      fail($sformatf("largest child counts checked %0d and %0d, expected 2047 on both sides",
-                     count_largest[0], count_largest[1]));
-    end
     print_split_figure();
   endtask
 
@@ -2182,8 +2077,6 @@ module kenitra_bvh_tb;
     out_hold           = 1'b0;
     mbist_allowed      = 1'b0;
     split_worst        = 0;
-    counts_checked     = 0;
-    count_largest      = '{0, 0};
     case_beats         = 0;
     case_nodes         = 0;
     case_records       = 0;
@@ -2218,10 +2111,6 @@ module kenitra_bvh_tb;
 
   task automatic end_test();
     repeat (10) @(negedge clk);
-    if (NODE_COUNTS) begin
-      $display("child counts checked on %0d nodes, largest %0d left and %0d right",
-               counts_checked, count_largest[0], count_largest[1]);
-    end
     $display("test %s finished at cycle %0d", test_name, cycle);
     finish_run();
   endtask

@@ -33,8 +33,11 @@ endif
 # ECO=NAME builds the revision that eco/NAME.mk describes as an ECO on the
 # grade's routed database. The grade's own layout is made first in its
 # folder; synthesis of the new sources, the patch, the ECO stage, sign-off
-# and hand-off go to $(BUILD_DIR)/eco_NAME.
+# and hand-off go to $(BUILD_DIR)/eco_NAME. The new sources are a copy of
+# rtl, tb, tests and model in $(BUILD_DIR)/eco_NAME/src with the patches
+# eco/NAME/*.patch applied, in name order.
 ECO ?=
+SOURCE_DIR := .
 
 ifneq ($(ECO),)
 ifeq ($(wildcard eco/$(ECO).mk),)
@@ -43,13 +46,14 @@ endif
 include eco/$(ECO).mk
 BASE_DIR       := $(BUILD_DIR)
 BUILD_DIR      := $(BASE_DIR)/eco_$(ECO)
+SOURCE_DIR     := $(BUILD_DIR)/src
 SIGNOFF_CONFIG := signoff/kenitra_bvh$(if $(GRADE),_$(GRADE))_$(ECO).toml
 LAYOUT_IMAGE   := doc/layout$(if $(GRADE),_$(GRADE))_$(ECO).png
 ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
 $(error ECO '$(ECO)' has no sign-off configuration $(SIGNOFF_CONFIG))
 endif
 endif
-export BUILD_DIR
+export BUILD_DIR SOURCE_DIR
 
 ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
 $(error speed grade '$(GRADE)' has no sign-off configuration $(SIGNOFF_CONFIG))
@@ -76,8 +80,13 @@ endef
 # ======================================================================
 
 SYNTH_DIR   := $(BUILD_DIR)/synth
-RTL_FILES   := $(shell cat rtl/files.f)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+ifeq ($(ECO),)
+RTL_FILES := rtl/files.f $(shell cat rtl/files.f)
+else
+RTL_FILES := $(SOURCE_DIR).sha
+endif
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/kenitra_bvh.v
@@ -85,10 +94,10 @@ synth: $(SYNTH_DIR)/kenitra_bvh.v
 # The build's parameters from the environment are an input like the files
 $(SYNTH_DIR)/parameters.txt: FORCE
 	@mkdir -p $(dir $@)
-	@echo "NODE_COUNTS=$(NODE_COUNTS) SPEED_GRADE=$(SPEED_GRADE)" > $@.new
+	@echo "SPEED_GRADE=$(SPEED_GRADE)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH_DIR)/stamp.sha: rtl/files.f $(RTL_FILES) $(SYNTH_SCRIPTS) $(CONSTRAINTS) $(SYNTH_DIR)/parameters.txt FORCE
+$(SYNTH_DIR)/stamp.sha: $(RTL_FILES) $(SYNTH_SCRIPTS) $(CONSTRAINTS) $(SYNTH_DIR)/parameters.txt FORCE
 	$(content_stamp)
 
 $(SYNTH_DIR)/kenitra_bvh.v: $(SYNTH_DIR)/stamp.sha
@@ -281,10 +290,35 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs FLOW_VARIANT=eco \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
 
+# ECO sources. The copy is made afresh in a folder of its own and takes
+# the place of the last one only where its content differs, so a run that
+# reads the last one is not disturbed. A patch that does not apply without
+# fuzz stops the build.
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+
+.PHONY: eco-sources
+eco-sources: $(SOURCE_DIR).sha
+
+$(SOURCE_DIR).sha: $(ECO_PATCHES) FORCE
+	@test -n "$(ECO_PATCHES)" || { echo "eco-sources: eco/$(ECO) holds no patch" >&2; exit 1; }
+	rm -rf $(SOURCE_DIR).new
+	mkdir -p $(SOURCE_DIR).new
+	cp -r rtl tb tests model $(SOURCE_DIR).new/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco-sources: $$patch"; \
+	  patch -d $(SOURCE_DIR).new -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -s -i $(CURDIR)/$$patch \
+	    || { echo "eco-sources: $$patch does not apply to the frozen sources" >&2; rm -rf $(SOURCE_DIR).new; exit 1; }; \
+	done
+	@if find $(SOURCE_DIR).new -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	  echo "eco-sources: rejected or partial hunks in $(SOURCE_DIR).new" >&2; exit 1; fi
+	cd $(SOURCE_DIR).new && find . -type f | LC_ALL=C sort | xargs sha256sum > ../$(notdir $(SOURCE_DIR)).sha.new
+	@if [ -d $(SOURCE_DIR) ] && cmp -s $@.new $@; then rm -rf $(SOURCE_DIR).new $@.new; \
+	else rm -rf $(SOURCE_DIR) && mv $(SOURCE_DIR).new $(SOURCE_DIR) && mv $@.new $@; fi
+
 # The grade's own layout, built or found up to date in its folder
 .PHONY: eco-base
 eco-base:
-	$(MAKE) --no-print-directory GRADE=$(GRADE) ECO= NODE_COUNTS= final
+	$(MAKE) --no-print-directory GRADE=$(GRADE) ECO= final
 
 $(BASE_FLOW)/6_final.odb $(BASE_DIR)/synth/kenitra_bvh.v: eco-base
 
@@ -336,6 +370,12 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/eco.sha
 	cp $(ECO_RESULTS)/6_final.gds $(FINAL_DIR)/kenitra_bvh.gds
 	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/kenitra_bvh.v
 	cp $(ECO_RESULTS)/6_final.odb $@
+
+# Timing models and mode constraints against those of the released layout
+.PHONY: compare-views
+compare-views:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/compare_views.py $(BASE_DIR)/handoff $(BUILD_DIR)/handoff --report $(CHECKS_DIR)/compare_views.txt
 
 # Picture of the patch's cells over the part of the block that holds them
 PATCH_IMAGE := doc/layout$(if $(GRADE),_$(GRADE))_$(ECO)_patch.png
@@ -670,10 +710,12 @@ ci-grade-function:
 	@$(CI_STEP) grade-function -- signoff run signoff/kenitra_bvh_$(CI_GRADE).toml \
 	  --only lock,design,bench --out $(CI_DIR)/signoff-$(CI_GRADE)
 
-# The child-count revision: its sources and bench with NODE_COUNTS set
+# The child-count revision: its patched copy of the sources, the model's
+# tests there, and its bench
 ci-counts-function:
-	@$(CI_STEP) counts-function -- signoff run signoff/kenitra_bvh_counts.toml \
-	  --only lock,design,bench --out $(CI_DIR)/signoff-counts
+	@$(CI_STEP) counts-function -- bash -c '$(CI_MAKE) ECO=counts eco-sources \
+	  && /usr/bin/python3 -m pytest -q build/eco_counts/src/model \
+	  && signoff run signoff/kenitra_bvh_counts.toml --only lock,design,bench --out $(CI_DIR)/signoff-counts'
 
 ci-grade-synth:
 	@$(CI_STEP) grade-synth -- $(CI_GRADE_MAKE) synth

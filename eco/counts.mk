@@ -3,6 +3,5 @@
 # Child record counts in the node (revision 0x02)
 # ----------------------------------------------------------------------
 
-# The sources take the change behind NODE_COUNTS, which synthesis reads
-# from the environment. Its value 0 builds the released netlists.
-export NODE_COUNTS := 1
+# The change is eco/counts/*.patch on a copy of the frozen sources. The
+# ECO takes the grade's layout settings as they stand.

@@ -32,15 +32,15 @@ vars = { SPEED_GRADE = "1g2" }
 # Memory models with a plain overwrite and a stuck-at fault
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/models/sram_fault_pkg.sv", "tb/models/fakeram_256x64.v"]
+model = ["build/1g2/eco_counts/src/tb/models/sram_fault_pkg.sv", "build/1g2/eco_counts/src/tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.v"]
+model = ["build/1g2/eco_counts/src/tb/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name  = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.v"]
+model = ["build/1g2/eco_counts/src/tb/models/fakeregfile_64x64.v"]
 
 # Scan is stitched in the layout
 [[inserted]]

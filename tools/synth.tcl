@@ -57,24 +57,27 @@ if {$units} {
 # Sources and constraints
 # ----------------------------------------------------------------------
 
+# An ECO reads its patched copy of the sources
+set source_dir .
+if {[info exists ::env(SOURCE_DIR)] && $::env(SOURCE_DIR) ne ""} {
+  set source_dir $::env(SOURCE_DIR)
+}
+
 set sources {}
-set list_file [open rtl/files.f r]
+set list_file [open $source_dir/rtl/files.f r]
 foreach line [split [read $list_file] \n] {
   set line [string trim $line]
   if {$line ne "" && ![string match "#*" $line] && ![string match "//*" $line]} {
-    lappend sources $line
+    if {$source_dir eq "."} {
+      lappend sources $line
+    } else {
+      lappend sources $source_dir/$line
+    }
   }
 }
 close $list_file
 
-# NODE_COUNTS=1 builds the node format with child counts (revision 0x02);
-# without it the sources build as released
-set defines {}
-if {[info exists ::env(NODE_COUNTS)] && $::env(NODE_COUNTS) ne ""} {
-  lappend defines -define KENITRA_NODE_COUNTS=$::env(NODE_COUNTS)
-}
-
-read_rtl -top $top {*}$defines {*}$sources
+read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
 
 # Placement and repair lose part of the estimate's slack, so synthesis

@@ -96,11 +96,12 @@ clock-report:
 
 # The netlist is written from EQUIV_DB, or taken from EQUIV_NETLIST, and
 # proved against a reference of EQUIV_RTL with the synthesis stages as
-# hints. scan_out, which the RTL ties to 0, comes off both sides. The
-# reference is built with the same NODE_COUNTS as the netlist.
+# hints. scan_out, which the RTL ties to 0, comes off both sides. An ECO's
+# reference is its patched copy of the sources.
 EQUIV_DB      ?= $(BUILD_DIR)/flow/3_6_place_repair_timing.odb
 EQUIV_NETLIST ?=
-EQUIV_RTL     ?= rtl/files.f
+SOURCE_DIR    ?= .
+EQUIV_RTL     ?= $(SOURCE_DIR)/rtl/files.f
 EQUIV_STAGES  ?= $(BUILD_DIR)/synth/stages
 EQUIV_DIR     ?= $(BUILD_DIR)/ci/equiv
 EQUIV_WALL_S  ?= 1800
@@ -144,9 +145,8 @@ equiv: $(or $(EQUIV_NETLIST),$(EQUIV_DB))
 	  echo "equiv: physical-only cells are left in the netlist copy"; exit 1; fi
 	python3 scripts/strip_ports.py --top kenitra_bvh --port scan_out $(EQUIV_DIR)/logic.v $(EQUIV_DIR)/in/netlist.v
 
-	echo '`define KENITRA_NODE_COUNTS $(or $(NODE_COUNTS),0)' > $(EQUIV_DIR)/parameters.sv
 	gatesyn ref --top kenitra_bvh $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/parameters.sv $$(cat $(EQUIV_RTL)) \
+	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v $$(sed 's|^|$(SOURCE_DIR)/|' $(EQUIV_RTL)) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@test -s $(EQUIV_DIR)/findings.txt || { echo "equiv: no findings from the reference"; exit 1; }

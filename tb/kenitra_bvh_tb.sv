@@ -1786,6 +1786,7 @@ module kenitra_bvh_tb;
   int    map_number     [MAP_MACROS];
   int    map_depth      [MAP_MACROS];
   bit    map_faulted    [MAP_MACROS];
+  bit    map_reported   [MAP_MACROS];
   int    map_rows = 0;
 
   task automatic load_map();
@@ -1827,6 +1828,7 @@ module kenitra_bvh_tb;
       map_number[map_rows]     = number;
       map_depth[map_rows]      = depth;
       map_faulted[map_rows]    = 1'b0;
+      map_reported[map_rows]   = 1'b0;
       map_rows++;
     end
     $fclose(handle);
@@ -1861,71 +1863,454 @@ module kenitra_bvh_tb;
     end
   endtask
 
-  // Stuck-at faults found with the map's macro number and their address.
-  // The model path is matched at its end; a flattened netlist may join
-  // the levels with '/', so that spelling is tried when the first finds
-  // nothing.
-  task automatic mbist_with_fault(input string path, input int address, input int bit_number, input bit value);
-    int    start_edge;
-    int    done_edge;
-    int    row;
-    int    macro_number;
-    string spelling;
-    row = map_row(path);
-    if (row < 0) begin
-      fail({"fault run on a macro that the map table lacks: ", path});
-      return;
-    end
-    if (address >= map_depth[row]) begin
-      fail($sformatf("fault address %0d beyond the %0d words of %s", address, map_depth[row], path));
-      return;
-    end
-    macro_number     = map_number[row];
-    map_faulted[row] = 1'b1;
-    for (int attempt = 0; attempt < 2; attempt++) begin
-      spelling = path;
-      if (attempt == 1) begin
-        for (int i = 0; i < spelling.len(); i++) begin
-          if (spelling[i] == ".") begin
-            spelling[i] = "/";
-          end
-        end
+  // Every macro reported once with its number and address
+  task automatic check_map_reports();
+    for (int i = 0; i < map_rows; i++) begin
+      if (!map_reported[i]) begin
+        fail($sformatf("no test reported a fault of macro %0d (%s) correctly", map_number[i], map_instance[i]));
       end
-      sram_fault_pkg::fault_on    = 1'b1;
-      sram_fault_pkg::fault_path  = spelling;
-      sram_fault_pkg::fault_addr  = address;
-      sram_fault_pkg::fault_bit   = bit_number;
-      sram_fault_pkg::fault_value = value;
-      raise_mbist_start(start_edge);
-      exp_mbist_busy = 1'b1;
-      exp_mbist_done = 1'b0;
-      exp_mbist_fail = 1'b0;
-      wait_mbist_done(start_edge, done_edge);
-      drop_mbist_start();
-      sram_fault_pkg::fault_on = 1'b0;
-      if (mbist_fail || attempt == 1) begin
-        check_mbist_result(1'b1, macro_number, address,
-                           $sformatf("fault in %s word %0d bit %0d stuck at %b", spelling, address, bit_number, value));
-        $display("fault in %s word %0d: macro %0d (%s) found in %0d cycles", spelling, address, macro_number,
-                 map_controller[row], done_edge - start_edge);
-        break;
-      end
-      $display("no fault found with model path %s, trying another spelling", spelling);
     end
   endtask
 
-  // One macro of each controller and depth: 64 and 128 words on the
-  // queue controller, 256 on the bank controller
+  // Faults planted for the next memory test. The word is the stuck or
+  // transition word, the coupling aggressor or the decoded address; the
+  // target is the coupling victim or the word that the decoded address
+  // reaches.
+  typedef enum int {FAULT_STUCK, FAULT_TRANSITION, FAULT_COUPLING, FAULT_DECODER} fault_kind_t;
+
+  localparam int FAULTS_MAX = 4;
+
+  int          fault_count = 0;
+  fault_kind_t fault_kind       [FAULTS_MAX];
+  int          fault_row        [FAULTS_MAX];
+  int          fault_word       [FAULTS_MAX];
+  int          fault_bit        [FAULTS_MAX];
+  bit          fault_rising     [FAULTS_MAX];
+  bit          fault_value      [FAULTS_MAX];
+  int          fault_target     [FAULTS_MAX];
+  int          fault_target_bit [FAULTS_MAX];
+
+  task automatic clear_planted();
+    fault_count = 0;
+    sram_fault_pkg::clear_faults();
+  endtask
+
+  task automatic plant(input string path, input fault_kind_t kind, input int word, input int bit_index,
+                       input bit rising, input bit value, input int target, input int target_bit,
+                       output bit planted);
+    int row;
+    planted = 1'b0;
+    row     = map_row(path);
+    if (row < 0) begin
+      fail({"fault on a macro that the map table lacks: ", path});
+      return;
+    end
+    if (word >= map_depth[row] || target >= map_depth[row] || bit_index >= 64 || target_bit >= 64) begin
+      fail($sformatf("fault at word %0d bit %0d, target %0d bit %0d, beyond the %0d words of %s",
+                     word, bit_index, target, target_bit, map_depth[row], path));
+      return;
+    end
+    if (fault_count == FAULTS_MAX) begin
+      fail($sformatf("more than %0d faults in one test", FAULTS_MAX));
+      return;
+    end
+    fault_kind[fault_count]       = kind;
+    fault_row[fault_count]        = row;
+    fault_word[fault_count]       = word;
+    fault_bit[fault_count]        = bit_index;
+    fault_rising[fault_count]     = rising;
+    fault_value[fault_count]      = value;
+    fault_target[fault_count]     = target;
+    fault_target_bit[fault_count] = target_bit;
+    fault_count++;
+    map_faulted[row] = 1'b1;
+    planted          = 1'b1;
+  endtask
+
+  task automatic plant_stuck(input string path, input int address, input int bit_index, input bit value);
+    bit planted;
+    plant(path, FAULT_STUCK, address, bit_index, 1'b0, value, 0, 0, planted);
+    if (planted) begin
+      sram_fault_pkg::add_stuck(path, address, bit_index, value);
+    end
+  endtask
+
+  // rising = 1: the bit cannot go from 0 to 1
+  task automatic plant_transition(input string path, input int address, input int bit_index, input bit rising);
+    bit planted;
+    plant(path, FAULT_TRANSITION, address, bit_index, rising, 1'b0, 0, 0, planted);
+    if (planted) begin
+      sram_fault_pkg::add_transition(path, address, bit_index, rising);
+    end
+  endtask
+
+  // A write that makes the aggressor bit rise (rising = 1) or fall sets
+  // the victim bit to value
+  task automatic plant_coupling(input string path, input int aggressor, input int aggressor_bit, input bit rising,
+                                input int victim, input int victim_bit, input bit value);
+    bit planted;
+    plant(path, FAULT_COUPLING, aggressor, aggressor_bit, rising, value, victim, victim_bit, planted);
+    if (planted) begin
+      sram_fault_pkg::add_coupling(path, aggressor, aggressor_bit, rising, victim, victim_bit, value);
+    end
+  endtask
+
+  // Accesses to address reach word target
+  task automatic plant_decoder(input string path, input int address, input int target);
+    bit planted;
+    plant(path, FAULT_DECODER, address, 0, 1'b0, 1'b0, target, 0, planted);
+    if (planted) begin
+      sram_fault_pkg::add_decoder(path, address, target);
+    end
+  endtask
+
+  // March C- elements in the order the controllers run them
+  localparam int UP_W0      = 0;
+  localparam int UP_R0_W1   = 1;
+  localparam int UP_R1_W0   = 2;
+  localparam int DOWN_R0_W1 = 3;
+  localparam int DOWN_R1_W0 = 4;
+  localparam int UP_R0      = 5;
+
+  function automatic string element_name(input int element);
+    case (element)
+      UP_W0:      return "up w0";
+      UP_R0_W1:   return "up r0 w1";
+      UP_R1_W0:   return "up r1 w0";
+      DOWN_R0_W1: return "down r0 w1";
+      DOWN_R1_W0: return "down r1 w0";
+      UP_R0:      return "up r0";
+      default:    return "none";
+    endcase
+  endfunction
+
+  // Background read and written by an element, -1 for none
+  function automatic int element_read(input int element);
+    case (element)
+      UP_R0_W1, DOWN_R0_W1, UP_R0: return 0;
+      UP_R1_W0, DOWN_R1_W0:        return 1;
+      default:                     return -1;
+    endcase
+  endfunction
+
+  function automatic int element_write(input int element);
+    case (element)
+      UP_R0_W1, DOWN_R0_W1:        return 1;
+      UP_W0, UP_R1_W0, DOWN_R1_W0: return 0;
+      default:                     return -1;
+    endcase
+  endfunction
+
+  // A controller sweeps the depth of its deepest macro. A shallower
+  // macro's collar skips the addresses beyond its depth, which still take
+  // their cycles.
+  function automatic int sweep_words(input int row);
+    int words;
+    words = 0;
+    for (int i = 0; i < map_rows; i++) begin
+      if (map_controller[i] == map_controller[row] && map_depth[i] > words) begin
+        words = map_depth[i];
+      end
+    end
+    return words;
+  endfunction
+
+  // Model of one faulted macro
+  logic [63:0] model_word [256];
+
+  function automatic int decoded(input int row, input int address);
+    for (int i = 0; i < fault_count; i++) begin
+      if (fault_row[i] == row && fault_kind[i] == FAULT_DECODER && fault_word[i] == address) begin
+        return fault_target[i];
+      end
+    end
+    return address;
+  endfunction
+
+  function automatic logic [63:0] stuck_bits(input int row, input int word, input logic [63:0] value);
+    logic [63:0] result;
+    result = value;
+    for (int i = 0; i < fault_count; i++) begin
+      if (fault_row[i] == row && fault_kind[i] == FAULT_STUCK && fault_word[i] == word) begin
+        result[fault_bit[i]] = fault_value[i];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [63:0] model_read(input int row, input int address);
+    int word;
+    word = decoded(row, address);
+    return stuck_bits(row, word, model_word[word]);
+  endfunction
+
+  function automatic void model_write(input int row, input int address, input bit background);
+    int          word;
+    int          b;
+    logic [63:0] previous;
+    logic [63:0] written;
+    bit          fires;
+    word     = decoded(row, address);
+    previous = stuck_bits(row, word, model_word[word]);
+    written  = {64{background}};
+    for (int i = 0; i < fault_count; i++) begin
+      if (fault_row[i] == row && fault_kind[i] == FAULT_TRANSITION && fault_word[i] == word) begin
+        b = fault_bit[i];
+        if (fault_rising[i] && previous[b] == 1'b0) begin
+          written[b] = 1'b0;
+        end
+        if (!fault_rising[i] && previous[b] == 1'b1) begin
+          written[b] = 1'b1;
+        end
+      end
+    end
+    written          = stuck_bits(row, word, written);
+    model_word[word] = written;
+    for (int i = 0; i < fault_count; i++) begin
+      if (fault_row[i] == row && fault_kind[i] == FAULT_COUPLING && fault_word[i] == word) begin
+        b     = fault_bit[i];
+        fires = fault_rising[i] ? (previous[b] == 1'b0 && written[b] == 1'b1)
+                                : (previous[b] == 1'b1 && written[b] == 1'b0);
+        if (fires) begin
+          model_word[fault_target[i]][fault_target_bit[i]] = fault_value[i];
+        end
+      end
+    end
+  endfunction
+
+  // First failing read of a macro under its controller's March C-: the
+  // index of its operation from the start of the test, its address and
+  // its element (operation -1 when no read fails)
+  function automatic void march_first(input int row, input bit start, output int operation, output int address,
+                                      output int element);
+    int words;
+    int index;
+    int word;
+    words     = sweep_words(row);
+    index     = 0;
+    operation = -1;
+    address   = 0;
+    element   = 0;
+    for (int i = 0; i < 256; i++) begin
+      model_word[i] = {64{start}};
+    end
+    for (int e = UP_W0; e <= UP_R0; e++) begin
+      for (int i = 0; i < words; i++) begin
+        word = (e == DOWN_R0_W1 || e == DOWN_R1_W0) ? words - 1 - i : i;
+        if (element_read(e) >= 0) begin
+          if (word < map_depth[row] && operation < 0 && model_read(row, word) != {64{element_read(e) == 1}}) begin
+            operation = index;
+            address   = word;
+            element   = e;
+          end
+          index++;
+        end
+        if (element_write(e) >= 0) begin
+          if (word < map_depth[row]) begin
+            model_write(row, word, element_write(e) == 1);
+          end
+          index++;
+        end
+      end
+    end
+  endfunction
+
+  // First failing read of every faulted macro. Both controllers start at
+  // the same edge and take one operation a cycle, so equal indices are
+  // the same cycle. A macro is modelled from all zeros and all ones, and
+  // the two must agree, since the test overwrites whatever it holds.
+  int found_operation [MAP_MACROS];
+  int found_address   [MAP_MACROS];
+  int found_element   [MAP_MACROS];
+
+  task automatic predict(output int first_row);
+    int operation [2];
+    int address   [2];
+    int element   [2];
+    bit faulted;
+    first_row = -1;
+    for (int row = 0; row < map_rows; row++) begin
+      found_operation[row] = -1;
+      faulted              = 1'b0;
+      for (int i = 0; i < fault_count; i++) begin
+        faulted = faulted || fault_row[i] == row;
+      end
+      if (!faulted) begin
+        continue;
+      end
+      for (int start = 0; start < 2; start++) begin
+        march_first(row, start == 1, operation[start], address[start], element[start]);
+      end
+      if (operation[0] != operation[1] || address[0] != address[1]) begin
+        fail($sformatf("faults of %s found at operation %0d word %0d from zeros, %0d word %0d from ones",
+                       map_instance[row], operation[0], address[0], operation[1], address[1]));
+      end
+      found_operation[row] = operation[0];
+      found_address[row]   = address[0];
+      found_element[row]   = element[0];
+      if (operation[0] >= 0 &&
+          (first_row < 0 || operation[0] < found_operation[first_row] ||
+           (operation[0] == found_operation[first_row] && map_number[row] < map_number[first_row]))) begin
+        first_row = row;
+      end
+    end
+  endtask
+
+  // Cycles from the first failing read of one macro to that of another
+  task automatic expect_apart(input string first, input string second, input int cycles);
+    int first_row;
+    int row_a;
+    int row_b;
+    predict(first_row);
+    row_a = map_row(first);
+    row_b = map_row(second);
+    if (row_a < 0 || row_b < 0 || found_operation[row_a] < 0 || found_operation[row_b] < 0 ||
+        found_operation[row_b] - found_operation[row_a] != cycles) begin
+      fail($sformatf("faults of %s and %s not found %0d cycles apart", first, second, cycles));
+      return;
+    end
+    $display("%s at operation %0d, %s at %0d", first, found_operation[row_a], second, found_operation[row_b]);
+  endtask
+
+  // Runs a test on the planted faults and checks the report against the
+  // expectation written with it, which the model must confirm first
+  task automatic expect_report(input string path, input int address, input int element, input string what);
+    int start_edge;
+    int done_edge;
+    int first_row;
+    int row;
+    int errors_before;
+    string text;
+    row = map_row(path);
+    predict(first_row);
+    text = $sformatf("%s: %s word %0d", what, path, address);
+    if (row < 0 || first_row != row || found_address[row] != address || found_element[row] != element) begin
+      fail($sformatf("%s expected in %s, but March C- finds %s first", text, element_name(element),
+                     first_row < 0 ? "nothing" : $sformatf("%s word %0d in %s", map_instance[first_row],
+                                                          found_address[first_row],
+                                                          element_name(found_element[first_row]))));
+      clear_planted();
+      return;
+    end
+
+    raise_mbist_start(start_edge);
+    exp_mbist_busy = 1'b1;
+    exp_mbist_done = 1'b0;
+    exp_mbist_fail = 1'b0;
+    wait_mbist_done(start_edge, done_edge);
+    drop_mbist_start();
+    clear_planted();
+
+    errors_before = errors;
+    check_mbist_result(1'b1, map_number[row], address, text);
+    if (errors == errors_before) begin
+      map_reported[row] = 1'b1;
+    end
+    $display("%s, macro %0d, %s at operation %0d, test %0d cycles", text, map_number[row], element_name(element),
+             found_operation[row], done_edge - start_edge);
+  endtask
+
+  // A fault in every macro, each reported with the map's number and its
+  // address; pairs found in the same cycle and in different cycles; a
+  // coupling fault at each depth
   task automatic test_mbist_fault();
     int start_edge;
     int done_edge;
     mbist_allowed = 1'b1;
-    begin_test(22000);
+    begin_test(80000);
     load_map();
-    mbist_with_fault("u_node_asm.g_slice[2].u_ram.u_macro", 63, 17, 1'b1);
-    mbist_with_fault("u_bank3.u_ram_hi.u_macro", 255, 63, 1'b0);
-    mbist_with_fault("u_queue.u_fifo_ram.u_macro", 77, 0, 1'b1);
+    clear_planted();
+
+    // Stuck-at faults
+    plant_stuck("u_node_asm.g_slice[2].u_ram.u_macro", 63, 17, 1'b1);
+    expect_report("u_node_asm.g_slice[2].u_ram.u_macro", 63, UP_R0_W1, "last word of 64, stuck at 1");
+    plant_stuck("u_bank3.u_ram_hi.u_macro", 255, 63, 1'b0);
+    expect_report("u_bank3.u_ram_hi.u_macro", 255, UP_R1_W0, "last word of 256, stuck at 0");
+    plant_stuck("u_queue.u_fifo_ram.u_macro", 77, 0, 1'b1);
+    expect_report("u_queue.u_fifo_ram.u_macro", 77, UP_R0_W1, "stuck at 1");
+    plant_stuck("u_bank0.u_ram_lo.u_macro", 0, 0, 1'b1);
+    expect_report("u_bank0.u_ram_lo.u_macro", 0, UP_R0_W1, "first word of 256, stuck at 1");
+    plant_stuck("u_bank0.u_ram_hi.u_macro", 0, 5, 1'b0);
+    expect_report("u_bank0.u_ram_hi.u_macro", 0, UP_R1_W0, "first word of 256, stuck at 0");
+    plant_stuck("u_bank1.u_ram_lo.u_macro", 255, 40, 1'b1);
+    expect_report("u_bank1.u_ram_lo.u_macro", 255, UP_R0_W1, "last word of 256, stuck at 1");
+    plant_stuck("u_bank4.u_ram_lo.u_macro", 127, 22, 1'b0);
+    expect_report("u_bank4.u_ram_lo.u_macro", 127, UP_R1_W0, "stuck at 0");
+    plant_stuck("u_bank5.u_ram_lo.u_macro", 64, 55, 1'b1);
+    expect_report("u_bank5.u_ram_lo.u_macro", 64, UP_R0_W1, "stuck at 1");
+    plant_stuck("u_bank6.u_ram_lo.u_macro", 191, 1, 1'b0);
+    expect_report("u_bank6.u_ram_lo.u_macro", 191, UP_R1_W0, "stuck at 0");
+    plant_stuck("u_bank7.u_ram_lo.u_macro", 1, 33, 1'b1);
+    expect_report("u_bank7.u_ram_lo.u_macro", 1, UP_R0_W1, "stuck at 1");
+
+    // Transition and address decoder faults. An address that reaches a
+    // higher word is reported at that word, where the word's own read
+    // finds the 1 written through the faulty address.
+    plant_transition("u_bank1.u_ram_hi.u_macro", 128, 31, 1'b1);
+    expect_report("u_bank1.u_ram_hi.u_macro", 128, UP_R1_W0, "bit that cannot rise");
+    plant_decoder("u_bank2.u_ram_lo.u_macro", 90, 17);
+    expect_report("u_bank2.u_ram_lo.u_macro", 90, UP_R0_W1, "address 90 reaching word 17");
+    plant_decoder("u_bank2.u_ram_hi.u_macro", 30, 200);
+    expect_report("u_bank2.u_ram_hi.u_macro", 200, UP_R0_W1, "address 30 reaching word 200");
+
+    // Coupling faults. 256 words: aggressor 200 rises in down r0 w1
+    // before victim 37 is read there. 128 words: aggressor 40 rises in
+    // down r0 w1 after victim 127 was written 1, and down r1 w0 reads the
+    // victim first. 64 words: aggressor 9 falls in down r1 w0 after
+    // victim 40 was written 0, and only the final up r0 reads it again.
+    plant_coupling("u_bank5.u_ram_hi.u_macro", 200, 5, 1'b1, 37, 60, 1'b1);
+    expect_report("u_bank5.u_ram_hi.u_macro", 37, DOWN_R0_W1, "coupling, rising 200 sets 37");
+    plant_coupling("u_queue.u_fifo_ram.u_macro", 40, 12, 1'b1, 127, 12, 1'b0);
+    expect_report("u_queue.u_fifo_ram.u_macro", 127, DOWN_R1_W0, "coupling, rising 40 clears 127");
+    plant_coupling("u_node_asm.g_slice[1].u_ram.u_macro", 9, 40, 1'b0, 40, 3, 1'b1);
+    expect_report("u_node_asm.g_slice[1].u_ram.u_macro", 40, UP_R0, "coupling, falling 9 sets 40");
+
+    // Same cycle, one controller: the broadcast reaches both macros at
+    // once, and the lower number is reported
+    plant_stuck("u_bank3.u_ram_lo.u_macro", 128, 7, 1'b1);
+    plant_stuck("u_bank6.u_ram_lo.u_macro", 128, 50, 1'b1);
+    expect_apart("u_bank3.u_ram_lo.u_macro", "u_bank6.u_ram_lo.u_macro", 0);
+    expect_report("u_bank3.u_ram_lo.u_macro", 128, UP_R0_W1, "same cycle as macro 12");
+    plant_stuck("u_node_asm.g_slice[1].u_ram.u_macro", 0, 9, 1'b0);
+    plant_stuck("u_queue.u_stack_ram.u_macro", 0, 61, 1'b0);
+    expect_apart("u_queue.u_stack_ram.u_macro", "u_node_asm.g_slice[1].u_ram.u_macro", 0);
+    expect_report("u_queue.u_stack_ram.u_macro", 0, UP_R1_W0, "same cycle as macro 19");
+
+    // Same cycle, two controllers. The bank controller reads word a of
+    // up r0 w1 at operation 256 + 2a, and the queue controller word a + 64
+    // at 128 + 2(a + 64).
+    plant_stuck("u_queue.u_stack_ram.u_macro", 127, 30, 1'b1);
+    plant_stuck("u_bank4.u_ram_hi.u_macro", 63, 30, 1'b1);
+    expect_apart("u_bank4.u_ram_hi.u_macro", "u_queue.u_stack_ram.u_macro", 0);
+    expect_report("u_bank4.u_ram_hi.u_macro", 63, UP_R0_W1, "same cycle as macro 16");
+
+    // The bank controller reads word a of up r1 w0 at operation 768 + 2a,
+    // and the queue controller word v of its final up r0 at 1152 + v. With
+    // the victim one word lower the queue's read comes one cycle first and
+    // wins, so the two controllers report a read of the same cycle at the
+    // same edge, and the lower number is the tie rule, not a latency.
+    plant_stuck("u_bank7.u_ram_hi.u_macro", 200, 44, 1'b0);
+    plant_coupling("u_node_asm.g_slice[3].u_ram.u_macro", 5, 40, 1'b0, 16, 3, 1'b1);
+    expect_apart("u_bank7.u_ram_hi.u_macro", "u_node_asm.g_slice[3].u_ram.u_macro", 0);
+    expect_report("u_bank7.u_ram_hi.u_macro", 200, UP_R1_W0, "same cycle as macro 21");
+    plant_stuck("u_bank7.u_ram_hi.u_macro", 200, 44, 1'b0);
+    plant_coupling("u_node_asm.g_slice[3].u_ram.u_macro", 5, 40, 1'b0, 15, 3, 1'b1);
+    expect_apart("u_node_asm.g_slice[3].u_ram.u_macro", "u_bank7.u_ram_hi.u_macro", 1);
+    expect_report("u_node_asm.g_slice[3].u_ram.u_macro", 15, UP_R0, "one cycle before macro 15");
+
+    // Different cycles: the first found is kept, though its number is
+    // higher
+    plant_stuck("u_bank2.u_ram_hi.u_macro", 100, 12, 1'b1);
+    plant_stuck("u_bank6.u_ram_hi.u_macro", 20, 12, 1'b1);
+    expect_apart("u_bank6.u_ram_hi.u_macro", "u_bank2.u_ram_hi.u_macro", 160);
+    expect_report("u_bank6.u_ram_hi.u_macro", 20, UP_R0_W1, "before macro 5");
+    plant_stuck("u_bank0.u_ram_hi.u_macro", 0, 63, 1'b1);
+    plant_stuck("u_node_asm.g_slice[0].u_ram.u_macro", 0, 63, 1'b1);
+    expect_apart("u_node_asm.g_slice[0].u_ram.u_macro", "u_bank0.u_ram_hi.u_macro", 128);
+    expect_report("u_node_asm.g_slice[0].u_ram.u_macro", 0, UP_R0_W1, "first word of 64, before macro 1");
+
     check_map_coverage();
+    check_map_reports();
 
     // A clean test clears the fault report
     raise_mbist_start(start_edge);
@@ -2093,7 +2478,7 @@ module kenitra_bvh_tb;
     scan_en     = 1'b0;
     scan_in     = '0;
     mbist_start = 1'b0;
-    sram_fault_pkg::fault_on = 1'b0;
+    sram_fault_pkg::clear_faults();
 
     $display("test %s, seed %0d", test_name, seed);
     test_known = 1'b0;

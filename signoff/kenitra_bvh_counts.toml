@@ -86,7 +86,7 @@ names  = [
 reason = "the writable bits are CTRL bit 0, the STATUS error bits 6:4 and JOB_COUNT 11:0; other written bits are ignored (interface, register map)"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=build/eco_counts/src/tests/cases"
 
 # ECO on the routed database of the release
 [frozen]
@@ -95,7 +95,8 @@ keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
 except = [
   # New registers of the counts, new sinks on the existing clock branches
-  "u_emit.g_counts.*", "u_node_asm.g_wcounts.*", "u_node_asm.g_out_counts.*",
+  "u_emit.out_counts*", "u_emit.skid_counts*", "u_node_asm.wcounts_q*", "u_node_asm.out_counts_q*",
+  "u_node_asm.skid_counts_q*",
   # Buffer of the constant data of staging slice 3, bits 6 to 27, whose
   # pins now take the counts
   "rebuffer16536",

@@ -410,7 +410,24 @@ Child record counts in the node, revision 0x02: bench, model and case generator
    // ====================================================================
    // Ports and design
    // ====================================================================
-@@ -765,6 +768,86 @@ module kenitra_bvh_tb;
+@@ -182,6 +185,7 @@ module kenitra_bvh_tb;
+   logic [255:0] case_word [CASE_WORDS];
+   logic [255:0] file_word [CASE_WORDS];
+   string        case_name;
++  string        case_dir = "tests/cases";
+   int           case_records;
+   int           case_beats;
+   int           case_nodes;
+@@ -194,7 +198,7 @@ module kenitra_bvh_tb;
+     string path;
+     int    handle;
+     int    words;
+-    path   = {"tests/cases/", name, ".memh"};
++    path   = {case_dir, "/", name, ".memh"};
+     handle = $fopen(path, "r");
+     if (handle == 0) begin
+       fail({"case file missing: ", path});
+@@ -765,6 +769,86 @@ module kenitra_bvh_tb;
      end
    endtask
  
@@ -497,7 +514,7 @@ Child record counts in the node, revision 0x02: bench, model and case generator
    task automatic clear_after_reset();
      clear_job();
      exp_busy       = 1'b0;
-@@ -870,13 +953,12 @@ module kenitra_bvh_tb;
+@@ -870,13 +954,12 @@ module kenitra_bvh_tb;
      mask            = '1;
      mask[FLAG_BIT]  = 1'b0;
      index           = int'(node[196:186]);
@@ -513,7 +530,7 @@ Child record counts in the node, revision 0x02: bench, model and case generator
      if (index >= case_nodes) begin
        fail($sformatf("case %s: node index %0d beyond %0d nodes", case_name, index, case_nodes));
      end else if (node_seen[index]) begin
-@@ -1076,6 +1158,7 @@ module kenitra_bvh_tb;
+@@ -1076,6 +1159,7 @@ module kenitra_bvh_tb;
    task automatic start_job(input int hold = 0, input bit write_count = 1'b1);
      clear_job();
      owe_leaves();
@@ -521,7 +538,7 @@ Child record counts in the node, revision 0x02: bench, model and case generator
      if (write_count) begin
        reg_write_value(ADDR_JOB_COUNT, 32'(case_records), hold);
        exp_job_count = 12'(case_records);
-@@ -1262,7 +1345,7 @@ module kenitra_bvh_tb;
+@@ -1262,7 +1346,7 @@ module kenitra_bvh_tb;
    task automatic test_workload();
      int cycles;
      begin_test(8000);
@@ -530,7 +547,7 @@ Child record counts in the node, revision 0x02: bench, model and case generator
      run_case("workload_2048");
      check_job_time(cycles);
      $display("FIGURE job_cycles %0d", cycles);
-@@ -1274,6 +1357,7 @@ module kenitra_bvh_tb;
+@@ -1274,6 +1358,7 @@ module kenitra_bvh_tb;
    task automatic test_small();
      begin_test(4000);
      run_cases('{"n1", "n2", "n3_r1", "n20", "n64", "n65", "n100", "n1"});
@@ -538,7 +555,7 @@ Child record counts in the node, revision 0x02: bench, model and case generator
      in_gap_percent    = 30;
      out_stall_percent = 20;
      out_stall_longest = 6;
-@@ -1308,7 +1392,7 @@ module kenitra_bvh_tb;
+@@ -1308,7 +1393,7 @@ module kenitra_bvh_tb;
      // State after reset
      reg_read_value(ADDR_ID, value);
      lanes = int'(value[7:0]);
@@ -547,7 +564,7 @@ Child record counts in the node, revision 0x02: bench, model and case generator
        fail($sformatf("ID reads %h", value));
      end
      $display("ID %h, LANES %0d", value, lanes);
-@@ -1342,7 +1426,7 @@ module kenitra_bvh_tb;
+@@ -1342,7 +1427,7 @@ module kenitra_bvh_tb;
      reg_write_value(ADDR_NODE_COUNT, 32'hFFFF_FFFF);
      reg_write_value(ADDR_MBIST, 32'hFFFF_FFFF);
      reg_write_value(ADDR_STATUS, 32'hFFFF_FFFF);
@@ -556,7 +573,7 @@ Child record counts in the node, revision 0x02: bench, model and case generator
      expect_register(ADDR_JOB_CYCLES, '0, '1, "JOB_CYCLES after write");
      expect_register(ADDR_SPLIT_MAX, '0, '1, "SPLIT_MAX after write");
      expect_register(ADDR_NODE_COUNT, '0, '1, "NODE_COUNT after write");
-@@ -1613,7 +1697,7 @@ module kenitra_bvh_tb;
+@@ -1613,7 +1698,7 @@ module kenitra_bvh_tb;
  
      // An access in the first cycle after the reset ends
      apply_reset(1);
@@ -565,7 +582,16 @@ Child record counts in the node, revision 0x02: bench, model and case generator
      if (last_request_edge != reset_r0 + 2) begin
        fail($sformatf("first access after reset sampled at edge %0d, R2 is %0d", last_request_edge, reset_r0 + 2));
      end
-@@ -2026,6 +2110,13 @@ module kenitra_bvh_tb;
+@@ -1800,7 +1885,7 @@ module kenitra_bvh_tb;
+     int    depth;
+     int    handle;
+     int    first;
+-    path   = "tests/cases/bist_map.txt";
++    path   = {case_dir, "/bist_map.txt"};
+     handle = $fopen(path, "r");
+     if (handle == 0) begin
+       fail({"map table missing: ", path});
+@@ -2411,6 +2496,13 @@ module kenitra_bvh_tb;
      run_case("workload_2048");
      check_job_time(cycles);
      $display("workload_2048 after the generated jobs: %0d cycles", cycles);
@@ -579,7 +605,17 @@ Child record counts in the node, revision 0x02: bench, model and case generator
      print_split_figure();
    endtask
  
-@@ -2077,6 +2168,8 @@ module kenitra_bvh_tb;
+@@ -2429,6 +2521,9 @@ module kenitra_bvh_tb;
+     watchdog_cycles   = 1000;
+     seed              = 1;
+     void'($value$plusargs("seed=%d", seed));
++
++    // The ECO's copy of the sources holds its own cases
++    void'($value$plusargs("cases=%s", case_dir));
+     random_state      = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+     if (random_state == 0) begin
+       random_state = 1;
+@@ -2462,6 +2557,8 @@ module kenitra_bvh_tb;
      out_hold           = 1'b0;
      mbist_allowed      = 1'b0;
      split_worst        = 0;
@@ -588,7 +624,7 @@ Child record counts in the node, revision 0x02: bench, model and case generator
      case_beats         = 0;
      case_nodes         = 0;
      case_records       = 0;
-@@ -2111,6 +2204,8 @@ module kenitra_bvh_tb;
+@@ -2496,6 +2593,8 @@ module kenitra_bvh_tb;
  
    task automatic end_test();
      repeat (10) @(negedge clk);

@@ -83,7 +83,7 @@ would lose data or misreport.
      - The queue controller sweeps 128 addresses, and address 64 aliases word 0 of a 64-word macro
      - medium
      - Each collar knows its depth and blocks enables and compare beyond it
-     - bench runs ``mbist`` and ``mbist_fault`` (faults at the last word of a 64-word and a 256-word macro)
+     - bench runs ``mbist`` and ``mbist_fault`` (faults in all 22 macros, at the last word of a 64-word, a 128-word and a 256-word macro among them)
    * - R11
      - A macro clock 50 ps early at SS is about 30 ps early at FF, against a flat 50 ps macro hold
      - medium
@@ -118,7 +118,7 @@ who had no part in it. The first review took the whole change: the
 emitter's pop, direct and single nodes, runs of equal keys and their
 midpoint pass, the split unit's binned children, the staging FIFO and the
 output skid under long stalls, the one-record job, children of 2,047
-records, the ``ID`` register and the build with ``NODE_COUNTS`` at 0. It
+records, the ``ID`` register and the rebuild of the released netlists. It
 ran unit benches of the emitter and the node assembler and a top-level
 bench that rebuilds every node's ranges from the node indices alone, with
 count mutants that each failed them. The second review took the later
@@ -139,20 +139,20 @@ following table.
    * - C1
      - ``NODE_COUNTS=1 make synth`` after a default build did nothing, because the synthesis stamp hashed files only and the switch came from the environment; the released netlist was reused
      - medium
-     - The stamp hashes a parameters file written from the environment, and the ECO's build of its base layout clears ``NODE_COUNTS``
-     - ``make ECO=counts final`` builds the base with ``NODE_COUNTS=`` and its netlist stays byte-identical to release 1.0's (run 18)
+     - The stamp hashes a parameters file written from the environment. Since release 1.2.1 the change is a patch on a copy of the sources, and the stamp hashes the copy's content
+     - ``make ECO=counts final`` leaves the base netlist byte-identical to release 1.0's (runs 18 and 21)
    * - C2
      - A revision 0x02 netlist was proved against a reference built without the define, and the proof ended NOT-EQUIVALENT
      - medium
-     - The equivalence job writes the define first in the reference's sources with the build's ``NODE_COUNTS``
+     - The equivalence job built its reference with the build's switch. Since release 1.2.1 it reads the ECO's patched copy of the sources
      - ``make equiv-final`` in ``make ECO=counts signoff`` (runs 18 and 19)
    * - C3
      - The first form of the seven-bit differences was evaluated at the count's width, so a left count of 1 read 1,921 (job ``workload_2048``, node 1023)
      - high
      - Each difference goes into a seven-bit signal before it is widened; found by the bench before the change was committed
-     - bench runs ``workload`` and ``generated`` with ``KENITRA_NODE_COUNTS=1``
+     - bench runs ``workload`` and ``generated`` of the counts configurations
    * - C4
-     - An 11-bit subtract on the emit path of the count register missed the grade's 833 ps by 43.5 ps in the first ECO layout (item queue to ``u_emit.g_counts.counts[21]``)
+     - An 11-bit subtract on the emit path of the count register missed the grade's 833 ps by 43.5 ps in the first ECO layout (item queue to the emitter's count register, bit 21)
      - medium
      - The differences are taken on seven index bits, since a linear range holds at most 64 records
      - runs 18 and 19 (setup at SS in ``func`` and ``mbist``)
@@ -162,20 +162,47 @@ following table.
      - A second assertion holds the distance from the open node's first record to the current subtree within 64 records
      - emitter assertions in every bench run
 
-Against release 1.1 (commit cdb76ca), the cases in ``tests/`` gain three
-files and their lines in the index, and ``tb/`` gains the counts' checks.
-Five lines of the bench changed, each so that it reads its expectation
-from the build's parameter. With ``NODE_COUNTS`` at 0 every one of them
-checks exactly what it checked before, as given in the following table.
+The frozen bench, cases and model are release 1.1's (commit cdb76ca),
+with the memory-test additions of section 4. The counts' checks, the three
+cases and the model's second format are held in ``eco/counts/`` and
+applied to the counts configurations' copy of the sources. Besides the
+checks that it adds, the patch ``2_bench.patch`` changes five lines of the
+bench, as given in the following table.
 
 =================================  ============================================  ============================================
-Check                              Release 1.1                                   Now
+Check                              Frozen bench (revision 0x01)                  ``2_bench.patch`` (revision 0x02)
 =================================  ============================================  ============================================
-Node bits 255:198                  zero on every node                            zero unless ``NODE_COUNTS`` is 1, then the
-                                                                                 counts are checked and bits 255:220 are zero
-``ID`` in ``workload``             0x4B42_01xx                                   ``ID_BASE`` (0x4B42_0100 or 0x4B42_0200)
-``ID`` after reset, ``regs``       bits 31:8 read 0x4B4201                       bits 31:8 of ``ID_BASE``
-``ID`` after a write, ``regs``     0x4B4201 and the lane count                   bits 31:8 of ``ID_BASE`` and the lane count
-``ID`` in the first cycle after    0x4B42_01xx                                   ``ID_BASE``
+Node bits 255:198                  zero on every node                            counts checked, bits 255:220 zero
+``ID`` in ``workload``             0x4B42_01xx                                   0x4B42_02xx (``ID_BASE``)
+``ID`` after reset, ``regs``       bits 31:8 read 0x4B4201                       bits 31:8 read 0x4B4202
+``ID`` after a write, ``regs``     0x4B4201 and the lane count                   0x4B4202 and the lane count
+``ID`` in the first cycle after    0x4B42_01xx                                   0x4B42_02xx
 a reset, ``reset``
 =================================  ============================================  ============================================
+
+4 Memory test
+=============
+
+A later reading of the verification against the specification's March C-
+found that the tests could not tell March C- from a weaker march. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A controller with one element's address order reversed, or with an element dropped, passed every test, because the models knew only stuck-at faults, which any march that writes and reads both values finds
+     - medium
+     - The memory models take transition, idempotent coupling (aggressor below and above, both transitions, both forced values) and address decoder faults, several at once
+     - ``unit-mbist`` (each class at the 256, 128 and 64-word depths, with the expected address and element); run 22 lists which reduced controllers it fails against
+   * - M2
+     - The bench faulted 3 of the 22 macros, one at a time, so the report of the lower macro number for two faults found in one cycle, and of the first of two found in different cycles, was not seen at the ports
+     - medium
+     - Bench run ``mbist_fault`` puts faults in all 22 macros and runs pairs found in the same cycle (one controller and both) and in different cycles
+     - bench run ``mbist_fault`` on RTL and on both netlists (run 22)

@@ -159,7 +159,9 @@ Bit   Name             Meaning
 
 The ``MBIST`` register holds the first fault of the last test: bits 7:0 its
 address, bits 12:8 its macro number (section 9), bit 16 fail and bit 17 done.
-With no fault, bits 12:0 are 0.
+With no fault, bits 12:0 are 0. From the start of a test until its end, bits
+17 and 16 read 0, and bits 12:0 read 0 until the test's first fault is found
+and then hold it.
 
 ``JOB_CYCLES`` counts the cycles from the one that transfers the first input
 beat to the one that transfers the last node, both included. It stops at
@@ -270,12 +272,12 @@ A child's count is the number of records in its range, 1 for a leaf and at
 most 2,047. Two node formats exist, and ``ID`` bits 15:8 tell them apart.
 The following table lists them.
 
-========  ===========  ============  ==========================================
+========  ===========  ============  ================================================
 Revision  ``ID``       Bits 219:198  Builds
-========  ===========  ============  ==========================================
-0x01      0x4B42_0104  0             releases 1.0 and 1.1 (``NODE_COUNTS`` = 0)
-0x02      0x4B42_0204  child counts  release 1.2 (``NODE_COUNTS`` = 1)
-========  ===========  ============  ==========================================
+========  ===========  ============  ================================================
+0x01      0x4B42_0104  0             releases 1.0 and 1.1, from the sources as frozen
+0x02      0x4B42_0204  child counts  release 1.2 on, the ECO in ``eco/counts/``
+========  ===========  ============  ================================================
 
 A child reference is 21 bits. Bit 20 set marks a leaf, and bits 19:0 then
 hold its primitive ID. Bit 20 clear marks an internal node, and bits 10:0
@@ -348,11 +350,37 @@ samples ``mbist_start`` to the rise of ``mbist_done``. A test overwrites every
 memory, so a job started afterwards must load all its records again, as every
 job does.
 
+Two controllers run the test side by side and start at the same edge. The
+first steps through addresses 0 to 255 of the 16 record banks, the second
+through addresses 0 to 127 of the task and node staging memories, and a
+64-word memory is not accessed at addresses 64 to 127 but keeps the same
+step count. Each controller issues one read or one write a cycle to all its
+memories at once, with the same data bit in every bit of the word (a solid
+background). The march has the following elements, in this order, where
+up runs from address 0 and down from the last address.
+
+=======  =========  ==============================
+Element  Order      Operations at each address
+=======  =========  ==============================
+0        up         write 0
+1        up         read 0, write 1
+2        up         read 1, write 0
+3        down       read 0, write 1
+4        down       read 1, write 0
+5        up         read 0
+=======  =========  ==============================
+
+A fault is found by the first read that returns a wrong bit. Two faults are
+found in the same cycle when their reads are issued in the same cycle, by one
+controller or by both. The path from a read to the report is equally long
+for both controllers.
+
 9.2 Macro numbers
 -----------------
 
 The first fault found is reported by macro number and word address. When two
-memories fail in the same cycle, the lower number is reported.
+memories fail in the same cycle, the lower number is reported. A fault found
+later in the same test is not reported.
 
 ========  =====================================================================
 Number    Memory

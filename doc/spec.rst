@@ -480,11 +480,13 @@ carries a left count of 1 and a right count of 0. ``ID`` reads 0x02 in bits
 15:8 (0x4B42_0204), so that software can tell the formats apart. The
 interface document gives the format.
 
-The change stands behind the top-level parameter ``NODE_COUNTS``, whose
-default is taken from the define ``KENITRA_NODE_COUNTS`` (0 when the define
-is absent). With 0 the sources synthesize to the netlists of releases 1.0
-and 1.1, byte for byte, so those releases are rebuilt unchanged. The counts
-are formed as follows.
+The change is an ECO on the released layouts. The sources in ``rtl/``,
+``tb/``, ``tests/`` and ``model/`` stay those of release 1.1, so that they
+rebuild the netlists and layouts of releases 1.0 and 1.1. The change is
+held in ``eco/counts/`` as three patches (RTL; bench, model and case
+generator; cases that only revision 0x02 needs), which ``make ECO=counts``
+applies to a copy of those sources in its build folder. The counts are
+formed as follows.
 
 * The split unit takes the left and right counts of the chosen boundary,
   which its child tasks already carry.

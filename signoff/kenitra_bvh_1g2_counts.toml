@@ -89,7 +89,7 @@ names  = [
 reason = "the writable bits are CTRL bit 0, the STATUS error bits 6:4 and JOB_COUNT 11:0; other written bits are ignored (interface, register map)"
 
 [power]
-workload = "test=workload,cases=build/1g2/eco_counts/src/tests/cases"
+workload = "test=workload,cases=cases"
 
 # ECO on the routed database of the release
 [frozen]

@@ -53,9 +53,14 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-23  19 ECO 1g2, counts, try C       sign-off, views    +40.2 ps   0          +8.3 ps    .                   0      26,447 um2
 2026-12-23  20 release 1.2, 1.0 counts      release bars       +56.3 ps   0          +4.4 ps    .                   0      26,361 um2
 2026-12-23  20 release 1.2, 1g2 counts      release bars       +40.2 ps   0          +8.3 ps    .                   0      26,447 um2
+2026-12-24  21 ECO 1.0, counts from patches  sign-off (fail)    +56.3 ps   0          +4.4 ps    .                   0      26,361 um2
+2026-12-24  22 memory test faults           bench, unit test   .          .          .          .                   .      .
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2). Rows marked 1g2 are
 the speed grade at 833 ps; their slacks are the flow's final report for
 run 15's tries A to D and run 19's try A, and the sign-off's otherwise.
 Rows marked ECO are the child counts laid into the released layouts.
+Run 21's layout equals run 18's but for the count registers' names; its
+sign-off failed on the bench's case folder and the frozen check's names,
+both mended before run 23.

@@ -264,9 +264,10 @@ node staging                   ``fakeregfile_64x64``      4      ``sram_1r1w_64x
 Every macro input is registered in the macro's own channel and passes the
 collar's multiplexer after that register, and every read is captured by the
 collar. The project's own simulation models replace the kit's, which OR new
-data into the old word and give the 1R1W macros the wrong ports. They take a
-stuck-at fault from a testbench package, so that memory test failures can be
-tested.
+data into the old word and give the 1R1W macros the wrong ports. They take
+faults from a testbench package (stuck-at, transition, idempotent coupling
+between words and address decoder faults, several at once), so that the
+memory test can be shown to find each fault class that March C- finds.
 
 Each collar registers the controller's broadcast (operation, address and one
 background bit), drives its macro in test mode, blocks its enables at

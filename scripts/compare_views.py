@@ -118,6 +118,7 @@ def model_arcs(path):
     if not pins:
         raise ValueError("%s: no pins" % path)
     arcs = {}
+    firsts = {}
     directions = {}
     for name, pin in pins.items():
         directions[name] = pin.attrs.get("direction", "")
@@ -131,18 +132,22 @@ def model_arcs(path):
                 arcs[key] = max(value for table in tables for value in table_values(table))
             elif kind in ("rising_edge", "falling_edge", "combinational"):
                 tables = timing.find("cell_rise") + timing.find("cell_fall")
-                arcs[key] = min(first_value(table) for table in tables)
+                arcs[key] = max(first_value(table) for table in tables)
+                firsts[key] = min(first_value(table) for table in tables)
             if key in arcs and not tables:
                 raise ValueError("%s: arc %s has no tables" % (path, key))
-    return directions, arcs
+    return directions, arcs, firsts
 
 
-def ranges(arcs):
+# Hold: the largest entry of each input's hold tables. Clock to output:
+# the first entry (smallest slew and load) of every delay table.
+def ranges(arcs, firsts):
     hold = [value for (pin, related, kind, side), value in arcs.items() if kind.startswith("hold")]
     output = [value for (pin, related, kind, side), value in arcs.items() if kind == "rising_edge"]
+    lowest = [value for (pin, related, kind, side), value in firsts.items() if kind == "rising_edge"]
     if not hold or not output:
         raise ValueError("model without hold or clock to output arcs")
-    return (min(hold), max(hold)), (min(output), max(output))
+    return (min(hold), max(hold)), (min(lowest), max(output))
 
 
 def port_name(pin):
@@ -150,8 +155,8 @@ def port_name(pin):
 
 
 def compare_models(old_path, new_path, out):
-    old_directions, old_arcs = model_arcs(old_path)
-    new_directions, new_arcs = model_arcs(new_path)
+    old_directions, old_arcs, old_firsts = model_arcs(old_path)
+    new_directions, new_arcs, new_firsts = model_arcs(new_path)
     out.append("  pins: %d and %d; directions %s" % (
         len(old_directions), len(new_directions),
         "equal" if old_directions == new_directions else "differ"))
@@ -175,8 +180,8 @@ def compare_models(old_path, new_path, out):
         low, high = items[0], items[-1]
         out.append("  common %s arcs: %d, change %+.2f ps (%s) to %+.2f ps (%s)" % (
             kind, len(items), low[0], low[1][0], high[0], high[1][0]))
-    for label, arcs in (("first", old_arcs), ("second", new_arcs)):
-        hold, output = ranges(arcs)
+    for label, arcs, firsts in (("first", old_arcs, old_firsts), ("second", new_arcs, new_firsts)):
+        hold, output = ranges(arcs, firsts)
         out.append("  %s model: hold at an input, largest entry %.0f to %.0f ps; clock to output, "
                    "first entry %.0f to %.0f ps" % (label, hold[0], hold[1], output[0], output[1]))
 

@@ -26,8 +26,9 @@ missing, older than the final database or of another layout. ``make
 signoff`` runs it after the sign-off, then ``make handoff-check``, which
 times each model in a top of one instance against the flat block. The
 views listed below were written from the layout and extraction of run 12,
-and again by the clean release runs 13 (release 1.0, commit 5c80ec8) and
-17 (release 1.1, commit cdb76ca), on the same layout.
+and again by the clean release runs 13 (release 1.0, commit 5c80ec8), 17
+(release 1.1, commit cdb76ca) and 23 (release 1.2.1, commit e994039), on
+the same layout.
 
 =================================  =====================================================  ====================
 File                               Contents                                               Written by
@@ -66,7 +67,7 @@ its own, so that the fast model carries only fast delays. The arcs count
 from the block's ``clk`` pin and include its insertion delay.
 
 The following table gives the models' ranges from run 17's views, whose
-layout is run 12's. The hold figure is the largest entry of each input's
+layout is run 12's; run 23's views give the same figures. The hold figure is the largest entry of each input's
 hold tables, and the clock to output figure the first entry (smallest
 clock slew and load) of each output's delay tables, over every port with
 arcs.
@@ -264,8 +265,8 @@ own registers on the block's ports by 308.7 ps at SS and 181.6 ps at FF.
 Timed as in section 1, the grade's models' input slacks agree with the flat block within -0.7
 to +0.5 ps at SS and -0.6 to +0.5 ps at FF, and their output slacks read
 11.8 to 12.6 ps (SS) and 6.0 to 14.0 ps (FF) lower. The models' ranges,
-read as in section 1 from run 17's views, are given in the following
-table.
+read as in section 1 from run 17's views (run 23's give the same), are
+given in the following table.
 
 ===============================================  ================  ================
 Figure                                           SS                FF
@@ -292,7 +293,10 @@ of the node format (interface document, node format). Both grades take
 it as a functional ECO on their released layouts, in the same outline,
 pins, pin order, clock tree and power grid: ``kenitra_bvh_counts`` at
 943 ps on release 1.0's layout, and ``kenitra_bvh_1g2_counts`` at 833 ps
-on release 1.1's. ``make handoff ECO=counts`` writes the views of the
+on release 1.1's. From release 1.2.1 the change is held as patches in
+``eco/counts/``, which the build applies to a copy of the sources; the
+layouts are those of release 1.2 with the count registers named without
+generate-block prefixes (run 21). ``make handoff ECO=counts`` writes the views of the
 first to ``build/eco_counts/handoff/``, and ``make handoff GRADE=1g2
 ECO=counts`` those of the second to ``build/1g2/eco_counts/handoff/``,
 under the file names of section 1. ``make signoff ECO=counts`` (with
@@ -344,9 +348,37 @@ View                               Against 1.0's and 1.1's
 ``kenitra_bvh_scan_chains.txt``    differs: 110 more flops, each after its nearest register
 ``kenitra_bvh.gds``, netlists      differ: new cells and wires
 SPEF at SS and FF                  differ: new and rerouted nets
-Timing models                      differ: arcs on ``out_data[198..219]``, new slacks on the others
-Mode constraints                   written from the same sources; not compared with 1.0's or 1.1's
+Timing models                      the same pins; 44 new arcs on ``out_data[198..219]``; common arcs
+                                   within 1 ps at the inputs, outputs up to 23.3 ps later (below)
+Mode constraints                   the same commands in every mode; only the register that port
+                                   budgets count from differs, the one nearest the mean arrival
 =================================  ==================================================================
+
+The models and mode constraints of both revisions were compared with
+those of their released layouts in run 23. Each revision's models keep
+the released pins and add an early and a late clock to output arc on each
+count bit. Of the arcs in common, hold at the inputs moved by at most
+0.8 ps and setup by at most 7.4 ps (``scan_en`` at 943 ps), and clock to
+output by -1.2 to +23.3 ps at 943 ps and -9.0 to +11.0 ps at 833 ps (SS),
+the largest on the output slice's bits 148 to 197, whose nets were
+rerouted around the new registers. The mode constraints are the same
+command for command, except that port budgets count from
+``u_emit.item_q[300]`` instead of ``u_ingest.beat[47]`` at 943 ps and from
+``u_bins.g_bin[5].box_q[51]`` instead of ``u_split.bin_box[113]`` at 833
+ps. The budgets count from the register nearest the flip-flops' mean
+clock arrival, which the new sinks moved by 0.2 to 0.3 ps, so the top's
+figures do not change.
+
+The models' ranges, read as in section 1 from run 23's views, are given
+in the following table.
+
+===============================================  ================  ================  ================  ================
+Figure                                           1.2 at 943 ps,    1.2 at 943 ps,    1.2 at 833 ps,    1.2 at 833 ps,
+                                                 SS                FF                SS                FF
+===============================================  ================  ================  ================  ================
+Hold requirement at an input, largest entry      227 to 330 ps     127 to 181 ps     153 to 255 ps     117 to 155 ps
+Clock to output at the smallest load             429 to 611 ps     230 to 324 ps     384 to 565 ps     222 to 306 ps
+===============================================  ================  ================  ================  ================
 
 The mean clock arrival at the flip-flops moved by 0.3 ps or less, so the
 top's tree keeps the offsets of sections 3 and 6. A top built around release

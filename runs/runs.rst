@@ -53,7 +53,7 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-23  19 ECO 1g2, counts, try C       sign-off, views    +40.2 ps   0          +8.3 ps    .                   0      26,447 um2
 2026-12-23  20 release 1.2, 1.0 counts      release bars       +56.3 ps   0          +4.4 ps    .                   0      26,361 um2
 2026-12-23  20 release 1.2, 1g2 counts      release bars       +40.2 ps   0          +8.3 ps    .                   0      26,447 um2
-2026-12-24  21 ECO 1.0, counts from patches  sign-off (fail)    +56.3 ps   0          +4.4 ps    .                   0      26,361 um2
+2026-12-24  21 ECO 1.0, counts, patches     sign-off (fail)    +56.3 ps   0          +4.4 ps    .                   0      26,361 um2
 2026-12-24  22 memory test faults           bench, unit test   .          .          .          .                   .      .
 2026-12-24  23 release 1.2.1, 1.0            release bars       +56.1 ps   0          +4.4 ps    .                   0      26,291 um2
 2026-12-24  23 release 1.2.1, 1g2            release bars       +40.2 ps   0          +8.3 ps    .                   0      26,377 um2

@@ -55,6 +55,25 @@ endif
 endif
 export BUILD_DIR SOURCE_DIR
 
+# ======================================================================
+# Layout derivative
+# ======================================================================
+
+# VARIANT=compact builds the area-recovery derivative into build/compact/:
+# release 1.0's synthesized netlist in an outline of its own, with its own
+# flow settings, floorplan script and sign-off configuration.
+VARIANT ?=
+
+ifneq ($(VARIANT),)
+ifneq ($(GRADE)$(ECO),)
+$(error VARIANT '$(VARIANT)' is laid out from release 1.0's netlist; leave GRADE and ECO empty)
+endif
+BUILD_DIR      := build/$(VARIANT)
+SIGNOFF_CONFIG := signoff/kenitra_bvh_$(VARIANT).toml
+LAYOUT_CONFIG  := flow/config_$(VARIANT).mk
+LAYOUT_IMAGE   := doc/layout_$(VARIANT).png
+endif
+
 ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
 $(error speed grade '$(GRADE)' has no sign-off configuration $(SIGNOFF_CONFIG))
 endif
@@ -79,7 +98,9 @@ endef
 # Synthesis
 # ======================================================================
 
-SYNTH_DIR   := $(BUILD_DIR)/synth
+# A derivative takes the netlist of release 1.0 from its folder
+SYNTH_DIR   := $(if $(VARIANT),build,$(BUILD_DIR))/synth
+export EQUIV_STAGES := $(SYNTH_DIR)/stages
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 ifeq ($(ECO),)
@@ -119,7 +140,7 @@ FLOW_DIR     := $(BUILD_DIR)/flow
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/kenitra_bvh/base
 ORFS_LOGS    := $(FLOW_DIR)/orfs/logs/asap7/kenitra_bvh/base
 ORFS_REPORTS := $(FLOW_DIR)/orfs/reports/asap7/kenitra_bvh/base
-FLOW_CONFIG  := $(sort flow/config.mk $(LAYOUT_CONFIG)) flow/plan.tcl
+FLOW_CONFIG  := $(sort flow/config.mk $(LAYOUT_CONFIG)) flow/plan.tcl $(if $(VARIANT),$(wildcard flow/*_$(VARIANT).tcl))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs FLOW_VARIANT=base \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
@@ -201,14 +222,14 @@ PLACED_DIR := $(if $(ECO),$(BASE_DIR)/flow,$(FLOW_DIR))
 .PHONY: check-layout
 check-layout: $(PLACED_DIR)/3_6_place_repair_timing.odb
 	python3 scripts/check_layout.py --def $(PLACED_DIR)/3_6_place_repair_timing.def \
-	  --floorplan $(PLACED_DIR)/2_4_floorplan_pdn.def --config $(LAYOUT_CONFIG) \
+	  --floorplan $(PLACED_DIR)/2_1_floorplan.def --config $(LAYOUT_CONFIG) \
 	  --chains $(PLACED_DIR)/scan_chains.txt
 
 # The same checks on the routed layout, wires included
 .PHONY: check-layout-final
 check-layout-final: $(FLOW_DIR)/6_final.odb
 	python3 scripts/check_layout.py --def $(FINAL_DIR)/kenitra_bvh.def \
-	  --floorplan $(PLACED_DIR)/2_4_floorplan_pdn.def --config $(LAYOUT_CONFIG) \
+	  --floorplan $(PLACED_DIR)/2_1_floorplan.def --config $(LAYOUT_CONFIG) \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 
 # Placed pins against the pin order file. The routed layout's pins are
@@ -634,7 +655,8 @@ CI_GRADE := 1g2
 CI_STEPS := function synth place placed-timing supply check-layout check-pins early equiv \
             model $(addprefix unit-,$(CI_UNITS)) \
             $(addprefix grade-,function synth place placed-timing check-layout check-pins early) \
-            counts-function
+            counts-function \
+            $(addprefix compact-,place placed-timing supply check-layout check-pins early equiv)
 
 # Steps after placement read the placed databases as they stand, so that
 # steps running side by side never redo the layout's stamps.
@@ -736,3 +758,35 @@ ci-grade-early: ci-grade-place
 	@$(CI_STEP) grade-early grade-place -- signoff run signoff/kenitra_bvh_$(CI_GRADE).toml \
 	  --early $(CI_GRADE_FLOW)/3_6_place_repair_timing.def --out $(CI_DIR)/signoff-early-$(CI_GRADE)
 
+# The compact derivative: release 1.0's netlist, which the synthesis step
+# above writes, laid out into its own build folder through placement, with
+# the same placed checks and the early sign-off of its configuration. The
+# netlist is taken as it stands, so that its stamp is written by one step
+# alone.
+CI_COMPACT_MAKE   := $(CI_MAKE) VARIANT=compact
+CI_COMPACT_FLOW   := build/compact/flow
+CI_COMPACT_PLACED := $(foreach stage,$(PLACED_STAGES),-o $(CI_COMPACT_FLOW)/$(stage).odb)
+
+ci-compact-place: ci-synth
+	@$(CI_STEP) compact-place synth -- $(CI_COMPACT_MAKE) place -o $(SYNTH_DIR)/kenitra_bvh.v
+
+ci-compact-placed-timing: ci-compact-place
+	@$(CI_STEP) compact-placed-timing compact-place -- $(CI_COMPACT_MAKE) placed-timing $(CI_COMPACT_PLACED)
+
+ci-compact-check-layout: ci-compact-place
+	@$(CI_STEP) compact-check-layout compact-place -- $(CI_COMPACT_MAKE) check-layout $(CI_COMPACT_PLACED)
+
+ci-compact-check-pins: ci-compact-place
+	@$(CI_STEP) compact-check-pins compact-place -- $(CI_COMPACT_MAKE) check-pins $(CI_COMPACT_PLACED)
+
+ci-compact-early: ci-compact-place
+	@$(CI_STEP) compact-early compact-place -- signoff run signoff/kenitra_bvh_compact.toml \
+	  --early $(CI_COMPACT_FLOW)/3_6_place_repair_timing.def --out $(CI_DIR)/signoff-early-compact
+
+ci-compact-supply: ci-compact-place
+	@$(CI_STEP) compact-supply compact-place -- env SUPPLY_DB=$(CI_COMPACT_FLOW)/3_6_place_repair_timing.odb \
+	  $(LAYOUT_EXE) -no_init -no_splash -exit scripts/check_supply.tcl
+
+ci-compact-equiv: ci-compact-place
+	@$(CI_STEP) compact-equiv compact-place -- $(CI_COMPACT_MAKE) equiv $(CI_COMPACT_PLACED) \
+	  EQUIV_DIR=$(CI_DIR)/equiv-compact

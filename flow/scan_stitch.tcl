@@ -71,6 +71,40 @@ set count [llength $flops]
 set base  [expr {$count / $chains}]
 set extra [expr {$count % $chains}]
 
+# With SCAN_STITCH_BRANCHES set, the flops of one clock branch (the net
+# at their clock pins: a clock gate's output or the root) follow each
+# other in a chain. Branches are balanced only coarsely against each
+# other, and a shift path between two of them was the worst hold path of
+# release 1.0. Each branch keeps its order along the path, and the
+# branches follow in the order of their mean position on it.
+set by_branch [expr {[env_var_exists_and_non_empty SCAN_STITCH_BRANCHES] && $::env(SCAN_STITCH_BRANCHES)}]
+
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { error "scan: [$inst getName] has no clock net" }
+  return [$net getName]
+}
+
+proc join_branches {path} {
+  set members [dict create]
+  set index 0
+  foreach flop $path {
+    dict lappend members [clock_branch [lindex $flop 0]] [list $index $flop]
+    incr index
+  }
+  set groups {}
+  dict for {branch items} $members {
+    set sum 0.0
+    foreach item $items { set sum [expr {$sum + [lindex $item 0]}] }
+    lappend groups [list [expr {$sum / [llength $items]}] [lmap item $items { lindex $item 1 }]]
+  }
+  set joined {}
+  foreach group [lsort -real -index 0 $groups] {
+    lappend joined {*}[lindex $group 1]
+  }
+  return $joined
+}
+
 set start 0
 set order {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -89,7 +123,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }]
   set out  [lsort -integer -index 2 [lsort -real -index 1 $out]]
   set back [lsort -integer -decreasing -index 2 [lsort -real -index 1 $back]]
-  lappend order [concat $out $back]
+  set path [concat $out $back]
+  if {$by_branch} {
+    set path [join_branches $path]
+  }
+  lappend order $path
   incr start $length
 }
 
@@ -100,7 +138,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 if {$buffer_master eq "NULL"} { error "scan: no BUFx2_ASAP7_75t_R" }
 set table [open $::env(RESULTS_DIR)/scan_chains.txt w]
-puts $table "# Scan chains of $::env(DESIGN_NAME), stitched by location."
+if {$by_branch} {
+  puts $table "# Scan chains of $::env(DESIGN_NAME), stitched by location, each clock branch's flops in a row."
+} else {
+  puts $table "# Scan chains of $::env(DESIGN_NAME), stitched by location."
+}
 puts $table "# The scan flops drive QN only, so every stage inverts. 'inverted' is 1"
 puts $table "# where a flop holds, and scan_out carries, the complement of the bit"
 puts $table "# that entered at scan_in."
@@ -162,3 +204,15 @@ for {set removed 1} {$removed} {} {
 
 puts [format "scan: %d flops in %d chains of %d to %d, %.0f um of chain wire" \
   $count $chains $base [expr {$base + ($extra > 0)}] [expr {$wire / $dbu}]]
+
+# Links between flops on different clock branches
+set crossings 0
+foreach path $order {
+  set last ""
+  foreach flop $path {
+    set branch [clock_branch [lindex $flop 0]]
+    if {$last ne "" && $branch ne $last} { incr crossings }
+    set last $branch
+  }
+}
+puts "scan: $crossings links between flops on different clock branches"

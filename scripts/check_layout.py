@@ -52,8 +52,10 @@ def read_settings(path):
     return settings
 
 
-def setting(settings, name):
+def setting(settings, name, default=None):
     if name not in settings:
+        if default is not None:
+            return default
         raise CheckError(f"flow settings lack {name}")
     return settings[name]
 
@@ -479,11 +481,23 @@ def check_floorplan(report, design, floorplan, masters, sites, settings):
     unit = math.ceil((high + bank_width + 0.048) / site_width - 1e-6) * site_width
     south_row = 4 * unit + float(setting(settings, "SOUTH_GAP"))
     step = 2.16
-    by_row = (core[2] - core[0]) - south_row < 1.5 * step + 1e-3
-    report.check(planned <= 0.525 and (planned >= 0.50 or by_row),
-                 f"utilization at the floorplan {100 * planned:.1f}% (52% target; "
-                 f"{'south row sets the width' if by_row else 'area sets the outline'})")
-    report.check(placed < 0.70, f"utilization of this layout {100 * placed:.1f}% (cells and macros, no taps, fill or decap)")
+    limit = setting(settings, "DIE_AREA_LIMIT", "")
+    if limit:
+        # A derivative's outline is the largest 3:2 die in grid steps
+        # within its area limit; the utilization follows from it
+        die_area = die_width * die_height
+        larger = (die_height + step) * 1.5 * (die_height + step)
+        report.check(die_area <= float(limit) and larger > float(limit) and core[0] - die[0] == step,
+                     f"die {die_area:.1f} um2 within the limit of {float(limit):.0f} um2, and one grid step "
+                     f"more would pass it ({larger:.1f} um2); utilization at the floorplan {100 * planned:.1f}%")
+    else:
+        by_row = (core[2] - core[0]) - south_row < 1.5 * step + 1e-3
+        report.check(planned <= 0.525 and (planned >= 0.50 or by_row),
+                     f"utilization at the floorplan {100 * planned:.1f}% (52% target; "
+                     f"{'south row sets the width' if by_row else 'area sets the outline'})")
+    ceiling = float(setting(settings, "UTILIZATION_CEILING", "0.70"))
+    report.check(placed < ceiling, f"utilization of this layout {100 * placed:.1f}% (cells and macros, "
+                 f"no taps, fill or decap; under {100 * ceiling:.0f}%)")
 
     # Macros: orientation, grid, inside the core, no overlap
     report.check(len(macros) == 22, f"{len(macros)} macros placed (22 expected)")
@@ -653,7 +667,7 @@ def read_chains(path):
     return chains
 
 
-def check_scan(report, design, masters, chains, count):
+def check_scan(report, design, masters, chains, count, branches=False):
     # Connectivity of the placed netlist
     pin_net = {}
     loads = defaultdict(list)
@@ -731,6 +745,47 @@ def check_scan(report, design, masters, chains, count):
                 broken.append(f"chain {index} at {chain['out']}")
     report.check(not broken, "chains connect scan_in, every flop's QN to the next SI, and scan_out"
                  + (f": {broken[:3]}" if broken else ""))
+    if branches:
+        check_branches(report, design, masters, chains, pin_net)
+
+
+def check_branches(report, design, masters, chains, pin_net):
+    """Each clock branch's flops follow each other in every chain. A
+    flop's branch is the first driver above its clock pin that is not a
+    buffer or an inverter: a clock gate, or the clock port."""
+    driver = {}
+    for (inst, pin), net in pin_net.items():
+        if inst == "PIN":
+            if design.pins[pin]["direction"] == "INPUT":
+                driver[net] = (inst, pin)
+        elif masters[design.components[inst]["master"]]["pins"].get(pin) == "OUTPUT":
+            driver[net] = (inst, pin)
+
+    def branch(flop):
+        net = pin_net.get((flop, "CLK"))
+        for _ in range(64):
+            if net not in driver:
+                return None
+            inst, pin = driver[net]
+            if inst == "PIN" or not re.match(r"(BUF|HB\d|INV|CKINV)", design.components[inst]["master"]):
+                return inst if inst != "PIN" else f"port {pin}"
+            net = pin_net.get((inst, "A"))
+        return None
+
+    unknown = []
+    split = []
+    links = 0
+    for index in sorted(chains):
+        keys = [branch(flop) for flop, _ in chains[index]["flops"]]
+        unknown += [flop for (flop, _), key in zip(chains[index]["flops"], keys) if key is None]
+        runs = [key for at, key in enumerate(keys) if at == 0 or key != keys[at - 1]]
+        links += len(runs) - 1
+        repeated = sorted({key for key in runs if runs.count(key) > 1 and key is not None})
+        split += [f"chain {index}: {key}" for key in repeated]
+    report.check(not unknown and not split,
+                 f"each clock branch's flops follow each other in every chain ({links} links between branches)"
+                 + (f": no branch for {unknown[:2]}" if unknown else "")
+                 + (f": split {len(split)} times, {split[:2]}" if split else ""))
 
 
 # ----------------------------------------------------------------------
@@ -776,7 +831,8 @@ def main():
         core, unit = check_floorplan(report, design, floorplan, masters, sites, settings)
         check_pins(report, design, core, unit, design.units)
         check_layers(report, design, settings)
-        check_scan(report, design, masters, chains, int(setting(settings, "SCAN_CHAINS")))
+        check_scan(report, design, masters, chains, int(setting(settings, "SCAN_CHAINS")),
+                   setting(settings, "SCAN_STITCH_BRANCHES", "0") == "1")
     except CheckError as error:
         print(f"ERROR {error}")
         return 2

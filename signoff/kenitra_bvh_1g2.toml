@@ -29,7 +29,8 @@ name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
 vars = { SPEED_GRADE = "1g2" }
 
-# Memory models with a plain overwrite and a stuck-at fault
+# Memory models with a plain overwrite and stuck-at, transition, coupling and
+# address decoder faults
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/sram_fault_pkg.sv", "tb/models/fakeram_256x64.v"]

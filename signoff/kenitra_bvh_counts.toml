@@ -26,7 +26,8 @@ sdc  = ["constraints/shift.sdc"]
 name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
 
-# Memory models with a plain overwrite and a stuck-at fault
+# Memory models with a plain overwrite and stuck-at, transition, coupling and
+# address decoder faults
 [[macro]]
 name  = "fakeram_256x64"
 model = ["build/eco_counts/src/tb/models/sram_fault_pkg.sv", "build/eco_counts/src/tb/models/fakeram_256x64.v"]

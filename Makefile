@@ -273,7 +273,7 @@ $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/stamps/4_1_cts.sha
 cts: 4_1_cts
 
 $(eval $(call layout_stage,5_1_grt,$(FLOW_DIR)/4_1_cts.odb flow/route_prepare.tcl))
-$(eval $(call layout_stage,5_2_route,$(FLOW_DIR)/5_1_grt.odb))
+$(eval $(call layout_stage,5_2_route,$(FLOW_DIR)/5_1_grt.odb flow/route_hold.tcl))
 $(eval $(call layout_stage,5_3_fillcell,$(FLOW_DIR)/5_2_route.odb,do-5_route do-5_route.sdc))
 
 # Fill, the final report with extracted timing, and the GDS merge. The

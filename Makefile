@@ -436,6 +436,14 @@ endif
 .PHONY: final
 final: $(FLOW_DIR)/6_final.odb
 
+# A derivative's timing models and mode constraints against release 1.0's
+ifneq ($(VARIANT),)
+.PHONY: compare-views
+compare-views:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/compare_views.py build/handoff $(BUILD_DIR)/handoff --report $(CHECKS_DIR)/compare_views.txt
+endif
+
 # Picture of the routed block for the documents
 .PHONY: layout-image
 layout-image: $(FLOW_DIR)/6_final.odb

@@ -512,3 +512,89 @@ moving any of its cells. The configurations ``kenitra_bvh_counts`` and
 ``kenitra_bvh_1g2_counts`` sign each revision off against its grade's
 limits, with a frozen-layout check against the released database. The run
 records give the patch, its cells and its timing.
+
+12 Compact derivative
+=====================
+
+Every square micron of the block is paid eight times in the engine. The
+compact derivative is release 1.0's netlist (``LANES`` = 4, the same
+synthesis) and function in a smaller outline, with every target of
+release 1.0 kept and more hold margin. ``make VARIANT=compact`` builds it
+into ``build/compact`` from the netlist in ``build/synth``, and its
+sign-off configuration is ``kenitra_bvh_compact``.
+
+The targets that differ from section 2 are listed in the following table.
+Items that are not listed, the pins and their order, port budgets, modes,
+layers, grid limits, scan and cycle counts among them, are those of
+section 2.
+
+==========================  ==================  ==================  ========================================
+Item                        1.0                 Compact             Reason
+==========================  ==================  ==================  ========================================
+Die area                    49,381 um2          40,000 um2 at most  area recovery; a 3:2 rectangle with the
+                                                                    long edge north, as for 1.0
+Hold, every mode, SS, TT    0 ps                +10 ps              1.0's thinnest margin (+4.4 ps at FF),
+and FF                                                              raised for the top's flat timing
+Utilization                 52% at the          follows from the    the outline sets it
+                            floorplan           outline
+==========================  ==================  ==================  ========================================
+
+12.1 Outline
+------------
+
+The outline is the largest 3:2 die in whole macro grid steps (2.16 um)
+whose area stays within 40,000 um2, with the margin of one step around
+the core that 1.0 has. ``flow/outline.tcl`` prints the derivation at
+every floorplan, given in the following table.
+
+=========================================  ==================
+Item                                       Value
+=========================================  ==================
+standard cells (63,687)                    10,202 um2
+scan flip-flops over plain ones (19,617)   1,430 um2
+macros (22)                                12,734 um2
+core (73 grid steps high)                  238.68 x 157.68 um
+die (2.16 um margin)                       243.00 x 162.00 um
+die area                                   39,366 um2
+utilization at the floorplan               64.7%
+=========================================  ==================
+
+One more grid step gives a die of 246.24 x 164.16 um, 40,423 um2.
+
+12.2 Floorplan
+--------------
+
+All eight banks feed the merge tree's transport register and take the
+ingest's write bus, so the bank units ring the centre at equal reach as
+in 1.0. The outline changes the rest, as given in the following table.
+
+===================================  ==============================================
+Region                               Contents
+===================================  ==============================================
+south row                            banks 0, 1 (west) and 6, 7 (east), flush with
+                                     the south and side edges
+south centre gap, 24.6 um            south pins, register block, memory test
+                                     controllers
+west and east columns                banks 2, 3 and 5, 4, up to 129.6 um
+centre                               read scheduler, merge tree, bins, split unit,
+                                     task queue macros, emitter
+north band, 28.1 um                  ingest under the ``in_data`` pins (west);
+                                     node staging macros in the north-east corner
+                                     above bank 4, flush with the east edge, under
+                                     the ``out_data`` pins
+===================================  ==============================================
+
+Four bank units take 214.1 um of the 238.7 um core width, which leaves the
+south gap 24.6 um wide (36 um in 1.0). Three units stack to 129.6 um,
+which leaves a north band exactly as tall as a staging macro, so the
+staging macros move from the centre of the band to its north-east corner.
+The rules of section 8.2 for macros, channels and gaps hold unchanged.
+
+The power grid is that of 1.0 with M5 straps at a 1.35 um pitch over
+every macro, as in the speed grade, so that each M4 supply pin of a
+staging macro is crossed about six times per net. Scan chains keep each
+clock branch's flip-flops together, so that a shift path crosses between
+gated branches only where a chain passes from one branch to the next.
+After routing, a last hold repair buffers every endpoint under 16 ps on
+the extracted wires, a margin that allows for the sign-off's extraction
+reading up to 5 ps below the flow's.

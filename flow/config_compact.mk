@@ -39,6 +39,15 @@ export SOUTH_GAP            = 24
 export SCAN_STITCH_BRANCHES = 1
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# A macro's clock must lead its channel registers by 45 ps at FF. Aimed
+# at 50 ps on the flow's estimate, one bank macro led by 43.0 ps after
+# sign-off's extraction, so the aim starts at 55 ps.
+export MACRO_CLOCK_LEAD     = 55 85
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 

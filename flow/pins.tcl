@@ -69,21 +69,30 @@ proc on_strap {x straps} {
   return [expr {$phase < $span + 2 * $clearance}]
 }
 
-# Pins alternate between M5 and M7, evenly spread between the bounds
+# Pins alternate between M5 and M7, evenly spread between the bounds.
+# An M5 pin moves off the straps to the nearest free track that keeps it
+# east of the pin before it, which matters where the pins stand closer
+# than a strap is wide (the compact derivative's south gap).
 proc place_edge {ports left right y straps} {
   set step [expr {($right - $left) / [llength $ports]}]
   set index 0
+  set last -1e9
   foreach port $ports {
     set layer [expr {$index % 2 ? "M7" : "M5"}]
     lassign [track_positions $layer] origin pitch
     set x [expr {$left + ($index + 0.5) * $step}]
     set x [expr {$origin + round(($x - $origin) / $pitch) * $pitch}]
     if {$layer eq "M5"} {
-      for {set shift 1} {[on_strap $x $straps]} {incr shift} {
+      for {set shift 1} {[on_strap $x $straps] || $x <= $last + 1e-6} {incr shift} {
         set x [expr {$x + ($shift % 2 ? $shift : -$shift) * $pitch}]
+      }
+    } else {
+      while {$x <= $last + 1e-6} {
+        set x [expr {$x + $pitch}]
       }
     }
     place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+    set last $x
     incr index
   }
 }

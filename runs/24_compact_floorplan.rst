@@ -3,9 +3,9 @@
 .. Compact derivative: outline, floorplan and first layout
 .. ----------------------------------------------------------------------
 
-=========================================================
+==========================================================
 24 Compact derivative: outline, floorplan and first layout
-=========================================================
+==========================================================
 
 The compact derivative lays release 1.0's synthesized netlist (3ec7784f)
 into an outline of at most 40,000 um2. This run derived the outline,
@@ -83,7 +83,7 @@ Global routing ended without overflow. Its tightest area lies over the
 west macro of unit 5, where M5 to M7 carry the lane buses over the east
 column. Setup gained 7 ps over release 1.0, since every path is shorter.
 
-Hold met +10 ps at FF by 0.0 ps. The worst path is a scan connection
+Hold at FF was +10.0 ps, on the limit with nothing to spare. The worst path is a scan connection
 inside one gated branch whose two leaves are 33 ps apart
 (``u_emit.g_slot[0].row[72]`` to ``row[478]``), which the repair after
 the tree had padded to its 10 ps aim; 50 endpoints were under 13 ps at

@@ -385,3 +385,80 @@ top's tree keeps the offsets of sections 3 and 6. A top built around release
 1.0 or 1.1 takes release 1.2 of the same grade with its new netlist,
 parasitics, models and scan order, and without a change of floorplan or
 power grid.
+
+8 Compact derivative (release 1.3)
+==================================
+
+The compact derivative, ``kenitra_bvh_compact``, is release 1.0's
+netlist and function in a smaller outline (specification, section
+Compact derivative). Ports, pin order, layers, port budgets, register map,
+protocols and modes are those of release 1.0, so a top takes it in place
+of 1.0 with a new floorplan slot, new pin positions and its own views.
+``make handoff VARIANT=compact`` writes the views to
+``build/compact/handoff/`` under the file names of section 1, and ``make
+signoff VARIANT=compact`` runs it after the derivative's whole sign-off,
+with ``make handoff-check`` and every own check. The figures below come
+from run 26. The derivative's routed layout is shown below (``make
+layout-image VARIANT=compact``).
+
+.. image:: layout_compact.png
+   :width: 480
+   :alt: routed kenitra_bvh, compact derivative
+
+The following table gives what differs from release 1.0 for the top.
+
+==============================  ==========================  ==========================
+Item                            Release 1.0                 Compact derivative
+==============================  ==========================  ==========================
+Outline                         272.16 x 181.44 um,         243.00 x 162.00 um,
+                                49,381 um2                  39,366 um2
+North pins                      516 over 267.84 um,         516 over 238.68 um,
+                                0.52 um apart               0.46 um apart
+South pins                      113 in the centre gap,      113 in the centre gap,
+                                from x 111.42 to 160.76 um  from x 111.28 to 131.72 um
+Macro placement                 staging macros in the       staging macros in the
+                                north band's centre         north-east corner
+Mean clock arrival, SS and FF   360.8 ps, 192.5 ps          408.8 ps, 214.3 ps
+Static IR drop, VDD and VSS     2.77%, 2.74% (est.)         2.58%, 2.76% (est.)
+Drop left for the top           0.23%                       0.24%
+Power on the workload, TT       131.0 mW (est.)             130.7 mW (est.)
+Hold margin inside the block    +4.4 ps (FF)                +14.5 ps (FF)
+==============================  ==========================  ==========================
+
+Pin positions are in the derivative's ``kenitra_bvh_pins.txt``. The
+supplies are the straps of section 2 over the smaller die, 37 shapes of
+each net on M8 and M9; the M9 pins of the analysis are 22 shapes of
+each. The top's tree must reach the block's ``clk`` pin ahead of its own
+registers on the block's ports by the derivative's mean arrival, 408.8
+ps at SS and 214.3 ps at FF, 48 ps and 22 ps more than for release 1.0.
+Skew at the flip-flops is 31.9 ps and the port
+registers lie within 10.7 ps (SS) and 6.7 ps (FF) of the mean. The port
+budgets count from that mean arrival, as in section 3.
+
+The models' ranges, read as in section 1 from run 26's views, are given
+in the following table.
+
+===============================================  ================  ================
+Figure                                           SS                FF
+===============================================  ================  ================
+Hold requirement at an input, largest entry      316 to 389 ps     182 to 204 ps
+Clock to output at the smallest load             480 to 700 ps     252 to 356 ps
+===============================================  ================  ================
+
+Timed as in section 1, the models pass ``make handoff-check`` in every
+mode at both corners. Against release 1.0's models, every common arc
+moved by the later insertion: clock to output by -19.0 to +155.4 ps at
+SS, largest on ``scan_out``, whose chains end on other flip-flops than
+in 1.0. The mode constraints hold the same commands, with the port
+budgets counted from ``u_bins.g_bin[0].box_q[49]``, the register nearest
+this layout's mean arrival.
+
+The views of the two are not interchangeable. Chain lengths (1,226 or
+1,227 flip-flops) and the memory test map are those of release 1.0, but
+the flip-flops' order in the chains follows the derivative's placement
+and keeps each clock branch together, so its scan order file must be
+used with its netlist.
+
+For the derivative the top provides the items of section 5 with ``clk``
+at 943 ps (5 ns in shift), its tree ahead of the block's pin by the mean
+arrival above, and at most 0.24% of drop at the block's pins.

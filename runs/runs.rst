@@ -59,6 +59,12 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-24  23 release 1.2.1, 1g2            release bars       +40.2 ps   0          +8.3 ps    .                   0      26,377 um2
 2026-12-24  23 release 1.2.1, 1.0 counts     release bars       +56.3 ps   0          +4.4 ps    .                   0      26,361 um2
 2026-12-24  23 release 1.2.1, 1g2 counts     release bars       +40.2 ps   0          +8.3 ps    .                   0      26,447 um2
+2026-12-24  24 compact, first floorplan     sign-off slack     +63.4 ps   0          +10.0 ps   0                   0      .
+2026-12-24  25 compact A, macro straps      final, GDS         +55.5 ps   0          +8.2 ps    0                   0      .
+2026-12-24  25 compact B, hold on wires     sign-off slack     +56.1 ps   0          +9.9 ps    0                   0      .
+2026-12-24  25 compact C, 16 ps on wires    sign-off slack     +56.1 ps   0          +14.5 ps   0                   0      25,590 um2
+2026-12-24  26 compact C, whole sign-off    own checks (fail)  +56.1 ps   0          +14.5 ps   .                   0      25,590 um2
+2026-12-24  26 compact D, whole sign-off    sign-off, views    +70.6 ps   0          +14.5 ps   0                   0      25,589 um2
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2). Rows marked 1g2 are
@@ -67,4 +73,6 @@ run 15's tries A to D and run 19's try A, and the sign-off's otherwise.
 Rows marked ECO are the child counts laid into the released layouts.
 Run 21's layout equals run 18's but for the count registers' names; its
 sign-off failed on the bench's case folder and the frozen check's names,
-both mended before run 23.
+both mended before run 23. Rows marked compact are the derivative in its
+own outline; run 25's try A gives the flow's final report, whose hold
+figure times the written constraints of the final step (run 25).

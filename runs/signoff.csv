@@ -47,18 +47,18 @@ kenitra_bvh_1g2_counts,wire_length_um,691211
 kenitra_bvh_compact,bench_job_cycles,4361
 kenitra_bvh_compact,bench_mbist_cycles,2568
 kenitra_bvh_compact,bench_split_cycles,32
-kenitra_bvh_compact,cell_area_um2,12856.1
+kenitra_bvh_compact,cell_area_um2,12855.4
 kenitra_bvh_compact,core_area_um2,35991.7
 kenitra_bvh_compact,die_area_um2,39366
 kenitra_bvh_compact,excepted_endpoints,0
 kenitra_bvh_compact,exceptions,3
-kenitra_bvh_compact,hold_slack_ns,0.014481
+kenitra_bvh_compact,hold_slack_ns,0.014506
 kenitra_bvh_compact,period_ns,0.943
-kenitra_bvh_compact,power_mw,130.861
-kenitra_bvh_compact,setup_slack_ns,0.056073
+kenitra_bvh_compact,power_mw,130.73
+kenitra_bvh_compact,setup_slack_ns,0.07057
 kenitra_bvh_compact,synth_cells,63687
 kenitra_bvh_compact,timed_endpoints,143226
-kenitra_bvh_compact,wire_length_um,676964
+kenitra_bvh_compact,wire_length_um,676837
 kenitra_bvh_counts,bench_job_cycles,4361
 kenitra_bvh_counts,bench_mbist_cycles,2568
 kenitra_bvh_counts,bench_split_cycles,32

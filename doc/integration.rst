@@ -398,7 +398,9 @@ of 1.0 with a new floorplan slot, new pin positions and its own views.
 ``build/compact/handoff/`` under the file names of section 1, and ``make
 signoff VARIANT=compact`` runs it after the derivative's whole sign-off,
 with ``make handoff-check`` and every own check. The figures below come
-from run 26. The derivative's routed layout is shown below (``make
+from run 26 and equal those of the clean release run 27 (release 1.3,
+commit 456ce1d), whose views are byte-identical to run 26's. The
+derivative's routed layout is shown below (``make
 layout-image VARIANT=compact``).
 
 .. image:: layout_compact.png

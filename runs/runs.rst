@@ -65,6 +65,7 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-24  25 compact C, 16 ps on wires    sign-off slack     +56.1 ps   0          +14.5 ps   0                   0      25,590 um2
 2026-12-24  26 compact C, whole sign-off    own checks (fail)  +56.1 ps   0          +14.5 ps   .                   0      25,590 um2
 2026-12-24  26 compact D, whole sign-off    sign-off, views    +70.6 ps   0          +14.5 ps   0                   0      25,589 um2
+2026-12-24  27 release 1.3, compact         release bars       +70.6 ps   0          +14.5 ps   .                   0      25,589 um2
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2). Rows marked 1g2 are

@@ -206,3 +206,41 @@ findings are listed in the following table.
      - medium
      - Bench run ``mbist_fault`` puts faults in all 22 macros and runs pairs found in the same cycle (one controller and both) and in different cycles
      - bench run ``mbist_fault`` on RTL and on both netlists (run 22)
+
+5 Compact derivative
+====================
+
+The derivative's plan (specification, section Compact derivative) had
+no review of its own before its first layout. The following faults of
+the plan were found by its layouts and sign-off runs (runs 24 to 26),
+and each is fixed in the plan and its scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The south gap shrinks to 24.6 um, so its 113 pins stand 0.18 um apart, closer than an M5 strap with its clearance is wide (0.43 um). Moving an M5 pin off a strap to the nearest track either way put ``reg_wdata[18]`` east of ``reg_wdata[19]``
+     - medium
+     - An M5 pin moves only to a free track east of the pin before it
+     - ``make check-pins`` on the placed layout in CI and on the routed layout and abstract (runs 26, 27)
+   * - D2
+     - The same macro power on 80% of the area: the staging macros, reached by one or two M5 straps per net, dropped 3.05% and 3.08%
+     - high
+     - M5 straps at 1.35 um over every macro
+     - sign-off ``ir`` (2.58% and 2.76%, runs 25 to 27)
+   * - D3
+     - A hold aim on the flow's estimate or its own extraction leaves less at the sign-off: +10.0 ps with a 10 ps aim after the tree, +9.9 ps with a 13 ps aim on the extracted wires, since the sign-off's extraction read up to 5.0 ps lower
+     - high
+     - A last repair on the extracted wires with a 16 ps aim, the spread measured against the sign-off's extraction
+     - sign-off ``slack`` and ``goals`` (``hold_slack_ns`` at least 0.010), runs 25 to 27
+   * - D4
+     - A macro clock placed for a 50 ps lead on the flow's estimate led its channel registers by 43.0 ps at FF after extraction, under the 45 ps of R11
+     - medium
+     - The derivative's lead aim starts at 55 ps
+     - ``make clock-report`` on the sign-off's extraction (58.2 ps or more, runs 26, 27)

@@ -115,7 +115,7 @@ Every own check passed on D, and the views were written and checked.
 The scan shift simulation flushed all 16 chains through the final netlist
 (``SCAN PASS: 16 chains, 19617 flops, 3778 shifts``), the four-state reset
 simulation of the final netlist passed, and the routed netlist was proved
-equal to the RTL (``Verdict: EQUIVALENT``). The clock report met every
+equal to the RTL (``make equiv-final``). The clock report met every
 limit, with the port registers within 10.7 ps (SS) and 6.7 ps (FF) of the
 mean and every macro clock 58.2 ps or more ahead of its registers at FF.
 The layout checks (with the outline, utilization and clock branch items

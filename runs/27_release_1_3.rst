@@ -84,9 +84,9 @@ Every own check passed. Some of their lines::
     check_abstract: every pin on the DEF's layer and centre, obstructions complete
     check_vt: pass, SLVT share 0.0% (at most 25%)
     falling write: func setup slack -0.0469 ns at u_node_asm.g_slice[0].u_ram.u_macro/wdata_in[31]
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
 
-The clock report met every limit, and ``make handoff-check`` passed at
+The routed netlist was proved equal to the RTL (``make equiv-final``),
+the clock report met every limit, and ``make handoff-check`` passed at
 both corners in every mode. The views that this run wrote (both timing
 models, the abstract, the three mode constraints, the pin list, the scan
 order and the memory test map) are byte-identical to run 26's.

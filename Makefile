@@ -59,20 +59,32 @@ export BUILD_DIR SOURCE_DIR
 # Layout derivative
 # ======================================================================
 
-# VARIANT=compact builds the area-recovery derivative into build/compact/:
-# release 1.0's synthesized netlist in an outline of its own, with its own
-# flow settings, floorplan script and sign-off configuration.
+# VARIANT=NAME builds a derivative of release 1.0 into build/NAME/, with
+# its own flow settings, floorplan script and sign-off configuration.
+# VARIANT=compact lays release 1.0's synthesized netlist out in an outline
+# of its own. A derivative with settings in variant/NAME.mk may change the
+# sources too: its patches apply to a copy, which it synthesizes into its
+# own folder, as for an ECO.
 VARIANT ?=
+VARIANT_PATCHES      :=
+VARIANT_SOURCES      :=
+VARIANT_LAYOUT_FILES :=
+VARIANT_VIEWS_BASE   := build/handoff
 
 ifneq ($(VARIANT),)
 ifneq ($(GRADE)$(ECO),)
-$(error VARIANT '$(VARIANT)' is laid out from release 1.0's netlist; leave GRADE and ECO empty)
+$(error VARIANT '$(VARIANT)' is a derivative of release 1.0; leave GRADE and ECO empty)
 endif
 BUILD_DIR      := build/$(VARIANT)
 SIGNOFF_CONFIG := signoff/kenitra_bvh_$(VARIANT).toml
 LAYOUT_CONFIG  := flow/config_$(VARIANT).mk
 LAYOUT_IMAGE   := doc/layout_$(VARIANT).png
+-include variant/$(VARIANT).mk
+ifneq ($(VARIANT_PATCHES),)
+SOURCE_DIR     := $(BUILD_DIR)/src
 endif
+endif
+export BUILD_DIR SOURCE_DIR
 
 ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
 $(error speed grade '$(GRADE)' has no sign-off configuration $(SIGNOFF_CONFIG))
@@ -87,23 +99,27 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 # A stamp holds the hashes of its inputs and is rewritten only when their
-# content changes, so a target behind it is redone only then.
+# content changes, so a target behind it is redone only then. Two make
+# calls can reach one stamp at once (a derivative reads release 1.0's
+# netlist), so each writes a file of its own and the compare and rename
+# run under a lock on the stamp.
 define content_stamp
 @mkdir -p $(dir $@)
-@sha256sum $(filter-out FORCE,$^) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
+  flock $@.lock sh -c 'if cmp -s "$$1" "$$2"; then rm "$$1"; else mv "$$1" "$$2"; fi' stamp $@.new.$$$$ $@
 endef
 
 # ======================================================================
 # Synthesis
 # ======================================================================
 
-# A derivative takes the netlist of release 1.0 from its folder
-SYNTH_DIR   := $(if $(VARIANT),build,$(BUILD_DIR))/synth
+# A derivative without sources of its own takes the netlist of release
+# 1.0 from its folder
+SYNTH_DIR   := $(if $(and $(VARIANT),$(if $(VARIANT_PATCHES),,1)),build,$(BUILD_DIR))/synth
 export EQUIV_STAGES := $(SYNTH_DIR)/stages
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-ifeq ($(ECO),)
+ifeq ($(SOURCE_DIR),.)
 RTL_FILES := rtl/files.f $(shell cat rtl/files.f)
 else
 RTL_FILES := $(SOURCE_DIR).sha
@@ -115,14 +131,17 @@ synth: $(SYNTH_DIR)/kenitra_bvh.v
 # The build's parameters from the environment are an input like the files
 $(SYNTH_DIR)/parameters.txt: FORCE
 	@mkdir -p $(dir $@)
-	@echo "SPEED_GRADE=$(SPEED_GRADE)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "SPEED_GRADE=$(SPEED_GRADE)" > $@.new.$$$$ && \
+	  flock $@.lock sh -c 'if cmp -s "$$1" "$$2"; then rm "$$1"; else mv "$$1" "$$2"; fi' stamp $@.new.$$$$ $@
 
 $(SYNTH_DIR)/stamp.sha: $(RTL_FILES) $(SYNTH_SCRIPTS) $(CONSTRAINTS) $(SYNTH_DIR)/parameters.txt FORCE
 	$(content_stamp)
 
+# A second call that waits on the lock finds the netlist newer than the
+# stamp once the first has written it, and leaves it as it is.
 $(SYNTH_DIR)/kenitra_bvh.v: $(SYNTH_DIR)/stamp.sha
-	$(SYNTH_CMD) $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	flock $(SYNTH_DIR)/synth.lock bash -o pipefail -c 'if test $@ -nt $<; then echo "synth: $@ is up to date"; \
+	  else $(SYNTH_CMD) $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log; fi'
 
 # Cells by unit, from a run in which every module keeps its borders
 .PHONY: synth-units
@@ -132,6 +151,43 @@ $(SYNTH_DIR)/units/reports/cells_by_unit.txt: $(SYNTH_DIR)/stamp.sha
 	$(SYNTH_CMD) $(SYNTH_DIR)/units units 2>&1 | tee $(SYNTH_DIR)/units.log
 	cat $@
 
+ifneq ($(SOURCE_DIR),.)
+
+# Patched sources of an ECO or a derivative. The copy is made afresh in a
+# folder of its own and takes the place of the last one only where its
+# content differs, so a run that reads the last one is not disturbed. A
+# patch that does not apply without fuzz stops the build.
+ifneq ($(ECO),)
+SOURCE_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+SOURCE_FOLDERS := rtl tb tests model
+SOURCE_NAME    := eco/$(ECO)
+else
+SOURCE_PATCHES := $(VARIANT_PATCHES)
+SOURCE_FOLDERS := $(VARIANT_SOURCES)
+SOURCE_NAME    := variant/$(VARIANT)
+endif
+
+.PHONY: eco-sources variant-sources
+eco-sources variant-sources: $(SOURCE_DIR).sha
+
+$(SOURCE_DIR).sha: $(SOURCE_PATCHES) FORCE
+	@test -n "$(SOURCE_PATCHES)" || { echo "eco-sources: $(SOURCE_NAME) holds no patch" >&2; exit 1; }
+	rm -rf $(SOURCE_DIR).new
+	mkdir -p $(SOURCE_DIR).new
+	cp -r $(SOURCE_FOLDERS) $(SOURCE_DIR).new/
+	for patch in $(SOURCE_PATCHES); do \
+	  echo "eco-sources: $$patch"; \
+	  patch -d $(SOURCE_DIR).new -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -s -i $(CURDIR)/$$patch \
+	    || { echo "eco-sources: $$patch does not apply to release 1.0's sources" >&2; rm -rf $(SOURCE_DIR).new; exit 1; }; \
+	done
+	@if find $(SOURCE_DIR).new -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	  echo "eco-sources: rejected or partial hunks in $(SOURCE_DIR).new" >&2; exit 1; fi
+	cd $(SOURCE_DIR).new && find . -type f | LC_ALL=C sort | xargs sha256sum > ../$(notdir $(SOURCE_DIR)).sha.new
+	@if [ -d $(SOURCE_DIR) ] && cmp -s $@.new $@; then rm -rf $(SOURCE_DIR).new $@.new; \
+	else rm -rf $(SOURCE_DIR) && mv $(SOURCE_DIR).new $(SOURCE_DIR) && mv $@.new $@; fi
+
+endif
+
 # ======================================================================
 # Layout: floorplan, power grid, scan and placement
 # ======================================================================
@@ -140,7 +196,8 @@ FLOW_DIR     := $(BUILD_DIR)/flow
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/kenitra_bvh/base
 ORFS_LOGS    := $(FLOW_DIR)/orfs/logs/asap7/kenitra_bvh/base
 ORFS_REPORTS := $(FLOW_DIR)/orfs/reports/asap7/kenitra_bvh/base
-FLOW_CONFIG  := $(sort flow/config.mk $(LAYOUT_CONFIG)) flow/plan.tcl $(if $(VARIANT),$(wildcard flow/*_$(VARIANT).tcl))
+FLOW_CONFIG  := $(sort flow/config.mk $(LAYOUT_CONFIG)) flow/plan.tcl $(if $(VARIANT),$(wildcard flow/*_$(VARIANT).tcl)) \
+                $(VARIANT_LAYOUT_FILES)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs FLOW_VARIANT=base \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
@@ -311,31 +368,6 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs FLOW_VARIANT=eco \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
 
-# ECO sources. The copy is made afresh in a folder of its own and takes
-# the place of the last one only where its content differs, so a run that
-# reads the last one is not disturbed. A patch that does not apply without
-# fuzz stops the build.
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-
-.PHONY: eco-sources
-eco-sources: $(SOURCE_DIR).sha
-
-$(SOURCE_DIR).sha: $(ECO_PATCHES) FORCE
-	@test -n "$(ECO_PATCHES)" || { echo "eco-sources: eco/$(ECO) holds no patch" >&2; exit 1; }
-	rm -rf $(SOURCE_DIR).new
-	mkdir -p $(SOURCE_DIR).new
-	cp -r rtl tb tests model $(SOURCE_DIR).new/
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco-sources: $$patch"; \
-	  patch -d $(SOURCE_DIR).new -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -s -i $(CURDIR)/$$patch \
-	    || { echo "eco-sources: $$patch does not apply to the frozen sources" >&2; rm -rf $(SOURCE_DIR).new; exit 1; }; \
-	done
-	@if find $(SOURCE_DIR).new -name '*.rej' -o -name '*.orig' | grep -q .; then \
-	  echo "eco-sources: rejected or partial hunks in $(SOURCE_DIR).new" >&2; exit 1; fi
-	cd $(SOURCE_DIR).new && find . -type f | LC_ALL=C sort | xargs sha256sum > ../$(notdir $(SOURCE_DIR)).sha.new
-	@if [ -d $(SOURCE_DIR) ] && cmp -s $@.new $@; then rm -rf $(SOURCE_DIR).new $@.new; \
-	else rm -rf $(SOURCE_DIR) && mv $(SOURCE_DIR).new $(SOURCE_DIR) && mv $@.new $@; fi
-
 # The grade's own layout, built or found up to date in its folder
 .PHONY: eco-base
 eco-base:
@@ -436,12 +468,12 @@ endif
 .PHONY: final
 final: $(FLOW_DIR)/6_final.odb
 
-# A derivative's timing models and mode constraints against release 1.0's
+# A derivative's timing models and mode constraints against those it derives from
 ifneq ($(VARIANT),)
 .PHONY: compare-views
 compare-views:
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/compare_views.py build/handoff $(BUILD_DIR)/handoff --report $(CHECKS_DIR)/compare_views.txt
+	python3 scripts/compare_views.py $(VARIANT_VIEWS_BASE) $(BUILD_DIR)/handoff --report $(CHECKS_DIR)/compare_views.txt
 endif
 
 # Picture of the routed block for the documents
@@ -450,6 +482,24 @@ layout-image: $(FLOW_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=openroad RUN_SCRIPT=$(CURDIR)/flow/layout_image.tcl \
 	  RUN_LOG_NAME_STEM=layout_image IMAGE_DEF=$(CURDIR)/$(FINAL_DIR)/kenitra_bvh.def \
 	  IMAGE_FILE=$(CURDIR)/$(LAYOUT_IMAGE) IMAGE_WIDTH=800
+
+# Congestion map of global routing on the clock tree database, from the
+# placement that the flow's global routing starts from
+CONGESTION_IMAGE := doc/congestion$(if $(VARIANT),_$(VARIANT)).png
+
+.PHONY: congestion-image
+congestion-image: $(FLOW_DIR)/4_1_cts.odb flow/congestion_image.tcl flow/route_prepare.tcl
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=openroad RUN_SCRIPT=$(CURDIR)/flow/congestion_image.tcl \
+	  RUN_LOG_NAME_STEM=congestion_image IMAGE_DEF=$(CURDIR)/$(FLOW_DIR)/4_1_cts.def \
+	  IMAGE_FILE=$(CURDIR)/$(CONGESTION_IMAGE) IMAGE_WIDTH=800
+
+# Workload power by unit, clock network and cell class, from the whole
+# sign-off's power figures and the routed netlist
+.PHONY: power-breakdown
+power-breakdown: $(FLOW_DIR)/6_final.odb scripts/power_breakdown.py
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/power_breakdown.py --signoff $(SIGNOFF_DIR) --netlist $(FINAL_DIR)/kenitra_bvh.v \
+	  --out $(CHECKS_DIR)/power_breakdown.rst --json $(CHECKS_DIR)/power_breakdown.json
 
 # Hand-off views of the routed block for integration: GDS, abstract LEF,
 # a timing model at each corner for every mode, netlists with and without
@@ -640,6 +690,7 @@ signoff-checks: $(FLOW_DIR)/6_final.odb
 	$(MAKE) --no-print-directory check-bist-map || status=1; \
 	$(MAKE) --no-print-directory falling-write || status=1; \
 	$(MAKE) --no-print-directory -f tools/tools.mk equiv-final || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	$(if $(ECO),$(MAKE) --no-print-directory eco-paths || status=1;) \
 	exit $$status
 

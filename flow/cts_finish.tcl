@@ -166,8 +166,8 @@ set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set reach $::env(MACRO_CLOCK_REACH)
 set pins_of [dict create]
 foreach entry $::macro_clock_pins {
-  lassign $entry inst pin_name net_name
-  dict lappend pins_of $inst [list $pin_name $net_name]
+  lassign $entry inst pin_name net_name gate
+  dict lappend pins_of $inst [list $pin_name $net_name $gate]
 }
 
 set points_of [dict create]
@@ -180,16 +180,36 @@ dict for {inst pins} $pins_of {
     puts "cts: [llength [dict get $points_of $net_name]] tree points below $net_name"
   }
 
-  # One buffer drives every clock pin of the macro, fed by the tap buffer
-  set buffer [odb::dbInst_create $block $buffer_master "[$inst getName]_clock_buffer"]
-  set net [odb::dbNet_create $block "[$inst getName]_clock"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
+  # One buffer drives every clock pin of the macro, fed by the tap buffer.
+  # A gated macro keeps its clock gates, which the tap buffer feeds.
+  set gates [lsort -unique [lmap pin $pins { lindex $pin 2 }]]
+  if {[lindex $gates 0] eq ""} {
+    set buffer [odb::dbInst_create $block $buffer_master "[$inst getName]_clock_buffer"]
+    set net [odb::dbNet_create $block "[$inst getName]_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set drivers [list $buffer]
+  } else {
+    set net ""
+    set drivers $gates
+    if {[info exists ::env(MACRO_CLOCK_GATE)] && $::env(MACRO_CLOCK_GATE) ne ""} {
+      foreach gate $gates {
+        $gate swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
+      }
+    }
+  }
   set tap [odb::dbInst_create $block $buffer_master "[$inst getName]_clock_tap"]
   set feed [odb::dbNet_create $block "[$inst getName]_clock_feed"]
   $feed setSigType CLOCK
   [$tap findITerm Y] connect $feed
-  [$buffer findITerm A] connect $feed
+  foreach driver $drivers {
+    if {$net eq ""} {
+      [$driver findITerm CLK] connect $feed
+      [[$driver findITerm GCLK] getNet] setSigType CLOCK
+    } else {
+      [$driver findITerm A] connect $feed
+    }
+  }
   set sum 0.0
   set count 0
   set names {}
@@ -200,7 +220,7 @@ dict for {inst pins} $pins_of {
     incr count $pin_count
     lappend names $pin_name
     set iterm [$inst findITerm $pin_name]
-    $iterm connect $net
+    if {$net ne ""} { $iterm connect $net }
   }
   set mean [expr {$sum / $count}]
   lassign [centre [$iterm getBBox]] pin_x pin_y
@@ -211,11 +231,13 @@ dict for {inst pins} $pins_of {
   } else {
     set x [expr {[$box xMax] + 3 * $dbu}]
   }
-  $buffer setLocation [expr {int($x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
+  foreach driver $drivers {
+    $driver setLocation [expr {int($x)}] [expr {int($pin_y)}]
+    $driver setPlacementStatus PLACED
+  }
   $tap setLocation [expr {int($x)}] [expr {int($pin_y)}]
   $tap setPlacementStatus PLACED
-  lappend hookups [dict create inst $inst pin [lindex $names 0] names $names net $net_name buffer $buffer \
+  lappend hookups [dict create inst $inst pin [lindex $names 0] names $names net $net_name drivers $drivers \
     tap $tap mean $mean count $count x $pin_x y $pin_y correction 0.0 point "" lead ""]
 }
 detailed_placement
@@ -288,7 +310,9 @@ foreach hookup $hookups {
       puts [format "cts: kept %-40s on %-24s %5.1f ps outside the range" [$inst getName] [$best_net getName] $best_miss]
     }
   }
-  set_dont_touch [sta::db_inst_to_sta [dict get $hookup buffer]]
+  foreach driver [dict get $hookup drivers] {
+    set_dont_touch [sta::db_inst_to_sta $driver]
+  }
   set_dont_touch [sta::db_inst_to_sta [dict get $hookup tap]]
 }
 detailed_placement

@@ -171,5 +171,54 @@ equiv-final:
 	$(MAKE) --no-print-directory -f tools/tools.mk equiv \
 	  EQUIV_NETLIST=$(EQUIV_FINAL_NETLIST) EQUIV_DIR=$(CHECKS_DIR)/equiv-final
 
+# ----------------------------------------------------------------------
+# Power-recovery derivative: clock gate checks
+# ----------------------------------------------------------------------
+
+# The unit test runs on the derivative's patched copy of the sources,
+# which make VARIANT=lp variant-sources brings up to date first. Its file
+# list gives paths from the copy's root.
+LP_SOURCE_DIR = build/lp/src
+LP_UNIT_DIR   = build/lp/unit
+LP_FAULTS     = $(sort $(basename $(notdir $(wildcard variant/lp/faults/*.patch))))
+lp_sim        = $(SIM) -f $(1) -f tb/models/models.f -v $(KIT_SEQ) -f variant/lp/tb/lp_gates.f --top lp_gates_tb \
+                --seed $(SIM_SEED) --threads 2 --build-threads 2
+
+.PHONY: lp-sources lp-gates lp-gate-faults
+lp-sources:
+	$(MAKE) --no-print-directory -f Makefile VARIANT=lp variant-sources
+
+lp-gates: lp-sources
+	mkdir -p $(LP_UNIT_DIR)
+	sed 's|^|$(LP_SOURCE_DIR)/|' $(LP_SOURCE_DIR)/rtl/files.f > $(LP_UNIT_DIR)/files.f
+	$(call lp_sim,$(LP_UNIT_DIR)/files.f) > $(LP_UNIT_DIR)/lp_gates.log 2>&1; \
+	  $(call sim_verdict,$(LP_UNIT_DIR)/lp_gates.log,LP GATES PASS)
+
+# Each wrong-enable patch applies to a scratch copy of the sources. Its
+# run must fail with every message on the patch's Expected lines.
+lp_fault_dir = $(LP_UNIT_DIR)/faults/$(1)
+
+$(addprefix lp-gate-fault-,$(LP_FAULTS)): lp-gate-fault-%: lp-sources
+	rm -rf $(call lp_fault_dir,$*)
+	mkdir -p $(call lp_fault_dir,$*)/src
+	cp -r $(LP_SOURCE_DIR)/. $(call lp_fault_dir,$*)/src/
+	patch -d $(call lp_fault_dir,$*)/src -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -s \
+	  -i $(CURDIR)/variant/lp/faults/$*.patch
+	sed 's|^|$(call lp_fault_dir,$*)/src/|' $(call lp_fault_dir,$*)/src/rtl/files.f > $(call lp_fault_dir,$*)/files.f
+	sed -n 's/^Expected: //p' variant/lp/faults/$*.patch > $(call lp_fault_dir,$*)/expected.txt
+	@test -s $(call lp_fault_dir,$*)/expected.txt || { echo "$*: the patch names no expected message"; exit 1; }
+	$(call lp_sim,$(call lp_fault_dir,$*)/files.f) > $(call lp_fault_dir,$*)/sim.log 2>&1; \
+	  status=$$?; missing=0; \
+	  while IFS= read -r message; do \
+	    line=$$(grep -m 1 -F -- "$$message" $(call lp_fault_dir,$*)/sim.log); \
+	    if [ -n "$$line" ]; then echo "$*: fired: $$line"; else echo "$*: did not fire: $$message"; missing=1; fi; \
+	  done < $(call lp_fault_dir,$*)/expected.txt; \
+	  if grep -q '^LP GATES PASS' $(call lp_fault_dir,$*)/sim.log; then echo "$*: the faulty run passed"; missing=1; fi; \
+	  test $$status -ne 0 && test $$missing -eq 0
+
+lp-gate-faults: $(addprefix lp-gate-fault-,$(LP_FAULTS))
+	@test -n "$(LP_FAULTS)" || { echo "lp-gate-faults: no patch in variant/lp/faults"; exit 1; }
+	@echo "LP GATE FAULTS PASS: $(words $(LP_FAULTS)) wrong enables caught"
+
 # The including Makefile keeps its own default target
 .DEFAULT_GOAL :=

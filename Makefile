@@ -492,14 +492,46 @@ congestion-image: $(FLOW_DIR)/4_1_cts.odb flow/congestion_image.tcl flow/route_p
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=openroad RUN_SCRIPT=$(CURDIR)/flow/congestion_image.tcl \
 	  RUN_LOG_NAME_STEM=congestion_image IMAGE_DEF=$(CURDIR)/$(FLOW_DIR)/4_1_cts.def \
 	  IMAGE_FILE=$(CURDIR)/$(CONGESTION_IMAGE) IMAGE_WIDTH=800
+	mkdir -p $(CHECKS_DIR)
+	mv $(basename $(CONGESTION_IMAGE)).csv $(CHECKS_DIR)/congestion.csv
+
+# Hold slack at FF of each endpoint under 30 ps on the flow's final
+# extraction and on the sign-off's, in func and shift. The sign-off may
+# read no endpoint lower than the flow by more than the room between the
+# routed repair's margin and the hold target.
+HOLD_SPREAD_DIR    := $(CHECKS_DIR)/hold_spread
+HOLD_SPREAD_MODES  := func shift
+HOLD_SPREAD_TARGET ?= 10
+
+.PHONY: hold-spread
+hold-spread: $(FLOW_DIR)/6_final.odb flow/hold_spread.tcl scripts/hold_spread.py $(CONSTRAINTS)
+	mkdir -p $(HOLD_SPREAD_DIR)
+	rm -f $(HOLD_SPREAD_DIR)/*.tsv $(HOLD_SPREAD_DIR)/*.log
+	for mode in $(HOLD_SPREAD_MODES); do \
+	  for side in flow signoff; do \
+	    spef=$$(test $$side = flow && echo $(abspath $(ORFS_RESULTS))/6_final.spef || echo $(abspath $(SIGNOFF_DIR))/parasitics/FF.spef); \
+	    $(ORFS) run WORK_HOME=$(abspath $(HOLD_SPREAD_DIR))/orfs RUN_SCRIPT=$(CURDIR)/flow/hold_spread.tcl \
+	      RUN_LOG_NAME_STEM=$${mode}_$$side LOG_DIR=$(abspath $(HOLD_SPREAD_DIR)) \
+	      SPREAD_DB=$(abspath $(FLOW_DIR)/6_final.odb) SPREAD_SPEF=$$spef SPREAD_MODE=$$mode SPREAD_LIMIT=30 \
+	      SPREAD_OUT=$(abspath $(HOLD_SPREAD_DIR))/$${mode}_$$side.tsv || exit 1; \
+	  done; \
+	done
+	margin=$$($(ORFS) print-ROUTE_HOLD_MARGIN | sed -n 's/^ROUTE_HOLD_MARGIN: *//p'); \
+	test -n "$$margin" || { echo "hold-spread: the flow settings give no ROUTE_HOLD_MARGIN" >&2; exit 1; }; \
+	python3 scripts/hold_spread.py $(foreach mode,$(HOLD_SPREAD_MODES),--pair $(mode) \
+	  $(HOLD_SPREAD_DIR)/$(mode)_flow.tsv $(HOLD_SPREAD_DIR)/$(mode)_signoff.tsv) \
+	  --margin $$margin --target $(HOLD_SPREAD_TARGET) --report $(HOLD_SPREAD_DIR)/hold_spread.txt
 
 # Workload power by unit, clock network and cell class, from the whole
-# sign-off's power figures and the routed netlist
+# sign-off's power figures and the routed netlist. POWER_SOURCE names the
+# run in the report's header.
+POWER_SOURCE ?= $(SIGNOFF_DIR)
+
 .PHONY: power-breakdown
 power-breakdown: $(FLOW_DIR)/6_final.odb scripts/power_breakdown.py
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/power_breakdown.py --signoff $(SIGNOFF_DIR) --netlist $(FINAL_DIR)/kenitra_bvh.v \
-	  --out $(CHECKS_DIR)/power_breakdown.rst --json $(CHECKS_DIR)/power_breakdown.json
+	  --out $(CHECKS_DIR)/power_breakdown.rst --json $(CHECKS_DIR)/power_breakdown.json --source "$(POWER_SOURCE)"
 
 # Hand-off views of the routed block for integration: GDS, abstract LEF,
 # a timing model at each corner for every mode, netlists with and without

@@ -25,3 +25,6 @@ save_image -width $::env(IMAGE_WIDTH) \
   -display_option {Layers/M9 false} \
   -display_option {Layers/V8 false} \
   $::env(IMAGE_FILE)
+
+# The map's values for each gcell beside the picture
+gui::dump_heatmap Routing [file rootname $::env(IMAGE_FILE)].csv

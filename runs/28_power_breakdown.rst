@@ -47,18 +47,18 @@ Class                              Cells   mW        Leakage mW    Share
 macros, Liberty                    22      83.14     2.836         63.6%
 macros, fixed figure               .       24.00     .             18.4%
 flip-flops                         19,617  11.28     0.006         8.6%
-clock tree buffers                 1,263   5.34      0.001         4.1%
-other buffers and inverters        19,596  4.47      0.006         3.4%
+clock tree buffers                 1,307   6.08      0.001         4.6%
+other buffers and inverters        19,552  3.73      0.006         2.9%
 other logic                        30,602  1.86      0.010         1.4%
 hold buffers                       5,360   0.58      0.001         0.4%
 clock gates                        120     0.06      0.000         0.0%
 =================================  ======  ========  ============  =======
 
-By unit, the node staging macros and their unit take 24.8 mW, the task
-queue 12.4 mW, each bank unit 6.4 mW (51.0 mW for eight), the clock tree
-at the top 5.3 mW, the merge tree 3.5 mW and the emitter 3.1 mW; no
-other unit reaches 1.1 mW. The macros' share of each unit is almost all
-of it.
+By unit, the node staging macros and their unit take 24.6 mW, the task
+queue 12.3 mW, each bank unit 6.3 mW (50.6 mW for eight), the clock tree
+at the top with the macros' clock taps and buffers 6.1 mW, the merge
+tree 3.5 mW and the emitter 3.1 mW; no other unit reaches 1.1 mW. The
+macros' share of each unit is almost all of it.
 
 The kit's macro views charge 1.345 pJ at every rising and every falling
 edge of each clock pin, whatever the enables hold, and 13 fJ for a
@@ -74,14 +74,14 @@ estimate: each flop cell's energy a cycle is taken from free-running
 flops of that cell whose data stays still, and applied to every flop's
 clock edges.
 
-=========================================  ========
-Part                                       mW
-=========================================  ========
-tree buffers                               5.34
-clock gates                                0.06
-flip-flop clock pins (estimate)            8.09
-macro clock pins (macros' internal power)  80.05
-=========================================  ========
+============================================  ========
+Part                                          mW
+============================================  ========
+tree buffers, macro clock taps and buffers    6.08
+clock gates                                   0.06
+flip-flop clock pins (estimate)               8.09
+macro clock pins (macros' internal power)     80.05
+============================================  ========
 
 Of the 19,617 flops, 15,152 sit behind one of the 120 clock gates and
 draw 5.04 mW; the other 4,465 are on the free-running tree and draw
@@ -115,7 +115,7 @@ No.  Contributor                             mW        Change                   
 2    flip-flops on the free-running tree     6.24      the collars' read registers behind a gate on their         -1.5 mW
                                                        load enable, and the queue's write address and data
                                                        behind a gate on the write
-3    clock tree buffers                      5.34      the macro gate takes the place of the macro's clock        -0.7 mW
+3    clock tree buffers                      6.08      the macro gate takes the place of the macro's clock        -0.7 mW
                                                        buffer (22 BUFx12f, 0.37 mW), and the leaf buffers of
                                                        the newly gated registers stop with their gates
 ===  ======================================  ========  =========================================================  ===========

@@ -140,10 +140,10 @@ def clock_sources(instances):
 
 def group_of(name, cell):
     """Unit of an instance, or the class of a cell that the flow added at the top"""
-    if "." in name and not name.startswith(("clkbuf", "clkload", "hold", "route_hold", "rebuffer")):
-        return name.split(".")[0]
     if name.startswith(("clkbuf", "clkload")) or name.endswith(("_clock_tap", "_clock_buffer")):
         return "clock tree"
+    if "." in name and not name.startswith(("hold", "route_hold", "rebuffer")):
+        return name.split(".")[0]
     if name.startswith(("hold", "route_hold")):
         return "hold buffers"
     if name.startswith(("FILLER", "TAP", "PHY_EDGE", "ANTENNA")):

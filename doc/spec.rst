@@ -598,3 +598,89 @@ gated branches only where a chain passes from one branch to the next.
 After routing, a last hold repair buffers every endpoint under 16 ps on
 the extracted wires, a margin that allows for the sign-off's extraction
 reading up to 5 ps below the flow's.
+
+13 Power-recovery derivative
+============================
+
+The block is one of eight builders in the engine, so its power is paid
+eight times. The power-recovery derivative is release 1.0's function at
+943 ps in the compact derivative's outline, pins and floorplan (section
+12), with clock gates added where the workload's power showed a reason.
+``make VARIANT=lp`` applies ``variant/lp/1_rtl.patch`` to a copy of the
+RTL in ``build/lp/src``, synthesizes the copy into ``build/lp/synth`` and
+lays it out into ``build/lp`` with the compact derivative's settings. Its
+sign-off configuration is ``kenitra_bvh_lp``. The RTL in ``rtl/`` is
+unchanged, so every released netlist stays as it was.
+
+The only target that differs from section 12 is given in the following
+table.
+
+==========================  ==================  ==================  ========================================
+Item                        Compact             Low power           Reason
+==========================  ==================  ==================  ========================================
+Workload power at TT        130.7 mW            117.6 mW at most    the compact derivative's less 10%, on
+                            (measured)                              the same workload, corner and macro
+                                                                    power figures
+==========================  ==================  ==================  ========================================
+
+13.1 Where the power goes
+-------------------------
+
+The kit's macro views charge 1.345 pJ at every edge of each macro clock
+pin, whether or not the macro is enabled, so a 256x64 macro draws 2.86 mW
+and a 1R1W macro, with its read and write clocks, 5.71 mW at 943 ps. In
+the compact derivative the macros' clock pins drew 80.1 mW of the 130.7
+mW, while the bank macros were enabled in 40% of the cycles of the
+workload, the staging macros in 47% and the queue macros in 1%. The
+fixed macro figures of the limits (24.0 mW) are added to every
+configuration alike. The flip-flops drew 11.3 mW, 6.2 mW of it in the
+4,465 flops on the free-running tree, and the clock tree 6.1 mW. The
+breakdown is kept in the runs (run 28).
+
+13.2 Clock gates
+----------------
+
+The derivative adds the clock gates listed in the following table. Each
+is a ``cell_clock_gate`` with ``scan_en`` as its test enable, so every
+gated clock runs during shift.
+
+==========================================  =====  =======================  ==========================================
+Gate                                        Count  Enable                   Clocks
+==========================================  =====  =======================  ==========================================
+``sram_sp_256x64.u_clock_gate``             16     ``ce``                   the bank macro
+``sram_1r1w_*.u_read_gate``                 6      ``ren``                  the read clock of a queue or staging macro
+``sram_1r1w_*.u_write_gate``                6      ``wen``                  the write clock of a queue or staging macro
+``mbist_collar.u_read_gate``                22     ``read_pending``         the collar's read register (64 bits)
+``bvh_task_queue.u_stk_write_gate``         1      ``stk_spill``            the stack macro's write address and data
+``bvh_task_queue.u_fifo_write_gate``        1      ``fifo_write``           the FIFO macro's write address and data
+==========================================  =====  =======================  ==========================================
+
+A macro neither reads nor writes in a cycle whose enable is low, and its
+read data holds, so a gated macro clock changes nothing at its pins. The
+enable is the one that the collar drives into the macro, in the function
+and in the memory test alike. The collar's read register loads only when
+``read_pending`` is high in release 1.0 as well, so its gate stops the
+clock only where the register holds.
+
+The queue's write address and data registers loaded every cycle in
+release 1.0. In the derivative they load only on a spill to the stack
+macro (``stk_spill``) or a write to the FIFO macro (``fifo_write``), and
+between loads they hold a value that release 1.0 would have replaced.
+That value is never written: the macro's write enable is the same
+condition registered (``stk_wen_q``, ``fifo_wen_q``), so every macro write
+takes the address and data loaded in the cycle before it. In the memory
+test the collar writes the controller's data and address instead of
+these registers. The unit test of the gates (``make lp-gates``) compares
+both registers with copies of release 1.0's at every macro write.
+
+13.3 Clock tree
+---------------
+
+Each macro's gate stands where release 1.0's macro clock buffer stood,
+beside the macro's clock pins, and the tap buffer that feeds it hangs on
+the register tree at a point that leads the macro's channel registers by
+55 to 85 ps at FF, as in the compact derivative. The netlist's gate takes
+about 60 ps at FF into the 25 fF clock pin, which left no point within
+reach with the 45 ps lead that section 7 asks for. The layout therefore
+sizes the macro gates up to the kit's strongest clock gate, which takes
+about 17 ps, against 10 ps for the buffer.

@@ -220,5 +220,71 @@ lp-gate-faults: $(addprefix lp-gate-fault-,$(LP_FAULTS))
 	@test -n "$(LP_FAULTS)" || { echo "lp-gate-faults: no patch in variant/lp/faults"; exit 1; }
 	@echo "LP GATE FAULTS PASS: $(words $(LP_FAULTS)) wrong enables caught"
 
+# ----------------------------------------------------------------------
+# Power-recovery derivative against release 1.0
+# ----------------------------------------------------------------------
+
+# The derivative's netlist is proved against a reference of release 1.0's
+# RTL as in equiv. Its macro clocks and its stack and FIFO write registers
+# differ from release 1.0 by design, and eqcheck has no key that leaves a
+# compare point out. So a first job on the whole design must differ at
+# those points alone, and a second job, with the macro pins that they
+# reach left open in both designs, must pass. tools/lp_left_out.py
+# holds the points and their reasons and writes the report.
+RELEASE_NETLIST ?= build/lp/synth/kenitra_bvh.v
+RELEASE_STAGES  ?= build/lp/synth/stages
+RELEASE_SOURCE  ?= .
+RELEASE_DIR     ?= build/lp/checks/equiv-release
+RELEASE_JOBS     = whole proof
+
+# Every differing point is listed, not the first few
+RELEASE_JOB_KEYS = max_reported_differences: 100000
+
+.PHONY: equiv-release
+equiv-release: $(RELEASE_NETLIST)
+	@test -z "$(filter-out lp,$(VARIANT))" || { echo "equiv-release: the points left out are the lp's, not $(VARIANT)'s"; exit 1; }
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_JOBS:%=$(RELEASE_DIR)/%/in)
+
+	sed -E '/^ *$(EQUIV_PHYSICAL) [^ ]+ \(\);$$/d' $(RELEASE_NETLIST) > $(RELEASE_DIR)/logic.v
+	@if grep -nE '^ *$(EQUIV_PHYSICAL) ' $(RELEASE_DIR)/logic.v; then \
+	  echo "equiv-release: physical-only cells are left in the netlist copy"; exit 1; fi
+	python3 scripts/strip_ports.py --top kenitra_bvh --port scan_out $(RELEASE_DIR)/logic.v $(RELEASE_DIR)/whole/in/netlist.v
+
+	gatesyn ref --top kenitra_bvh $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(RELEASE_DIR)/findings.txt -o $(RELEASE_DIR)/whole/in/ref.v \
+	  $$(sed 's|^|$(RELEASE_SOURCE)/|' $(RELEASE_SOURCE)/rtl/files.f) > $(RELEASE_DIR)/ref.log 2>&1 \
+	  || { tail -n 20 $(RELEASE_DIR)/ref.log; exit 1; }
+	@test -s $(RELEASE_DIR)/findings.txt || { echo "equiv-release: no findings from the reference"; exit 1; }
+	@grep -E '$(EQUIV_REFUSED)' $(RELEASE_DIR)/findings.txt | grep -vxF '$(EQUIV_ALLOWED)' > $(RELEASE_DIR)/refused.txt; \
+	if [ -s $(RELEASE_DIR)/refused.txt ]; then \
+	  echo "equiv-release: the reference holds what golden_x: free cannot settle ($(RELEASE_DIR)/findings.txt):"; \
+	  cat $(RELEASE_DIR)/refused.txt; exit 1; fi
+
+	python3 tools/lp_left_out.py open --pins $(RELEASE_DIR)/pins.txt \
+	  $(RELEASE_DIR)/whole/in/ref.v $(RELEASE_DIR)/proof/in/ref.v \
+	  $(RELEASE_DIR)/whole/in/netlist.v $(RELEASE_DIR)/proof/in/netlist.v
+	cp $(RELEASE_DIR)/whole/in/ref.v.boxes $(RELEASE_DIR)/proof/in/
+
+	libs=$$(printf "'%s', " $(EQUIV_LIBS)); \
+	for job in $(RELEASE_JOBS); do \
+	  cp -r $(RELEASE_STAGES) $(RELEASE_DIR)/$$job/in/stages; \
+	  sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	    tools/equiv.yaml > $(RELEASE_DIR)/$$job/job.yaml; \
+	  echo "$(RELEASE_JOB_KEYS)" >> $(RELEASE_DIR)/$$job/job.yaml; \
+	done
+
+	for job in $(RELEASE_JOBS); do \
+	  (cd $$(realpath $(RELEASE_DIR)/$$job) && eqcheck --config job.yaml > eqcheck.out 2>&1); \
+	  echo $$? > $(RELEASE_DIR)/$$job/status; \
+	  echo "$$job: $$(grep -h Verdict $(RELEASE_DIR)/$$job/eqcheck.out | sed 's/^.*Verdict/Verdict/' | cut -c 1-160)"; \
+	done
+
+	python3 tools/lp_left_out.py report --pins $(RELEASE_DIR)/pins.txt --reference $(RELEASE_DIR)/whole/in/ref.v \
+	  --whole $(RELEASE_DIR)/whole/report.json --whole-status $$(cat $(RELEASE_DIR)/whole/status) \
+	  --proof $(RELEASE_DIR)/proof/report.json --proof-status $$(cat $(RELEASE_DIR)/proof/status) \
+	  --netlist $(RELEASE_NETLIST) --rtl $(RELEASE_SOURCE)/rtl/files.f --out $(RELEASE_DIR)/left_out.txt \
+	  --names $(RELEASE_DIR)/left_out_names.txt
+
 # The including Makefile keeps its own default target
 .DEFAULT_GOAL :=

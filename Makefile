@@ -157,6 +157,10 @@ ifneq ($(SOURCE_DIR),.)
 # folder of its own and takes the place of the last one only where its
 # content differs, so a run that reads the last one is not disturbed. A
 # patch that does not apply without fuzz stops the build.
+# Each make call copies into a folder of its own, named by the call's
+# process, so that calls side by side never share one.
+SOURCE_COPY := $(SOURCE_DIR).new.$(shell echo $$PPID)
+
 ifneq ($(ECO),)
 SOURCE_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 SOURCE_FOLDERS := rtl tb tests model
@@ -172,19 +176,19 @@ eco-sources variant-sources: $(SOURCE_DIR).sha
 
 $(SOURCE_DIR).sha: $(SOURCE_PATCHES) FORCE
 	@test -n "$(SOURCE_PATCHES)" || { echo "eco-sources: $(SOURCE_NAME) holds no patch" >&2; exit 1; }
-	rm -rf $(SOURCE_DIR).new
-	mkdir -p $(SOURCE_DIR).new
-	cp -r $(SOURCE_FOLDERS) $(SOURCE_DIR).new/
+	rm -rf $(SOURCE_COPY)
+	mkdir -p $(SOURCE_COPY)
+	cp -r $(SOURCE_FOLDERS) $(SOURCE_COPY)/
 	for patch in $(SOURCE_PATCHES); do \
 	  echo "eco-sources: $$patch"; \
-	  patch -d $(SOURCE_DIR).new -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -s -i $(CURDIR)/$$patch \
-	    || { echo "eco-sources: $$patch does not apply to release 1.0's sources" >&2; rm -rf $(SOURCE_DIR).new; exit 1; }; \
+	  patch -d $(SOURCE_COPY) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -s -i $(CURDIR)/$$patch \
+	    || { echo "eco-sources: $$patch does not apply to release 1.0's sources" >&2; rm -rf $(SOURCE_COPY); exit 1; }; \
 	done
-	@if find $(SOURCE_DIR).new -name '*.rej' -o -name '*.orig' | grep -q .; then \
-	  echo "eco-sources: rejected or partial hunks in $(SOURCE_DIR).new" >&2; exit 1; fi
-	cd $(SOURCE_DIR).new && find . -type f | LC_ALL=C sort | xargs sha256sum > ../$(notdir $(SOURCE_DIR)).sha.new
-	@if [ -d $(SOURCE_DIR) ] && cmp -s $@.new $@; then rm -rf $(SOURCE_DIR).new $@.new; \
-	else rm -rf $(SOURCE_DIR) && mv $(SOURCE_DIR).new $(SOURCE_DIR) && mv $@.new $@; fi
+	@if find $(SOURCE_COPY) -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	  echo "eco-sources: rejected or partial hunks in $(SOURCE_COPY)" >&2; exit 1; fi
+	cd $(SOURCE_COPY) && find . -type f | LC_ALL=C sort | xargs sha256sum > $(CURDIR)/$(SOURCE_COPY).sha
+	@flock $(SOURCE_DIR).lock sh -c 'if [ -d "$$1" ] && cmp -s "$$3.sha" "$$2"; then rm -rf "$$3" "$$3.sha"; \
+	  else rm -rf "$$1" && mv "$$3" "$$1" && mv "$$3.sha" "$$2"; fi' copy $(SOURCE_DIR) $@ $(SOURCE_COPY)
 
 endif
 
@@ -724,6 +728,8 @@ signoff-checks: $(FLOW_DIR)/6_final.odb
 	$(MAKE) --no-print-directory -f tools/tools.mk equiv-final || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	$(if $(ECO),$(MAKE) --no-print-directory eco-paths || status=1;) \
+	$(if $(filter lp,$(VARIANT)),$(MAKE) --no-print-directory -f tools/tools.mk equiv-release lp-gates lp-gate-faults \
+	  || status=1; $(MAKE) --no-print-directory hold-spread || status=1;) \
 	exit $$status
 
 .PHONY: clean-flow
@@ -747,7 +753,9 @@ CI_STEPS := function synth place placed-timing supply check-layout check-pins ea
             model $(addprefix unit-,$(CI_UNITS)) \
             $(addprefix grade-,function synth place placed-timing check-layout check-pins early) \
             counts-function \
-            $(addprefix compact-,place placed-timing supply check-layout check-pins early equiv)
+            $(addprefix compact-,place placed-timing supply check-layout check-pins early equiv) \
+            $(addprefix lp-,function gates gate-faults synth place placed-timing supply check-layout check-pins \
+              early equiv equiv-release)
 
 # Steps after placement read the placed databases as they stand, so that
 # steps running side by side never redo the layout's stamps.
@@ -881,3 +889,51 @@ ci-compact-supply: ci-compact-place
 ci-compact-equiv: ci-compact-place
 	@$(CI_STEP) compact-equiv compact-place -- $(CI_COMPACT_MAKE) equiv $(CI_COMPACT_PLACED) \
 	  EQUIV_DIR=$(CI_DIR)/equiv-compact
+
+# The power-recovery derivative: its patched copy of the sources, their
+# bench and clock gate tests, synthesis into its own folder and layout
+# through placement, with the same placed checks and the early sign-off
+# of its configuration
+CI_LP_MAKE   := $(CI_MAKE) VARIANT=lp
+CI_LP_FLOW   := build/lp/flow
+CI_LP_PLACED := $(foreach stage,$(PLACED_STAGES),-o $(CI_LP_FLOW)/$(stage).odb)
+
+ci-lp-function:
+	@$(CI_STEP) lp-function -- bash -c '$(CI_LP_MAKE) variant-sources \
+	  && signoff run signoff/kenitra_bvh_lp.toml --only lock,design,bench --out $(CI_DIR)/signoff-lp'
+
+ci-lp-gates: ci-lp-function
+	@$(CI_STEP) lp-gates lp-function -- $(CI_MAKE) -f tools/tools.mk lp-gates
+
+ci-lp-gate-faults: ci-lp-gates
+	@$(CI_STEP) lp-gate-faults lp-gates -- $(CI_MAKE) -f tools/tools.mk lp-gate-faults
+
+ci-lp-synth: ci-lp-function
+	@$(CI_STEP) lp-synth lp-function -- $(CI_LP_MAKE) synth
+
+ci-lp-place: ci-lp-synth
+	@$(CI_STEP) lp-place lp-synth -- $(CI_LP_MAKE) place
+
+ci-lp-placed-timing: ci-lp-place
+	@$(CI_STEP) lp-placed-timing lp-place -- $(CI_LP_MAKE) placed-timing $(CI_LP_PLACED)
+
+ci-lp-check-layout: ci-lp-place
+	@$(CI_STEP) lp-check-layout lp-place -- $(CI_LP_MAKE) check-layout $(CI_LP_PLACED)
+
+ci-lp-check-pins: ci-lp-place
+	@$(CI_STEP) lp-check-pins lp-place -- $(CI_LP_MAKE) check-pins $(CI_LP_PLACED)
+
+ci-lp-early: ci-lp-place
+	@$(CI_STEP) lp-early lp-place -- signoff run signoff/kenitra_bvh_lp.toml \
+	  --early $(CI_LP_FLOW)/3_6_place_repair_timing.def --out $(CI_DIR)/signoff-early-lp
+
+ci-lp-supply: ci-lp-place
+	@$(CI_STEP) lp-supply lp-place -- env SUPPLY_DB=$(CI_LP_FLOW)/3_6_place_repair_timing.odb \
+	  $(LAYOUT_EXE) -no_init -no_splash -exit scripts/check_supply.tcl
+
+ci-lp-equiv: ci-lp-place
+	@$(CI_STEP) lp-equiv lp-place -- $(CI_LP_MAKE) equiv $(CI_LP_PLACED) EQUIV_DIR=$(CI_DIR)/equiv-lp
+
+ci-lp-equiv-release: ci-lp-synth
+	@$(CI_STEP) lp-equiv-release lp-synth -- $(CI_LP_MAKE) -f tools/tools.mk equiv-release \
+	  RELEASE_DIR=$(CI_DIR)/equiv-release-lp

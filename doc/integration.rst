@@ -464,3 +464,72 @@ used with its netlist.
 For the derivative the top provides the items of section 5 with ``clk``
 at 943 ps (5 ns in shift), its tree ahead of the block's pin by the mean
 arrival above, and at most 0.24% of drop at the block's pins.
+
+9 Power-recovery derivative (release 1.4)
+=========================================
+
+The power-recovery derivative, ``kenitra_bvh_lp``, is release 1.0's
+function in the compact derivative's outline, pins and floorplan, with
+clock gates on the macros and on registers that loaded every cycle
+(specification, section Power-recovery derivative). Ports, pin order and
+positions, layers, port budgets, register map, protocols, modes and the
+memory test map are those of the compact derivative, so a top takes it
+in the compact derivative's slot with its own views. ``make handoff
+VARIANT=lp`` writes them to ``build/lp/handoff/`` under the file names of
+section 1, and ``make signoff VARIANT=lp`` runs it after the whole
+sign-off. The figures below come from run 30. The derivative's routed
+layout is shown below (``make layout-image VARIANT=lp``).
+
+.. image:: layout_lp.png
+   :width: 480
+   :alt: routed kenitra_bvh, power-recovery derivative
+
+The following table gives what differs from release 1.3 for the top.
+
+==============================  ==========================  ==========================
+Item                            Release 1.3 (compact)       Release 1.4 (lp)
+==============================  ==========================  ==========================
+Power on the workload, TT       130.7 mW (est.)             77.8 mW (est.)
+of it in the macros             107.1 mW                    56.3 mW
+Mean clock arrival, SS and FF   408.8 ps, 214.3 ps          405.6 ps, 215.0 ps
+Clock skew at the flip-flops    31.9 ps                     28.5 ps
+Static IR drop, VDD and VSS     2.58%, 2.76% (est.)         1.38%, 1.49% (est.)
+Drop left for the top           0.24%                       1.51%
+Hold margin inside the block    +14.5 ps (FF)               +14.5 ps (FF)
+Hold at an input, largest       316 to 389 ps (SS),         282 to 377 ps (SS),
+entry                           182 to 204 ps (FF)          171 to 204 ps (FF)
+Clock to output, smallest load  480 to 700 ps (SS),         446 to 652 ps (SS),
+                                252 to 356 ps (FF)          246 to 350 ps (FF)
+==============================  ==========================  ==========================
+
+The pin list and the memory test map are line for line those of release
+1.3. Each macro's clock now runs only in cycles with an access, so the
+macros draw supply current in bursts that follow the job: during ingest
+the bank macros write one cycle in four, and during emission they read
+in most cycles. The figures above are averages over the workload; the
+drop is the static drop of that average. A job or memory test that
+accesses the macros more often draws more: with every macro clock running
+in every cycle the macros' clock pins draw 80.1 mW, as in release 1.3,
+against 29.3 mW on the workload.
+
+The top's tree must reach the block's ``clk`` pin ahead of its own
+registers on the block's ports by the mean arrival above, 3 ps earlier at
+SS and 1 ps later at FF than for release 1.3. The port registers lie
+within 12.7 ps (SS) and 7.9 ps (FF) of the mean, and the port budgets
+count from that mean arrival, as in section 3. The mode constraints hold
+the same commands as release 1.3's, with the budgets counted from
+``u_emit.g_slot[1].row[349]``, the register nearest this layout's mean.
+Against release 1.3's models, clock to output moved by -61.1 to +63.6 ps
+at SS and hold at an input by -62.8 to +37.8 ps; every port's arc
+changed with the new placement and tree.
+
+The scan order file must be used with the derivative's netlist: chain
+lengths are release 1.0's (1,226 or 1,227 flip-flops), but the order
+follows this layout. The macro clock gates and the collars' read
+register gates take ``scan_en`` as their test enable, so every clock runs
+during shift.
+
+For the derivative the top provides the items of section 5 with ``clk``
+at 943 ps (5 ns in shift), its tree ahead of the block's pin by the mean
+arrival above, and at most 1.51% of drop at the block's pins for the
+workload's average current.

@@ -74,3 +74,18 @@ kenitra_bvh_counts,setup_slack_ns,0.056332
 kenitra_bvh_counts,synth_cells,64330
 kenitra_bvh_counts,timed_endpoints,144060
 kenitra_bvh_counts,wire_length_um,685238
+kenitra_bvh_lp,bench_job_cycles,4361
+kenitra_bvh_lp,bench_mbist_cycles,2568
+kenitra_bvh_lp,bench_split_cycles,32
+kenitra_bvh_lp,cell_area_um2,12814.7
+kenitra_bvh_lp,core_area_um2,35991.7
+kenitra_bvh_lp,die_area_um2,39366
+kenitra_bvh_lp,excepted_endpoints,0
+kenitra_bvh_lp,exceptions,3
+kenitra_bvh_lp,hold_slack_ns,0.014511
+kenitra_bvh_lp,period_ns,0.943
+kenitra_bvh_lp,power_mw,77.8452
+kenitra_bvh_lp,setup_slack_ns,0.054872
+kenitra_bvh_lp,synth_cells,62488
+kenitra_bvh_lp,timed_endpoints,143434
+kenitra_bvh_lp,wire_length_um,678074

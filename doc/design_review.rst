@@ -244,3 +244,42 @@ and each is fixed in the plan and its scripts.
      - medium
      - The derivative's lead aim starts at 55 ps
      - ``make clock-report`` on the sign-off's extraction (58.2 ps or more, runs 26, 27)
+
+6 Power-recovery derivative
+===========================
+
+The derivative's plan (specification, section Power-recovery
+derivative) adds clock gates to release 1.0's design and had no review
+of its own before its first layout. The following faults were found by
+its first layout, its tests and its proof (runs 29 and 30), and each is
+fixed in the plan and its scripts or stated in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A macro's clock behind the netlist's ICGx1: the gate takes about 60 ps at FF into the 25 fF clock pin, so no tap point within reach, root net included, gave the macro 45 ps of lead over its channel registers (33 to 42 ps)
+     - high
+     - The layout sizes each macro gate up to ICGx8DC, which stands where the macro's clock buffer stood
+     - ``make clock-report`` on the sign-off's extraction (48.4 ps or more, runs 29, 30)
+   * - P2
+     - The queue's write address and data registers, which loaded every cycle, hold an older value between writes, so they no longer equal release 1.0's and the proof against release 1.0 cannot match them
+     - medium
+     - The specification states that the macro writes from them only in the cycle after a load; the proof leaves their 142 macro pins out and lists them
+     - ``make lp-gates`` (compared with release 1.0's registers at every macro write) and its wrong-enable run ``stack_write``; ``make equiv-release`` (runs 29, 30)
+   * - P3
+     - A macro clock gate held open, or one whose enable is wider than the macro's access, changes no value at the ports, so the bench cannot see that the power is lost; a gate narrower than its register's loads shows at the ports only when the dropped load's data differ
+     - medium
+     - Checkers of every gate kind against release 1.0's load condition, with a wrong-enable patch for each that must fail
+     - ``make lp-gate-faults`` (6 of 6 caught, runs 29, 30)
+   * - P4
+     - The hold spread check, first written over all endpoints, failed on 70 output ports that the sign-off read up to 6.6 ps below the flow, beyond the 6 ps between the routed repair's margin and the target; the repair never buffers ports
+     - low
+     - Register pins are held to the margin's room, ports to the target on the sign-off's extraction (19.6 ps or more)
+     - ``make hold-spread`` (runs 29, 30)

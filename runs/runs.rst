@@ -66,6 +66,10 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-24  26 compact C, whole sign-off    own checks (fail)  +56.1 ps   0          +14.5 ps   .                   0      25,590 um2
 2026-12-24  26 compact D, whole sign-off    sign-off, views    +70.6 ps   0          +14.5 ps   0                   0      25,589 um2
 2026-12-24  27 release 1.3, compact         release bars       +70.6 ps   0          +14.5 ps   .                   0      25,589 um2
+2026-12-24  28 1.3 power breakdown          analysis           .          .          .          .                   .      130.7 mW
+2026-12-24  29 lp, ICGx1 macro gates        clock tree         .          .          .          .                   .      .
+2026-12-24  29 lp, ICGx8DC macro gates      sign-off subset    +54.9 ps   0          +14.5 ps   0 (tightest 121%)   0      25,549 um2
+2026-12-24  30 lp whole sign-off            sign-off, views    +54.9 ps   0          +14.5 ps   .                   0      25,549 um2
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2). Rows marked 1g2 are
@@ -77,3 +81,6 @@ sign-off failed on the bench's case folder and the frozen check's names,
 both mended before run 23. Rows marked compact are the derivative in its
 own outline; run 25's try A gives the flow's final report, whose hold
 figure times the written constraints of the final step (run 25).
+Rows marked lp are the power-recovery derivative: run 29's first try
+stopped in the tree step, since no macro clock tap found its lead, and
+run 28's area column gives the workload power that it broke down.

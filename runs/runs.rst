@@ -70,6 +70,7 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-24  29 lp, ICGx1 macro gates        clock tree         .          .          .          .                   .      .
 2026-12-24  29 lp, ICGx8DC macro gates      sign-off subset    +54.9 ps   0          +14.5 ps   0 (tightest 121%)   0      25,549 um2
 2026-12-24  30 lp whole sign-off            sign-off, views    +54.9 ps   0          +14.5 ps   .                   0      25,549 um2
+2026-12-24  31 release 1.4, lp              release bars       +54.9 ps   0          +14.5 ps   .                   0      25,549 um2
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2). Rows marked 1g2 are

@@ -477,7 +477,9 @@ memory test map are those of the compact derivative, so a top takes it
 in the compact derivative's slot with its own views. ``make handoff
 VARIANT=lp`` writes them to ``build/lp/handoff/`` under the file names of
 section 1, and ``make signoff VARIANT=lp`` runs it after the whole
-sign-off. The figures below come from run 30. The derivative's routed
+sign-off. The figures below come from run 30; the clean release run 31
+(release 1.4, commit 46cba53) rebuilt the same routed DEF and views. The
+derivative's routed
 layout is shown below (``make layout-image VARIANT=lp``).
 
 .. image:: layout_lp.png

@@ -7,15 +7,28 @@ SIM        ?= poppy sim
 SIM_SEED   ?= 1
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_SEQ     = $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_SIMPLE  = $(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 # Unit testbench: tb/unit/NAME.f lists its files, its top is NAME_tb
 unit-%:
 	$(SIM) -f rtl/files.f -f tb/models/models.f -v $(KIT_SEQ) -f tb/unit/$*.f --top $*_tb --seed $(SIM_SEED)
 
+# The same on a patched copy of the sources, run from the copy's root
+UNIT_SOURCE_DIR ?=
+copy-unit-%:
+	@test -n "$(UNIT_SOURCE_DIR)" || { echo "copy-unit-$*: UNIT_SOURCE_DIR names no copy" >&2; exit 1; }
+	cd $(UNIT_SOURCE_DIR) && $(SIM) -f rtl/files.f -f tb/models/models.f -v $(KIT_SEQ) -v $(KIT_SIMPLE) \
+	  -f tb/unit/$*.f --top $*_tb --seed $(SIM_SEED)
+
 # Synthesis: netlist, stages for the equivalence checker and reports in
 # the folder given as the script's first word
 SYNTH_CMD     = gatesyn tools/synth.tcl
 SYNTH_SCRIPTS = tools/synth.tcl
+
+# Mapping of a metal patch's logic onto the spare cells' types, from a
+# Liberty copy that holds only those cells
+SPARE_MAP_CMD      = gatesyn --top {top} {libs} -o {output} {input}
+SPARE_MAP_LIB_FLAG = --lib
 
 # Place and route: the flow runs this OpenROAD-compatible program
 LAYOUT_EXE     = /usr/local/bin/laypnr

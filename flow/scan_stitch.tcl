@@ -61,6 +61,7 @@ set band [expr {10.0 * $dbu}]
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   lassign [centre [$inst getBBox]] x y
   set angle  [expr {atan2($y - $anchor_y, $x - $anchor_x)}]
   set radius [expr {hypot($x - $anchor_x, $y - $anchor_y)}]
@@ -189,7 +190,7 @@ close $table
 for {set removed 1} {$removed} {} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set output [lindex [lmap iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} continue
       set iterm

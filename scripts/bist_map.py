@@ -476,6 +476,14 @@ class Netlist:
         return found
 
     # First loads past buffers and inverters, scan pins left out
+    def unit_of(self, instance):
+        """Unit of a cell; one that layout repair added and named (remap*,
+        say) belongs to the unit of the net that it drives."""
+        if instance.name.startswith("u_"):
+            return instance.unit()
+        units = {net.split(".", 1)[0] for net in self.output_nets(instance) if net.startswith("u_")}
+        return units.pop() if len(units) == 1 else instance.unit()
+
     def buffered_loads(self, nets):
         found = set()
         seen = set()
@@ -617,7 +625,7 @@ def find_fail_register(netlist, collar):
         if netlist.combinational(instance):
             continue
         loads = netlist.buffered_loads(netlist.output_nets(instance))
-        units = {netlist.instances[name].unit() for name in loads}
+        units = {netlist.unit_of(netlist.instances[name]) for name in loads}
         reached = units & set(CONTROLLERS)
         if reached:
             if len(units) != 1:

@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -667,7 +668,7 @@ def read_chains(path):
     return chains
 
 
-def check_scan(report, design, masters, chains, count, branches=False):
+def check_scan(report, design, masters, chains, count, branches=False, spares=frozenset()):
     # Connectivity of the placed netlist
     pin_net = {}
     loads = defaultdict(list)
@@ -706,7 +707,9 @@ def check_scan(report, design, masters, chains, count, branches=False):
                     found[(inst, pin)] = parity
         return found
 
-    scan_flops = {name for name, c in design.components.items() if c["master"].startswith("SDFH")}
+    # Spare flops stay off the chains; the spare checks hold them
+    scan_flops = {name for name, c in design.components.items()
+                  if c["master"].startswith("SDFH") and name not in spares}
     plain = [name for name, c in design.components.items()
              if re.match(r"(DFF|DHL|DLL)", c["master"])]
     report.check(not plain, f"{len(scan_flops)} scan flops, no plain flop left"
@@ -726,7 +729,7 @@ def check_scan(report, design, masters, chains, count, branches=False):
 
     enable = reach(pin_net.get(("PIN", "scan_en")))
     enables = [(inst, "SE") for inst, c in design.components.items()
-               if c["master"].startswith(("SDFH", "ICG"))]
+               if c["master"].startswith(("SDFH", "ICG")) and inst not in spares]
     wrong = [inst for inst, pin in enables if enable.get((inst, pin)) != 0]
     report.check(not wrong, f"scan_en reaches the enable of {len(enables) - len(wrong)} scan flops and clock gates"
                  + (f"; not: {wrong[:3]}" if wrong else ""))
@@ -789,6 +792,261 @@ def check_branches(report, design, masters, chains, pin_net):
 
 
 # ----------------------------------------------------------------------
+# Spare cells and revision field
+# ----------------------------------------------------------------------
+
+SPARE_NAME = re.compile(r"spare_(\d{2})_(\d{2})_([A-Za-z0-9]+)_(\d+)$")
+REGISTER = re.compile(r"(ASYNC_DFF|DFF|SDF|DHL|DLL)")
+PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP")
+TIE_TYPES = ("tielo", "tiehi")
+
+
+def read_used_spares(path):
+    """Instance names, the first word of each line."""
+    if not os.path.isfile(path):
+        raise CheckError(f"missing file: {path}")
+    used = set()
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text and not text.startswith("#"):
+                used.add(text.split()[0])
+    return used
+
+
+def read_mix(settings):
+    words = setting(settings, "SPARE_MIX").split()
+    if not words or len(words) % 3 or not all(count.isdigit() for count in words[2::3]):
+        raise CheckError(f"SPARE_MIX is not a list of master, type and count: {' '.join(words)}")
+    mix = [(words[at], words[at + 1], int(words[at + 2])) for at in range(0, len(words), 3)]
+    if "tielo" not in [kind for _, kind, _ in mix]:
+        raise CheckError("SPARE_MIX has no tielo cell to tie the inputs to")
+    return mix
+
+
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def check_spares(report, design, masters, chains, settings, core, used):
+    units = design.units
+    mix = read_mix(settings)
+    grid = setting(settings, "SPARE_GRID").split()
+    if len(grid) != 2 or not all(value.isdigit() and int(value) > 0 for value in grid):
+        raise CheckError(f"SPARE_GRID is not a column and a row count: {' '.join(grid)}")
+    columns, grid_rows = int(grid[0]), int(grid[1])
+    reach = float(setting(settings, "SPARE_REACH"))
+    share = float(setting(settings, "SPARE_SHARE"))
+
+    spares = {name: c for name, c in design.components.items() if name.startswith("spare_")}
+    if not spares:
+        report.check(False, f"spare cells: none in {design.path}, though the settings ask for a "
+                     f"{columns} x {grid_rows} grid of clusters")
+        return
+    unknown = sorted(used - set(spares))
+    if unknown:
+        raise CheckError(f"used spares that are not spare cells of the layout: {unknown[:5]}")
+
+    # Clusters by tile
+    clusters = defaultdict(dict)
+    misnamed = []
+    for name, component in spares.items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            misnamed.append(name)
+            continue
+        column, row, kind, index = match.groups()
+        clusters[(int(column), int(row))][(kind, int(index))] = name
+    spare_cells = [name for name in spares
+                   if SPARE_NAME.match(name) and SPARE_NAME.match(name).group(3) not in TIE_TYPES]
+
+    def tile_name(tile):
+        return f"spare_{tile[0]:02d}_{tile[1]:02d}"
+
+    # Count: standard cells are every component but macros (class BLOCK)
+    # and physical-only cells (taps, fill, decap, end caps and antenna
+    # cells); ties, buffers of the tree and the spares themselves count
+    cells = 0
+    for component in design.components.values():
+        master_class = masters[component["master"]]["class"]
+        if master_class.startswith("BLOCK") or master_class.startswith(PHYSICAL_CLASSES):
+            continue
+        cells += 1
+    percent = 100.0 * len(spare_cells) / cells if cells else 0.0
+    report.check(percent >= share,
+                 f"{len(spare_cells)} spare cells, {percent:.2f}% of {cells} standard cells "
+                 f"(at least {share:g}% asked; ties not counted as spares)")
+
+    # Mix: each cluster holds exactly the listed masters and counts
+    expected = {(kind, index): master for master, kind, count in mix for index in range(count)}
+    wrong_mix = [f"{name}: not a spare_CC_RR_TYPE_N name" for name in sorted(misnamed)]
+    for tile in sorted(clusters):
+        cluster = clusters[tile]
+        missing = sorted(f"{kind}_{index}" for kind, index in set(expected) - set(cluster))
+        extra = sorted(f"{kind}_{index}" for kind, index in set(cluster) - set(expected))
+        masters_wrong = sorted(f"{kind}_{index} is {spares[cluster[(kind, index)]]['master']}"
+                               for kind, index in set(expected) & set(cluster)
+                               if spares[cluster[(kind, index)]]["master"] != expected[(kind, index)])
+        faults = ([f"no {', '.join(missing)}"] if missing else []) + \
+                 ([f"extra {', '.join(extra)}"] if extra else []) + masters_wrong
+        if faults:
+            wrong_mix.append(f"{tile_name(tile)}: {'; '.join(faults)}")
+    mix_text = ", ".join(f"{count} {kind}" for _, kind, count in mix)
+    report.check(not wrong_mix, f"{len(clusters)} clusters, each of exactly {mix_text}"
+                 + (f": {len(wrong_mix)} wrong, {wrong_mix[:3]}" if wrong_mix else ""))
+
+    # Grid: each cluster within the tile that its name gives
+    tile_width = (core[2] - core[0]) / columns
+    tile_height = (core[3] - core[1]) / grid_rows
+    boxes = {name: box_of(component, masters, units) for name, component in spares.items()}
+    outside = []
+    for tile in sorted(clusters):
+        names = list(clusters[tile].values())
+        unplaced = [name for name in names if spares[name]["status"] == "UNPLACED"]
+        if unplaced:
+            outside.append(f"{unplaced[0]} is unplaced")
+            continue
+        low_x = min(boxes[name][0] for name in names)
+        low_y = min(boxes[name][1] for name in names)
+        high_x = max(boxes[name][2] for name in names)
+        high_y = max(boxes[name][3] for name in names)
+        tile_box = (core[0] + tile[0] * tile_width, core[1] + tile[1] * tile_height,
+                    core[0] + (tile[0] + 1) * tile_width, core[1] + (tile[1] + 1) * tile_height)
+        if tile[0] >= columns or tile[1] >= grid_rows:
+            outside.append(f"{tile_name(tile)} names a tile beyond the {columns} x {grid_rows} grid")
+        elif (low_x < tile_box[0] - 1e-3 or low_y < tile_box[1] - 1e-3 or
+              high_x > tile_box[2] + 1e-3 or high_y > tile_box[3] + 1e-3):
+            outside.append(f"{tile_name(tile)} spans ({low_x:.3f} {low_y:.3f}) to ({high_x:.3f} {high_y:.3f}), "
+                           f"its tile ({tile_box[0]:.3f} {tile_box[1]:.3f}) to ({tile_box[2]:.3f} {tile_box[3]:.3f})")
+    pitch = tile_width <= 20.0 and tile_height <= 20.0
+    empty = sum(1 for column in range(columns) for row in range(grid_rows) if (column, row) not in clusters)
+    report.check(not outside and pitch,
+                 f"{len(clusters)} clusters each in its own tile of the {columns} x {grid_rows} grid "
+                 f"({tile_width:.2f} x {tile_height:.2f} um tiles, 20 um at most), "
+                 f"{empty} tiles without a cluster"
+                 + (f": {len(outside)} misplaced, {outside[:2]}" if outside else ""))
+
+    # Reach: cluster cells in buckets of the reach, so a register's nearest
+    # cell within the reach is in its own bucket or a neighbour
+    buckets = defaultdict(list)
+    for name in spares:
+        if spares[name]["status"] != "UNPLACED":
+            x, y = centre(boxes[name])
+            buckets[(int(x // reach), int(y // reach))].append((x, y, name))
+    everything = [entry for bucket in buckets.values() for entry in bucket]
+    registers = [name for name, component in design.components.items()
+                 if REGISTER.match(component["master"]) and name not in spares]
+    unplaced = [name for name in registers if design.components[name]["status"] == "UNPLACED"]
+    worst = (0.0, None, None)
+    far = 0
+    for name in registers:
+        if design.components[name]["status"] == "UNPLACED":
+            continue
+        x, y = centre(box_of(design.components[name], masters, units))
+        key = (int(x // reach), int(y // reach))
+        nearby = [entry for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                  for entry in buckets.get((key[0] + dx, key[1] + dy), [])]
+        best = min(((math.hypot(sx - x, sy - y), spare) for sx, sy, spare in nearby), default=(math.inf, None))
+        if best[0] > reach:
+            best = min(((math.hypot(sx - x, sy - y), spare) for sx, sy, spare in everything),
+                       default=(math.inf, None))
+            far += 1
+        if best[0] > worst[0]:
+            worst = (best[0], name, best[1])
+    placed = len(registers) - len(unplaced)
+    detail = (f"; worst {worst[1]} at {worst[0]:.2f} um from {worst[2]}" if worst[1] else "")
+    report.check(bool(registers) and not unplaced and far == 0,
+                 f"{placed - far} of {len(registers)} registers within {reach:g} um of a spare cluster"
+                 + detail
+                 + (f"; {len(unplaced)} of {len(registers)} registers unplaced, such as {unplaced[0]}"
+                    if unplaced else ""))
+
+    # Revision pairs by the hierarchy that holds them
+    patterns = setting(settings, "REVISION_CELLS").split()
+    pairs = defaultdict(list)
+    for name in design.components:
+        plain = name.replace("\\", "")
+        if any(fnmatch.fnmatchcase(plain, pattern) for pattern in patterns):
+            pairs[plain.rsplit(".", 1)[0]].append(name)
+
+    # Fixed
+    loose = [name for name in sorted(spares) if spares[name]["status"] != "FIXED"]
+    loose += [name for names in pairs.values() for name in sorted(names)
+              if design.components[name]["status"] != "FIXED"]
+    report.check(not loose, f"{len(spares)} spare and tie cells of the clusters and "
+                 f"{sum(len(names) for names in pairs.values())} revision ties are FIXED"
+                 + (f": {len(loose)} not, {[(n, design.components[n]['status']) for n in loose[:3]]}"
+                    if loose else ""))
+
+    # Ties: inputs on the cluster's tie net, outputs open
+    pin_net = {}
+    for net, pins in design.nets.items():
+        for inst, pin in pins:
+            if inst in spares:
+                pin_net[(inst, pin)] = net
+    wrong_ties = []
+    for tile in sorted(clusters):
+        tie = f"{tile_name(tile)}_tie"
+        tielo = clusters[tile].get(("tielo", 0))
+        members = set(clusters[tile].values())
+        pins = design.nets.get(tie)
+        if pins is None:
+            wrong_ties.append(f"no net {tie}")
+            continue
+        drivers = [(inst, pin) for inst, pin in pins
+                   if inst != "PIN" and masters[design.components[inst]["master"]]["pins"].get(pin) == "OUTPUT"]
+        if tielo is None or drivers != [(tielo, "L")]:
+            wrong_ties.append(f"{tie} driven by {drivers}, not by the cluster's tielo")
+        strangers = sorted({inst for inst, _ in pins if inst not in members})
+        if strangers:
+            wrong_ties.append(f"{tie} reaches {strangers[:2]} outside the cluster")
+        for name in sorted(members - used):
+            for pin, direction in masters[spares[name]["master"]]["pins"].items():
+                net = pin_net.get((name, pin))
+                if direction == "INPUT" and net != tie:
+                    wrong_ties.append(f"{name} {pin} on {net}, not {tie}")
+                elif direction == "OUTPUT" and name != tielo and net is not None:
+                    wrong_ties.append(f"{name} {pin} drives {net}")
+    report.check(not wrong_ties,
+                 f"spare inputs on their cluster's tielo net, outputs open "
+                 f"({len(used)} used spares allowed)"
+                 + (f": {len(wrong_ties)} faults, {wrong_ties[:3]}" if wrong_ties else ""))
+
+    # Chains: spare flops stay off them, scan pins tied
+    listed = {name for chain in chains.values() for name, _ in chain["flops"]}
+    stitched = sorted(listed & set(spares))
+    flops = [name for name in spares if REGISTER.match(spares[name]["master"])]
+    untied = []
+    for name in sorted(flops):
+        tie = f"{name.rsplit('_', 2)[0]}_tie"
+        untied += [f"{name} {pin} on {pin_net.get((name, pin))}" for pin in ("SI", "SE")
+                   if pin_net.get((name, pin)) != tie]
+    report.check(not stitched and not untied,
+                 f"none of the {len(flops)} spare flops on a scan chain, SI and SE on the tie net"
+                 + (f": in chains {stitched[:3]}" if stitched else "")
+                 + (f": {untied[:3]}" if untied else ""))
+
+    # Revision: a TIELO and a TIEHI abutting in one row
+    wrong_pairs = []
+    for bit in sorted(pairs):
+        names = pairs[bit]
+        kinds = sorted(design.components[name]["master"][:5] for name in names)
+        if kinds != ["TIEHI", "TIELO"]:
+            wrong_pairs.append(f"{bit}: {len(names)} cells ({', '.join(kinds)})")
+            continue
+        first, second = sorted((box_of(design.components[name], masters, units) for name in names))
+        if any(design.components[name]["status"] == "UNPLACED" for name in names):
+            wrong_pairs.append(f"{bit}: unplaced")
+        elif abs(first[1] - second[1]) > 1e-3 or abs(first[2] - second[0]) > 1e-3:
+            wrong_pairs.append(f"{bit}: cells at ({first[0]:.3f} {first[1]:.3f}) and "
+                               f"({second[0]:.3f} {second[1]:.3f}), not abutting in one row")
+    report.check(bool(pairs) and not wrong_pairs,
+                 f"{len(pairs)} revision bits, each a TIELO and a TIEHI abutting in one row"
+                 + ("" if pairs else f": REVISION_CELLS ({' '.join(patterns)}) match no cell")
+                 + (f": {wrong_pairs[:3]}" if wrong_pairs else ""))
+
+
+# ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
@@ -799,6 +1057,7 @@ def main():
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
     parser.add_argument("--chains", required=True, help="scan chain order")
     parser.add_argument("--lef", action="append", default=[], help="LEF files; default the flow's")
+    parser.add_argument("--used-spares", help="spare cells that a metal revision uses, one name a line")
     args = parser.parse_args()
 
     report = Report()
@@ -826,13 +1085,24 @@ def main():
         unknown = sorted({c["master"] for c in design.components.values() if c["master"] not in masters})
         if unknown:
             raise CheckError(f"{args.def_path}: masters without LEF: {unknown[:5]}")
+        strays = sorted({f"{net}: {inst}" for net, pins in design.nets.items() for inst, _ in pins
+                         if inst != "PIN" and inst not in design.components})
+        if strays:
+            raise CheckError(f"{args.def_path}: nets on instances that are not components: {strays[:3]}")
         chains = read_chains(args.chains)
 
         core, unit = check_floorplan(report, design, floorplan, masters, sites, settings)
         check_pins(report, design, core, unit, design.units)
         check_layers(report, design, settings)
+        with_spares = "SPARE_GRID" in settings
+        if args.used_spares and not with_spares:
+            raise CheckError(f"{args.config} holds no SPARE_GRID, so --used-spares has nothing to check")
+        used = read_used_spares(args.used_spares) if args.used_spares else set()
+        spares = {name for name in design.components if name.startswith("spare_")} if with_spares else set()
         check_scan(report, design, masters, chains, int(setting(settings, "SCAN_CHAINS")),
-                   setting(settings, "SCAN_STITCH_BRANCHES", "0") == "1")
+                   setting(settings, "SCAN_STITCH_BRANCHES", "0") == "1", spares)
+        if with_spares:
+            check_spares(report, design, masters, chains, settings, core, used)
     except CheckError as error:
         print(f"ERROR {error}")
         return 2

@@ -108,6 +108,13 @@ def read_netlist(path, flop_cell, macro_cell, enables):
     for match in INSTANCE.finditer(text):
         cell, name = match.group(1), match.group(2).lstrip("\\")
         if re.match(flop_cell, cell):
+            # A spare flop whose scan input is still on its cluster's tie
+            # net is on no chain by design
+            if name.startswith("spare_"):
+                end = text.index(");", match.end())
+                scan_in = re.search(r"\.SI\s*\(\s*\\?(\S+?)\s*\)", text[match.end():end])
+                if scan_in and re.fullmatch(r"spare_\d+_\d+_tie", scan_in.group(1)):
+                    continue
             flops.add(name)
         elif re.match(macro_cell, cell):
             end = text.index(");", match.end())

@@ -97,11 +97,23 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
 }
 if {![llength $chains]} { error "scan: no scan_in ports" }
 
-# Every scan flop on a chain
+# Every scan flop on a chain, but for spare flops whose scan input is
+# still on their cluster's tie cell
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    set net [[$inst findITerm SI] getNet]
+    set driver [expr {$net ne "NULL" ? [$net getFirstOutput] : "NULL"}]
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      incr spare_flops
+      continue
+    }
+  }
+  incr scan_flops
 }
+if {$spare_flops} { puts "scan: $spare_flops spare flops off the chains" }
 set listed 0
 foreach chain $chains { incr listed [dict size [lindex $chain 0]] }
 if {$listed != $scan_flops} {

@@ -27,35 +27,6 @@ export SPEED_GRADE := $(GRADE)
 endif
 
 # ======================================================================
-# Functional ECO
-# ======================================================================
-
-# ECO=NAME builds the revision that eco/NAME.mk describes as an ECO on the
-# grade's routed database. The grade's own layout is made first in its
-# folder; synthesis of the new sources, the patch, the ECO stage, sign-off
-# and hand-off go to $(BUILD_DIR)/eco_NAME. The new sources are a copy of
-# rtl, tb, tests and model in $(BUILD_DIR)/eco_NAME/src with the patches
-# eco/NAME/*.patch applied, in name order.
-ECO ?=
-SOURCE_DIR := .
-
-ifneq ($(ECO),)
-ifeq ($(wildcard eco/$(ECO).mk),)
-$(error ECO '$(ECO)' has no settings eco/$(ECO).mk)
-endif
-include eco/$(ECO).mk
-BASE_DIR       := $(BUILD_DIR)
-BUILD_DIR      := $(BASE_DIR)/eco_$(ECO)
-SOURCE_DIR     := $(BUILD_DIR)/src
-SIGNOFF_CONFIG := signoff/kenitra_bvh$(if $(GRADE),_$(GRADE))_$(ECO).toml
-LAYOUT_IMAGE   := doc/layout$(if $(GRADE),_$(GRADE))_$(ECO).png
-ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
-$(error ECO '$(ECO)' has no sign-off configuration $(SIGNOFF_CONFIG))
-endif
-endif
-export BUILD_DIR SOURCE_DIR
-
-# ======================================================================
 # Layout derivative
 # ======================================================================
 
@@ -66,14 +37,15 @@ export BUILD_DIR SOURCE_DIR
 # sources too: its patches apply to a copy, which it synthesizes into its
 # own folder, as for an ECO.
 VARIANT ?=
+SOURCE_DIR           := .
 VARIANT_PATCHES      :=
 VARIANT_SOURCES      :=
 VARIANT_LAYOUT_FILES :=
 VARIANT_VIEWS_BASE   := build/handoff
 
 ifneq ($(VARIANT),)
-ifneq ($(GRADE)$(ECO),)
-$(error VARIANT '$(VARIANT)' is a derivative of release 1.0; leave GRADE and ECO empty)
+ifneq ($(GRADE),)
+$(error VARIANT '$(VARIANT)' is a derivative of release 1.0; leave GRADE empty)
 endif
 BUILD_DIR      := build/$(VARIANT)
 SIGNOFF_CONFIG := signoff/kenitra_bvh_$(VARIANT).toml
@@ -82,6 +54,42 @@ LAYOUT_IMAGE   := doc/layout_$(VARIANT).png
 -include variant/$(VARIANT).mk
 ifneq ($(VARIANT_PATCHES),)
 SOURCE_DIR     := $(BUILD_DIR)/src
+endif
+endif
+
+# ======================================================================
+# Functional ECO
+# ======================================================================
+
+# ECO=NAME builds the revision that eco/NAME.mk describes as an ECO on the
+# routed database of a grade, or of the derivative that ECO_VARIANT in it
+# names. The base layout is made first in its folder; synthesis of the new
+# sources, the patch, the ECO stage, sign-off and hand-off go to
+# $(BUILD_DIR)/eco_NAME. The new sources are a copy of rtl, tb, tests and
+# model in $(BUILD_DIR)/eco_NAME/src with the derivative's patches and then
+# eco/NAME/*.patch applied, in name order. ECO_KIND is 'metal' for a change
+# that only reconnects spare cells, and empty for one that adds cells.
+ECO ?=
+ECO_VARIANT :=
+ECO_KIND    :=
+ECO_CONFIG  :=
+
+ifneq ($(ECO),)
+ifeq ($(wildcard eco/$(ECO).mk),)
+$(error ECO '$(ECO)' has no settings eco/$(ECO).mk)
+endif
+include eco/$(ECO).mk
+ifneq ($(ECO_VARIANT),$(VARIANT))
+$(error ECO '$(ECO)' is made on VARIANT='$(ECO_VARIANT)')
+endif
+BASE_DIR       := $(BUILD_DIR)
+BUILD_DIR      := $(BASE_DIR)/eco_$(ECO)
+SOURCE_DIR     := $(BUILD_DIR)/src
+ECO_CONFIG     := $(or $(ECO_CONFIG),kenitra_bvh$(if $(GRADE),_$(GRADE))_$(ECO))
+SIGNOFF_CONFIG := signoff/$(ECO_CONFIG).toml
+LAYOUT_IMAGE   := doc/layout$(patsubst kenitra_bvh%,%,$(ECO_CONFIG)).png
+ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
+$(error ECO '$(ECO)' has no sign-off configuration $(SIGNOFF_CONFIG))
 endif
 endif
 export BUILD_DIR SOURCE_DIR
@@ -162,7 +170,7 @@ ifneq ($(SOURCE_DIR),.)
 SOURCE_COPY := $(SOURCE_DIR).new.$(shell echo $$PPID)
 
 ifneq ($(ECO),)
-SOURCE_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+SOURCE_PATCHES := $(VARIANT_PATCHES) $(sort $(wildcard eco/$(ECO)/*.patch))
 SOURCE_FOLDERS := rtl tb tests model
 SOURCE_NAME    := eco/$(ECO)
 else
@@ -291,7 +299,7 @@ check-layout: $(PLACED_DIR)/3_6_place_repair_timing.odb
 check-layout-final: $(FLOW_DIR)/6_final.odb
 	python3 scripts/check_layout.py --def $(FINAL_DIR)/kenitra_bvh.def \
 	  --floorplan $(PLACED_DIR)/2_1_floorplan.def --config $(LAYOUT_CONFIG) \
-	  --chains $(FLOW_DIR)/scan_chains.txt
+	  --chains $(FLOW_DIR)/scan_chains.txt $(if $(filter metal,$(ECO_KIND)),--used-spares $(ECO_USED_SPARES))
 
 # Placed pins against the pin order file. The routed layout's pins are
 # also held against the abstract, so the hand-off views come first.
@@ -339,12 +347,14 @@ $(eval $(call layout_stage,5_3_fillcell,$(FLOW_DIR)/5_2_route.odb,do-5_route do-
 
 # Fill, the final report with extracted timing, and the GDS merge. The
 # DEF for sign-off is the one that the final report writes.
-$(FLOW_DIR)/stamps/6_final.sha: $(FLOW_DIR)/5_3_fillcell.odb flow/final_prepare.tcl flow/final_timing.tcl $(FLOW_CONFIG) FORCE
+$(FLOW_DIR)/stamps/6_final.sha: $(FLOW_DIR)/5_3_fillcell.odb flow/final_prepare.tcl flow/final_timing.tcl \
+                                scripts/gds_dates.py $(FLOW_CONFIG) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/6_final.sha
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
+	python3 scripts/gds_dates.py $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_final.gds
 	mkdir -p $(FINAL_DIR)
 	cp $(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.v $(ORFS_RESULTS)/6_final.gds \
 	  $(ORFS_RESULTS)/6_final.sdc $(ORFS_REPORTS)/final_timing.txt $(FLOW_DIR)/
@@ -375,17 +385,20 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The grade's own layout, built or found up to date in its folder
 .PHONY: eco-base
 eco-base:
-	$(MAKE) --no-print-directory GRADE=$(GRADE) ECO= final
+	$(MAKE) --no-print-directory GRADE=$(GRADE) VARIANT=$(VARIANT) ECO= final
 
 $(BASE_FLOW)/6_final.odb $(BASE_DIR)/synth/kenitra_bvh.v: eco-base
 
-# Patch from the released and the new netlist onto the routed database
 ECO_LEF_DIR  := $(FLOW_HOME)/platforms/asap7/lef
 ECO_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LEFS     := $(wildcard $(ECO_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
                 $(wildcard $(ECO_LEF_DIR)/asap7sc7p5t_DF*.lef) \
                 $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(ECO_LEF_DIR)/$(macro).lef)
 ECO_LIBS     := $(foreach vt,RVT LVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+ifneq ($(ECO_KIND),metal)
+
+# Patch from the released and the new netlist onto the routed database
 
 $(FLOW_DIR)/stamps/eco_patch.sha: $(BASE_DIR)/synth/kenitra_bvh.v $(SYNTH_DIR)/kenitra_bvh.v \
                                   $(BASE_FLOW)/6_final.odb scripts/eco_patch.py FORCE
@@ -406,7 +419,7 @@ eco-patch: $(ECO_PATCH)
 # The ECO stage starts from the grade's final database and ends where the
 # flow's final steps take over: fill, final report and GDS
 $(FLOW_DIR)/stamps/eco.sha: $(ECO_PATCH) $(BASE_FLOW)/6_final.odb flow/eco.tcl flow/route_prepare.tcl \
-                            flow/final_prepare.tcl flow/final_timing.tcl $(FLOW_CONFIG) FORCE
+                            flow/final_prepare.tcl flow/final_timing.tcl scripts/gds_dates.py $(FLOW_CONFIG) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/eco.sha
@@ -420,6 +433,7 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/eco.sha
 	  ECO_SCAN_CHAINS_OUT=$(abspath $(FLOW_DIR))/scan_chains.txt
 	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ECO_ORFS) do-gds
+	python3 scripts/gds_dates.py $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(FINAL_DIR)
 	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds \
 	  $(ECO_RESULTS)/6_final.sdc $(ECO_REPORTS)/final_timing.txt $(FLOW_DIR)/
@@ -428,6 +442,71 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/eco.sha
 	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/kenitra_bvh.v
 	cp $(ECO_RESULTS)/6_final.odb $@
 
+else
+
+# ======================================================================
+# Metal-only ECO on the base's routed database
+# ======================================================================
+
+# Patch from the base's and the revision's netlist onto the base's spare
+# cells and revision ties. The spare mix is read from the flow settings.
+ECO_USED_SPARES := $(FLOW_DIR)/patch/used_spares.txt
+
+$(FLOW_DIR)/stamps/eco_patch.sha: $(BASE_DIR)/synth/kenitra_bvh.v $(SYNTH_DIR)/kenitra_bvh.v \
+                                  $(BASE_FLOW)/6_final.odb scripts/spare_patch.py scripts/eco_patch.py $(FLOW_CONFIG) FORCE
+	$(content_stamp)
+
+$(ECO_PATCH): $(FLOW_DIR)/stamps/eco_patch.sha
+	mkdir -p $(dir $@)
+	ODB_FILE=$(abspath $(BASE_FLOW)/6_final.odb) VERILOG_FILE=$(abspath $(dir $@))/layout.v \
+	  $(LAYOUT_EXE) -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_verilog.tcl > $(dir $@)/layout.log 2>&1
+	mix=$$($(ORFS) print-SPARE_MIX | sed -n 's/^SPARE_MIX: *//p'); \
+	test -n "$$mix" || { echo "eco-patch: the flow settings give no SPARE_MIX" >&2; exit 1; }; \
+	python3 scripts/spare_patch.py --before $(BASE_DIR)/synth/kenitra_bvh.v --after $(SYNTH_DIR)/kenitra_bvh.v \
+	  --layout $(dir $@)/layout.v --def $(BASE_FLOW)/final/kenitra_bvh.def \
+	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBS)) --mix "$$mix" \
+	  --map '$(SPARE_MAP_CMD)' --map-lib-flag='$(SPARE_MAP_LIB_FLAG)' --work $(dir $@)/map \
+	  --tcl $@.new --used $(ECO_USED_SPARES) --report $(dir $@)/patch.txt
+	mv $@.new $@
+
+.PHONY: eco-patch
+eco-patch: $(ECO_PATCH)
+
+# The stage writes the fill stage's database of its own flow variant, and
+# the flow's final report and GDS merge follow
+$(FLOW_DIR)/stamps/eco.sha: $(ECO_PATCH) $(BASE_FLOW)/6_final.odb flow/eco_metal.tcl flow/route_prepare.tcl \
+                            flow/final_prepare.tcl flow/final_timing.tcl scripts/gds_dates.py $(FLOW_CONFIG) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/eco.sha
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(FLOW_DIR)/reports
+	cp $(BASE_FLOW)/6_final.odb $(ECO_RESULTS)/eco_base.odb
+	cp $(BASE_FLOW)/6_final.sdc $(ECO_RESULTS)/eco_base.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_eco_metal \
+	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_REPORT_DIR=$(abspath $(FLOW_DIR))/reports \
+	  ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS)
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+	$(ECO_ORFS) do-gds
+	python3 scripts/gds_dates.py $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+	cp $(BASE_FLOW)/scan_chains.txt $(FLOW_DIR)/scan_chains.txt
+	mkdir -p $(FINAL_DIR)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds \
+	  $(ECO_RESULTS)/6_final.sdc $(ECO_REPORTS)/final_timing.txt $(FLOW_DIR)/
+	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/kenitra_bvh.def
+	cp $(ECO_RESULTS)/6_final.gds $(FINAL_DIR)/kenitra_bvh.gds
+	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/kenitra_bvh.v
+	cp $(ECO_RESULTS)/6_final.odb $@
+
+# Wires, vias and cells of the revision against the base, by layer
+.PHONY: metal-diff
+metal-diff: $(FLOW_DIR)/6_final.odb scripts/metal_diff.py
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/metal_diff.py --base $(BASE_FLOW)/final/kenitra_bvh.def --revision $(FINAL_DIR)/kenitra_bvh.def \
+	  --patch $(ECO_PATCH) --report $(CHECKS_DIR)/metal_diff.txt
+
+endif
+
 # Timing models and mode constraints against those of the released layout
 .PHONY: compare-views
 compare-views:
@@ -435,7 +514,7 @@ compare-views:
 	python3 scripts/compare_views.py $(BASE_DIR)/handoff $(BUILD_DIR)/handoff --report $(CHECKS_DIR)/compare_views.txt
 
 # Picture of the patch's cells over the part of the block that holds them
-PATCH_IMAGE := doc/layout$(if $(GRADE),_$(GRADE))_$(ECO)_patch.png
+PATCH_IMAGE := doc/layout$(patsubst kenitra_bvh%,%,$(ECO_CONFIG))_patch.png
 PATCH_AREA  ?= 120 0 272.16 181.44
 
 .PHONY: patch-image
@@ -446,8 +525,13 @@ patch-image: $(FLOW_DIR)/6_final.odb scripts/patch_picture.py
 # Worst paths of the block and through the patch's cells, with the
 # sign-off's extraction: setup at SS in func and mbist, hold at FF in
 # every mode
-ECO_PATHS_DIR  := $(CHECKS_DIR)/eco_paths
-ECO_PATHS_RUNS := func_slow mbist_slow func_fast shift_fast mbist_fast
+# ECO_PATHS_SIDE=base times the base's layout, with its own sign-off's
+# extraction, to the endpoints that a metal revision's patch names
+ECO_PATHS_SIDE    ?= revision
+ECO_PATHS_DIR     := $(CHECKS_DIR)/eco_paths$(if $(filter base,$(ECO_PATHS_SIDE)),_base)
+ECO_PATHS_RUNS    := func_slow mbist_slow func_fast shift_fast mbist_fast
+ECO_PATHS_FLOW    := $(if $(filter base,$(ECO_PATHS_SIDE)),$(BASE_FLOW),$(FLOW_DIR))
+ECO_PATHS_SIGNOFF := $(if $(filter base,$(ECO_PATHS_SIDE)),$(BASE_DIR)/signoff-full,$(SIGNOFF_DIR))
 
 .PHONY: eco-paths
 eco-paths: $(FLOW_DIR)/6_final.odb flow/eco_paths.tcl $(CONSTRAINTS)
@@ -456,10 +540,10 @@ eco-paths: $(FLOW_DIR)/6_final.odb flow/eco_paths.tcl $(CONSTRAINTS)
 	status=0; \
 	for run in $(ECO_PATHS_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
-	  spef=$(abspath $(SIGNOFF_DIR))/parasitics/$$(test $$corner = slow && echo SS || echo FF).spef; \
+	  spef=$(abspath $(ECO_PATHS_SIGNOFF))/parasitics/$$(test $$corner = slow && echo SS || echo FF).spef; \
 	  $(ECO_ORFS) run WORK_HOME=$(abspath $(ECO_PATHS_DIR))/orfs RUN_SCRIPT=$(CURDIR)/flow/eco_paths.tcl \
-	    RUN_LOG_NAME_STEM=$$run LOG_DIR=$(abspath $(ECO_PATHS_DIR)) \
-	    ECO_PATHS_DB=$(abspath $(FLOW_DIR)/6_final.odb) ECO_PATHS_SPEF=$$spef \
+	    RUN_LOG_NAME_STEM=$$run LOG_DIR=$(abspath $(ECO_PATHS_DIR)) ECO_PATHS_SIDE=$(ECO_PATHS_SIDE) \
+	    ECO_PATHS_DB=$(abspath $(ECO_PATHS_FLOW)/6_final.odb) ECO_PATHS_SPEF=$$spef \
 	    ECO_PATHS_MODE=$$mode ECO_PATHS_CORNER=$$corner ECO_PATHS_PATCH=$(abspath $(ECO_PATCH)) \
 	    ECO_PATHS_ECO_REPORT=$(abspath $(FLOW_DIR))/reports/eco_report.txt \
 	    ECO_PATHS_DIR=$(abspath $(ECO_PATHS_DIR)) || status=1; \
@@ -472,12 +556,22 @@ endif
 .PHONY: final
 final: $(FLOW_DIR)/6_final.odb
 
+# The spare-cell base's netlist against the power-recovery derivative's
+# RTL, which differs in the revision field alone
+.PHONY: equiv-lp
+equiv-lp: $(SYNTH_DIR)/kenitra_bvh.v
+	$(MAKE) --no-print-directory VARIANT=lp variant-sources
+	$(MAKE) --no-print-directory -f tools/tools.mk equiv EQUIV_NETLIST=$(SYNTH_DIR)/kenitra_bvh.v \
+	  SOURCE_DIR=build/lp/src EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_DIR=$(CHECKS_DIR)/equiv-lp
+
 # A derivative's timing models and mode constraints against those it derives from
+ifeq ($(ECO),)
 ifneq ($(VARIANT),)
 .PHONY: compare-views
 compare-views:
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/compare_views.py $(VARIANT_VIEWS_BASE) $(BUILD_DIR)/handoff --report $(CHECKS_DIR)/compare_views.txt
+endif
 endif
 
 # Picture of the routed block for the documents
@@ -728,8 +822,12 @@ signoff-checks: $(FLOW_DIR)/6_final.odb
 	$(MAKE) --no-print-directory -f tools/tools.mk equiv-final || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	$(if $(ECO),$(MAKE) --no-print-directory eco-paths || status=1;) \
+	$(if $(filter metal,$(ECO_KIND)),$(MAKE) --no-print-directory eco-paths ECO_PATHS_SIDE=base || status=1; \
+	  $(MAKE) --no-print-directory metal-diff || status=1;) \
 	$(if $(filter lp,$(VARIANT)),$(MAKE) --no-print-directory -f tools/tools.mk equiv-release lp-gates lp-gate-faults \
 	  || status=1; $(MAKE) --no-print-directory hold-spread || status=1;) \
+	$(if $(and $(filter lp_spare,$(VARIANT)),$(if $(ECO),,1)),$(MAKE) --no-print-directory equiv-lp || status=1; \
+	  $(MAKE) --no-print-directory hold-spread || status=1;) \
 	exit $$status
 
 .PHONY: clean-flow
@@ -755,7 +853,10 @@ CI_STEPS := function synth place placed-timing supply check-layout check-pins ea
             counts-function \
             $(addprefix compact-,place placed-timing supply check-layout check-pins early equiv) \
             $(addprefix lp-,function gates gate-faults synth place placed-timing supply check-layout check-pins \
-              early equiv equiv-release)
+              early equiv equiv-release) \
+            $(addprefix lp_spare-,function synth place placed-timing supply check-layout check-pins early equiv \
+              equiv-lp) \
+            $(addprefix lp_metal-,function unit-regs)
 
 # Steps after placement read the placed databases as they stand, so that
 # steps running side by side never redo the layout's stamps.
@@ -937,3 +1038,61 @@ ci-lp-equiv: ci-lp-place
 ci-lp-equiv-release: ci-lp-synth
 	@$(CI_STEP) lp-equiv-release lp-synth -- $(CI_LP_MAKE) -f tools/tools.mk equiv-release \
 	  RELEASE_DIR=$(CI_DIR)/equiv-release-lp
+
+# The spare-cell base: its patched copy of the sources and their bench,
+# synthesis into its own folder and layout through placement, with the
+# placed checks (the spare-cell plan among them), the early sign-off and
+# the proofs against its RTL and the power-recovery derivative's
+CI_SPARE_MAKE   := $(CI_MAKE) VARIANT=lp_spare
+CI_SPARE_FLOW   := build/lp_spare/flow
+CI_SPARE_PLACED := $(foreach stage,$(PLACED_STAGES),-o $(CI_SPARE_FLOW)/$(stage).odb)
+
+ci-lp_spare-function:
+	@$(CI_STEP) lp_spare-function -- bash -c '$(CI_SPARE_MAKE) variant-sources \
+	  && signoff run signoff/kenitra_bvh_lp_spare.toml --only lock,design,bench --out $(CI_DIR)/signoff-lp_spare'
+
+ci-lp_spare-synth: ci-lp_spare-function
+	@$(CI_STEP) lp_spare-synth lp_spare-function -- $(CI_SPARE_MAKE) synth
+
+ci-lp_spare-place: ci-lp_spare-synth
+	@$(CI_STEP) lp_spare-place lp_spare-synth -- $(CI_SPARE_MAKE) place
+
+ci-lp_spare-placed-timing: ci-lp_spare-place
+	@$(CI_STEP) lp_spare-placed-timing lp_spare-place -- $(CI_SPARE_MAKE) placed-timing $(CI_SPARE_PLACED)
+
+ci-lp_spare-check-layout: ci-lp_spare-place
+	@$(CI_STEP) lp_spare-check-layout lp_spare-place -- $(CI_SPARE_MAKE) check-layout $(CI_SPARE_PLACED)
+
+ci-lp_spare-check-pins: ci-lp_spare-place
+	@$(CI_STEP) lp_spare-check-pins lp_spare-place -- $(CI_SPARE_MAKE) check-pins $(CI_SPARE_PLACED)
+
+ci-lp_spare-early: ci-lp_spare-place
+	@$(CI_STEP) lp_spare-early lp_spare-place -- signoff run signoff/kenitra_bvh_lp_spare.toml \
+	  --early $(CI_SPARE_FLOW)/3_6_place_repair_timing.def --out $(CI_DIR)/signoff-early-lp_spare
+
+ci-lp_spare-supply: ci-lp_spare-place
+	@$(CI_STEP) lp_spare-supply lp_spare-place -- env SUPPLY_DB=$(CI_SPARE_FLOW)/3_6_place_repair_timing.odb \
+	  $(LAYOUT_EXE) -no_init -no_splash -exit scripts/check_supply.tcl
+
+ci-lp_spare-equiv: ci-lp_spare-place
+	@$(CI_STEP) lp_spare-equiv lp_spare-place -- $(CI_SPARE_MAKE) equiv $(CI_SPARE_PLACED) EQUIV_DIR=$(CI_DIR)/equiv-lp_spare
+
+# Waits for the power-recovery derivative's steps, which write its copy
+# of the sources
+ci-lp_spare-equiv-lp: ci-lp_spare-synth ci-lp-function
+	@$(CI_STEP) lp_spare-equiv-lp lp_spare-synth -- $(CI_SPARE_MAKE) equiv-lp CHECKS_DIR=$(CI_DIR)/checks-lp_spare
+
+# Metal revision 1: its patched copy of the sources, the model's tests
+# there, its bench and the register block's unit test
+CI_METAL_MAKE := $(CI_MAKE) VARIANT=lp_spare ECO=metal
+CI_METAL_SRC  := build/lp_spare/eco_metal/src
+
+ci-lp_metal-function:
+	@$(CI_STEP) lp_metal-function -- bash -c '$(CI_METAL_MAKE) eco-sources \
+	  && /usr/bin/python3 -m pytest -q $(CI_METAL_SRC)/model \
+	  && signoff run signoff/kenitra_bvh_lp_metal.toml --only lock,design,bench --out $(CI_DIR)/signoff-lp_metal'
+
+ci-lp_metal-unit-regs: ci-lp_metal-function
+	@$(CI_STEP) lp_metal-unit-regs lp_metal-function -- $(CI_MAKE) -f tools/tools.mk copy-unit-bvh_regs \
+	  UNIT_SOURCE_DIR=$(CI_METAL_SRC)
+

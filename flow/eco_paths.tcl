@@ -79,6 +79,19 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# A metal revision's patch names its endpoints, which the base's layout
+# times too; its cells are timed only in the revision
+set endpoint_pins {}
+if {[info exists eco_endpoints]} {
+  foreach endpoint $eco_endpoints {
+    lassign $endpoint name pin
+    set found [get_pins -quiet [string map {\\ {}} $name]/$pin]
+    if {$found eq ""} { fail "endpoint $name/$pin is not in the layout" }
+    lappend endpoint_pins $found
+  }
+}
+set base_side [expr {[info exists ::env(ECO_PATHS_SIDE)] && $::env(ECO_PATHS_SIDE) eq "base"}]
+
 set outputs {}
 set missing 0
 foreach name $names {
@@ -88,7 +101,11 @@ foreach name $names {
     lappend outputs $pin
   }
 }
-if {![llength $outputs]} { fail "no output pin of the patch's [llength $names] cells is in the layout" }
+if {$base_side} {
+  set outputs {}
+} elseif {![llength $outputs]} {
+  fail "no output pin of the patch's [llength $names] cells is in the layout"
+}
 
 # ----------------------------------------------------------------------
 # Worst paths
@@ -100,16 +117,25 @@ proc worst {args} {
   lindex $ends 0
 }
 set block_end [worst]
-set patch_end [worst -through $outputs]
+if {$base_side} {
+  set patch_end [worst -to $endpoint_pins]
+} else {
+  set patch_end [worst -through $outputs]
+}
 if {$block_end eq "" || $patch_end eq ""} { fail "no timed path in the block or through the patch" }
+set endpoint_end ""
+if {[llength $endpoint_pins]} {
+  set endpoint_end [worst -to $endpoint_pins]
+  if {$endpoint_end eq ""} { fail "no timed path to the patch's endpoints" }
+}
 
 set channel [open $report_file w]
 puts $channel "# Worst $check path of the block and through the ECO's cells, $mode at $corner"
 puts $channel "# [llength $names] cells of the patch and repair, $missing of them not in the layout"
 foreach {label path_end} [list block $block_end patch $patch_end] {
   puts $channel "\n# $label"
-  with_output_to_variable text [list report_checks -to [$path_end pin] -through \
-    [expr {$label eq "patch" ? $outputs : [list [$path_end pin]]}] -path_delay $delay \
+  set through [expr {$label eq "patch" && !$base_side ? $outputs : [list [$path_end pin]]}]
+  with_output_to_variable text [list report_checks -to [$path_end pin] -through $through -path_delay $delay \
     -format full_clock_expanded -fields {slew cap} -digits 4]
   puts $channel $text
 }
@@ -118,4 +144,7 @@ close $channel
 set line [format "eco paths: %s %s %s block %+.1f ps at %s, patch %+.1f ps at %s" $mode $corner $check \
   [expr {[$block_end slack] * 1e12}] [get_full_name [$block_end pin]] \
   [expr {[$patch_end slack] * 1e12}] [get_full_name [$patch_end pin]]]
+if {$endpoint_end ne ""} {
+  append line [format ", endpoints %+.1f ps at %s" [expr {[$endpoint_end slack] * 1e12}] [get_full_name [$endpoint_end pin]]]
+}
 puts $line

@@ -283,3 +283,68 @@ fixed in the plan and its scripts or stated in the specification.
      - low
      - Register pins are held to the margin's room, ports to the target on the sign-off's extraction (19.6 ps or more)
      - ``make hold-spread`` (runs 29, 30)
+
+7 Spare cells and metal revision 1
+==================================
+
+The spare-cell plan, the revision field and the metal ECO flow
+(specification, section Spare cells and metal revisions, and the
+interface document) were reviewed before the base's layout, from those
+two documents alone. The faults that the review showed, and those that
+the testbenches' authors found in the documents, are listed in the
+following table with their fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO reconnects a dont-touch spare on a dont-touch tie net: the database refuses the connection (ODB-0369, ODB-0372), so the first pin of the patch fails
+     - high
+     - The ECO stage lifts the mark from the cells and nets that the patch reconnects and sets it again after
+     - ``flow/eco_metal.tcl`` on the base's routed database (run 34)
+   * - E2
+     - The floorplan's dead logic removal deletes the open tie cell of a revision pair, and its tie fanout repair replaces the other by a new tie beside each load, so no pair is left to move a bit between
+     - high
+     - Both cells of each pair and the bit's net are marked dont-touch ahead of the floorplan (``flow/revision_keep.tcl``) and fixed side by side after the grid
+     - layout check ``revision`` on the placed and routed base (runs 32, 33)
+   * - E3
+     - A channel beside a macro narrower than a cluster's 6.7 um holds no cluster, and a register in it can lie more than 15 um from any cluster
+     - medium
+     - A tile without a run of the cluster's length takes the cluster in two halves; the layout check holds every register within 15 um and reports the worst
+     - layout check ``reach`` (worst 10.6 um, three split clusters, runs 32, 33)
+   * - E4
+     - A revision that uses a spare flop changes a clock net and a chain, so a frozen clock tree fails by construction; the router also rips up neighbours, and antenna repair would add diodes
+     - medium
+     - Metal revision 1 uses no spare flop; the ECO stage runs no antenna repair; the frozen check holds every cell in place and the layers that the router left, and ``make metal-diff`` lists every net and layer that changed
+     - ``frozen`` of ``kenitra_bvh_lp_metal`` and ``make metal-diff`` (run 35)
+   * - E5
+     - The patch is built on nets of a repaired, renamed netlist found by their values over random patterns, which prove nothing
+     - medium
+     - The revision's routed netlist is proved equal to its patched RTL, and its bench and gate-level simulation run on it
+     - sign-off ``equiv``, ``rtl``, ``gatesim`` and ``make equiv-final`` of ``kenitra_bvh_lp_metal`` (run 35)
+   * - E6
+     - The interface said a write of 1 to ``DONE`` leaves every other bit, while each bit of a ``STATUS`` write acts alone, so one write of 0x12 had two outcomes
+     - medium
+     - The meeting row now says that the error bits follow their own bits of the write
+     - bench run ``done_write`` (0x32 clears ``DONE``, ``ERR_COUNT`` and ``ERR_BUSY`` together) and the unit test of the register block
+   * - E7
+     - A spare flop never clocked stays unknown in a four-state simulation, against the reset statement of the interface
+     - low
+     - The specification says why it is allowed and that the reset statement covers the RTL's registers
+     - ``make reset-sim-netlist`` on both routed netlists (runs 33, 35)
+   * - E8
+     - The mux spare was AO22x1 although the kit has an AO22x2, against the plan's own sizing rule
+     - low
+     - AO22x2 in the mix
+     - layout check ``mix`` (runs 32, 33)
+   * - E9
+     - The node format table gave revision 0x01 to releases 1.0 and 1.1 only, while every derivative on release 1.0's RTL reads 0x4B42_0104; a read of a read-only register's write was not defined
+     - low
+     - Both are stated in the interface document
+     - bench run ``regs`` of both revisions

@@ -124,7 +124,8 @@ cycle later, one access takes four cycles.
 ----------------
 
 Addresses are byte addresses of 32-bit registers. Any other address reads 0,
-and a write to it is acknowledged and ignored. Bits not listed read 0.
+and a write to it is acknowledged and ignored, as is a write to a read-only
+(R) register. Bits not listed read 0.
 
 =======  ==============  ======  ==============================================================
 Addr     Name            Access  Contents
@@ -138,17 +139,20 @@ Addr     Name            Access  Contents
 0x14     ``SPLIT_MAX``   R       bits 7:0, worst split latency of the running or last job
 0x18     ``NODE_COUNT``  R       bits 11:0, nodes sent by the running or last job
 0x1C     ``MBIST``       R       memory test result, below
+0x20     ``REVISION``    R       bits 3:0, metal revision of the layout (section 4.3)
 =======  ==============  ======  ==============================================================
 
 The ``STATUS`` register holds the following bits. Writing 1 to an error bit
-clears it; writing 0 leaves it. ``BUSY``, ``DONE`` and the test bits ignore
-writes.
+clears it; writing 0 leaves it. ``BUSY`` and the test bits ignore writes.
+``DONE`` ignores writes up to metal revision 0 and is cleared by a write of 1
+from metal revision 1 (section 4.3).
 
 ====  ===============  ==========================================================
 Bit   Name             Meaning
 ====  ===============  ==========================================================
 0     ``BUSY``         a job is armed or running
-1     ``DONE``         the last job finished; cleared by the next accepted START
+1     ``DONE``         the last job finished; cleared by the next accepted START,
+                       and from metal revision 1 also by a write of 1
 4     ``ERR_COUNT``    START with ``JOB_COUNT`` of 0 or above 2,048
 5     ``ERR_BUSY``     START while a job or a memory test was pending or running
 6     ``ERR_ORDER``    a key was below its predecessor in a job
@@ -167,6 +171,29 @@ and then hold it.
 beat to the one that transfers the last node, both included. It stops at
 0xFFFF. ``SPLIT_MAX`` is defined in the specification (split decision
 latency) and stops at 0xFF.
+
+4.3 Metal revisions
+-------------------
+
+Builds with spare cells carry a metal revision in ``REVISION`` bits 3:0, so
+that software can tell a metal-only fix from the base layout that it was made
+on. Builds without the field read 0 at 0x20, as at any unlisted address. The
+revisions are listed in the following table.
+
+==========================  ============  ==============================================
+Build                       ``REVISION``  Register behaviour
+==========================  ============  ==============================================
+releases 1.0 to 1.4         0 (no field)  ``DONE`` ignores writes
+``kenitra_bvh_lp_spare``    0             as releases 1.0 to 1.4 (base with spare cells)
+``kenitra_bvh_lp_metal``    1             a write of 1 to ``STATUS`` bit 1 clears
+                                          ``DONE``; START still clears it as before
+==========================  ============  ==============================================
+
+A write to ``STATUS`` takes effect at edge A+1 like any other write, and
+each of its bits acts alone, so one write can clear ``DONE`` and the error
+flags together. ``DONE`` rising at the edge that transfers a job's last node
+wins over a write of 1 that takes effect at the same edge, as a new error
+wins over its clear.
 
 5 Jobs
 ======
@@ -224,6 +251,13 @@ Reset during a job or a test               both are abandoned; see section 3
 Two nodes ready at once                    output order is free; nodes are identified by
                                            their index
 Input beats with no job armed              not accepted (``in_ready`` low)
+Write of 1 to ``DONE`` taking effect at    metal revision 1: ``DONE`` rises and stays
+the edge that transfers the last node      set; the write has no effect on it
+Write of 1 to ``DONE`` while a job is      metal revision 1: no effect, since ``DONE`` is
+armed or running                           already 0; it rises at the job's last node
+Write of 1 to ``DONE`` with ``DONE`` set   metal revision 1: ``DONE`` clears at edge A+1;
+and no job running                         the error bits follow their own bits of the
+                                           write; ``BUSY`` and the test bits are unchanged
 =========================================  ==============================================
 
 6 Data formats
@@ -275,7 +309,9 @@ The following table lists them.
 ========  ===========  ============  ================================================
 Revision  ``ID``       Bits 219:198  Builds
 ========  ===========  ============  ================================================
-0x01      0x4B42_0104  0             releases 1.0 and 1.1, from the sources as frozen
+0x01      0x4B42_0104  0             releases 1.0 and 1.1, from the sources as frozen,
+                                     and the derivatives on release 1.0's RTL
+                                     (compact, lp, lp_spare, lp_metal)
 0x02      0x4B42_0204  child counts  release 1.2 on, the ECO in ``eco/counts/``
 ========  ===========  ============  ================================================
 

@@ -684,3 +684,134 @@ about 60 ps at FF into the 25 fF clock pin, which left no point within
 reach with the 45 ps lead that section 7 asks for. The layout therefore
 sizes the macro gates up to the kit's strongest clock gate, which takes
 about 17 ps, against 10 ps for the buffer.
+
+14 Spare cells and metal revisions
+==================================
+
+A late fix should cost metal masks only, so that wafers already started
+keep their base layers. ``kenitra_bvh_lp_spare`` is the power-recovery
+derivative (section 13) with spare cells and a metal-programmable revision
+field designed in, and ``kenitra_bvh_lp_metal`` is its metal revision 1, a
+metal-only ECO on its routed database. Both keep every target of section 13.
+``make VARIANT=lp_spare`` applies ``variant/lp/1_rtl.patch`` and
+``variant/lp_spare/1_revision.patch`` to a copy of the RTL, synthesizes it
+into ``build/lp_spare/synth`` with the same script and lays it out with the
+power-recovery derivative's settings, the spare cells and the revision
+field added. Every released netlist and layout stays as it was.
+
+14.1 Spare cells
+----------------
+
+The spare cells stand in clusters, one cluster in each tile of a grid of 15
+columns by 10 rows over the core (15.91 um by 15.77 um), so that a register
+is at most about 11 um from its tile's centre. A cluster is one run of
+cells in a placement row (6.75 um), placed at the free run nearest its
+tile's centre within the tile. Where the tile has no free run that long
+(a narrow channel beside a macro, say), the cluster is split into two
+halves, each at the free run nearest the centre. A tile with no room for
+either half (under a macro) has no cluster, and the registers nearest to
+it are served by a neighbouring tile. The layout check holds every
+register within 15 um of a cluster cell on the placed design, and reports
+the worst one.
+
+==========  =====  ===================  ==============================================
+Type        Count  Cell                 Reason
+==========  =====  ===================  ==============================================
+inverter    2      ``INVx2``            polarity of a net or a register output; with
+                                        the mux, the inverted select
+NAND2       2      ``NAND2x2``          decodes and AND terms, the commonest patch gate
+NOR2        2      ``NOR2x2``           OR terms and terms of active-low signals
+AOI21       1      ``AOI21x1``          a set or clear term on a next state in one cell
+OAI21       1      ``OAI21x1``          the same term with the other polarity
+XOR2        1      ``XOR2x2``           compares, parity and toggles
+buffer      1      ``BUFx4f``           a net across the cluster's reach, or a hold
+                                        delay
+mux         1      ``AO22x2``           a two-way select with one inverter, since the
+                                        kit has no mux cell
+scan flop   1      ``SDFHx2``           a new state bit, which a metal change can also
+                                        stitch into a chain
+tie low     1      ``TIELOx1``          holds every input of the cluster at 0
+tie high    1      ``TIEHIx1``          a constant 1 for a patch; its output is open
+==========  =====  ===================  ==============================================
+
+Cells are x2 where the kit has an x2 and x1 otherwise (AOI21 and OAI21,
+whose smaller sizes are the xp cells barred in the whole block), so that a spare drives a routed net of
+about 30 um, twice a cluster's reach. The twelve cells apart from the ties
+count as spares, and the plan asks for at least 1% of the placed cells.
+
+Every input of a spare, the flop's clock, scan input and scan enable
+included, is tied to the cluster's tie-low cell, and every output is open.
+A spare's name gives its tile and type (``spare_CC_RR_TYPE_N``, with column
+CC and row RR from the south-west in two digits each), and every script finds the spares by a query on
+``spare_*``. They are inserted after the power grid, fixed in place before
+global placement, and connected to the supply rails with the other cells.
+Every spare gate, tie and tie net is marked dont-touch, so no repair,
+resizing or buffer removal changes them. A metal revision lifts the mark
+from the cells and nets that its patch reconnects, since the database
+refuses a connection to a dont-touch cell or net, and sets it again
+after. The spare flop is not marked,
+because the tree builder stops on a dont-touch flop. Its clock is tied, so
+no clock tree reaches it, it drives nothing, so no repair sizes it, and the
+scan stitching leaves out every ``spare_*`` flop.
+
+A spare flop never sees a clock edge, so its output stays unknown in the
+four-state reset simulation. This is allowed, because the output drives
+nothing and no port or register can read it. The reset behaviour of the
+interface document covers the RTL's registers, which the spares are not. A patch that uses a spare
+flop connects its clock to a leaf of the tree and its data to the patch,
+and takes its reset from the patch's logic, since every reset of the block
+is synchronous.
+
+14.2 Revision field
+-------------------
+
+``REVISION`` (address 0x20, interface section 4.3) reads bits 3:0 from four
+``cell_revision_bit`` wrappers in the register block. Each wrapper holds a
+tie-low and a tie-high cell, and its parameter chooses the one that drives
+the bit, so both cells are in the netlist and the layout whatever the
+value. The cell that drives nothing is kept in synthesis by a keep
+attribute. Both cells and the bit's net are marked dont-touch ahead of the
+floorplan, because its dead-logic removal would delete the open cell and
+its tie fanout repair would replace the other by a new tie beside each
+load. The layout fixes each pair side by side
+in the south centre gap beside the register block before global placement.
+A metal revision changes a bit by moving its net from one cell of the pair
+to the other, which is a change of metal and vias alone.
+
+In the base every bit is 0, so the field reads 0 and the block behaves at
+its ports as releases 1.0 to 1.4 do, where 0x20 also reads 0. The base's RTL
+differs from the power-recovery derivative's only in the decode of 0x20.
+
+14.3 Metal revision 1
+---------------------
+
+Metal revision 1 makes ``STATUS.DONE`` clear on a write of 1 and sets
+``REVISION`` to 1 (interface section 4.3). It is an ECO by the project's
+ECO rule: the base's RTL and scripts stay as they are, and the change is
+``eco/metal/*.patch`` on a copy of the base's sources (RTL, and the bench,
+model and cases on a copy of the bench), which ``make VARIANT=lp_spare
+ECO=metal`` makes in ``build/lp_spare/eco_metal/src``. The revision is built
+in the following steps.
+
+1. The patched copy is synthesized with the same script.
+2. The netlist difference is computed from the base's and the revision's
+   synthesized netlists (``scripts/spare_patch.py``). Registers keep their
+   names, so each register whose next state differs, and each revision bit
+   whose driver differs, is found by name, and the new logic of its input
+   is expressed over nets of the base's routed netlist that carry the same
+   values.
+3. The new logic is re-expressed in the spares' cell types, and each gate
+   takes the nearest free spare of its type to the register that it feeds.
+   The patch is a list of pin connections only: no cell is added, moved or
+   resized.
+4. A scripted stage (``flow/eco_metal.tcl``) starts from the base's saved
+   routed database, makes the connections, removes the wires of the nets
+   that changed and routes them again, keeping every other wire. The fill
+   and every cell stay where they are, and the flow's final report and GDS
+   follow.
+
+The revision's sign-off configuration holds the base layers, pins, pin
+order, outline and clock tree frozen against the base's routed layout, with
+M8 and M9 unchanged. Its run record gives the spares used and left, the
+nets and layers that changed and so the masks that the fix costs, and the
+worst paths through the patch before and after.

@@ -10,5 +10,5 @@ ECO_VARIANT := lp_spare
 ECO_KIND    := metal
 ECO_CONFIG  := kenitra_bvh_lp_metal
 
-# Signal layers of the patch's wires
+# Signal layers asked of the patch's global route
 ECO_ROUTING_LAYERS := M2-M3

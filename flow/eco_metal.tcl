@@ -43,15 +43,15 @@ proc lift {object kind} {
 }
 
 # Incremental global routing follows the edits from here. The patch's
-# wires stay on the lowest layers that reach the spares, so that the fix
-# costs as few masks as the router allows.
+# wires are asked onto the lowest layers that reach the spares, so that
+# the fix costs few masks; the router still took M4 to M6 (run 34).
 source [file join [file dirname [info script]] route_prepare.tcl]
 set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
 global_route -start_incremental
 
 set cells_before [llength [$block getInsts]]
 # Every net whose pins changed is routed again. Keeping the wires of the
-# nets that only gain a load took the patch onto M6 as well (run record).
+# nets that only gain a load saved no mask (run 34).
 set touched [dict create]
 
 # ----------------------------------------------------------------------
@@ -180,7 +180,7 @@ puts $file "spares used     [llength $eco_cells]"
 puts $file "tie swaps       [llength $eco_tie_swaps]"
 puts $file "cells added     [expr {[llength [$block getInsts]] - $cells_before}]"
 puts $file "nets rerouted   [llength $rerouted]"
-puts $file "routing layers  $::env(ECO_ROUTING_LAYERS)"
+puts $file "layers asked    $::env(ECO_ROUTING_LAYERS)"
 puts $file "wall time       [expr {[clock seconds] - $start_time}] s"
 puts $file "\nrepair cells"
 puts $file "\nnets rerouted"

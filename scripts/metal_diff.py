@@ -43,22 +43,23 @@ def by_name(statements):
 
 
 def via_layers(tech_lefs, def_vias):
-    """Cut layer of every via, from the LEF and the DEF's own vias."""
+    """Layers of every via, its cut and both enclosures, from the LEF and
+    the DEF's own vias. A new via changes the masks of all three."""
     cuts = {}
     for path in tech_lefs:
         with open(path) as handle:
             text = handle.read()
         for match in re.finditer(r"^VIA\s+(\S+).*?^END\s+\1", text, re.S | re.M):
-            layers = re.findall(r"LAYER\s+(\S+)\s*;", match.group(0))
-            cut = [layer for layer in layers if layer.startswith("V")]
-            if cut:
-                cuts[match.group(1)] = cut[0]
+            layers = sorted(set(re.findall(r"LAYER\s+(\S+)\s*;", match.group(0))))
+            if layers:
+                cuts[match.group(1)] = layers
     for statement in def_vias:
         match = re.match(r"-\s+(\S+)", statement)
-        layers = re.findall(r"\+\s+LAYERS\s+\S+\s+(\S+)\s+\S+", statement)
-        layers += [layer for layer in re.findall(r"\+\s+RECT\s+(\S+)", statement) if layer.startswith("V")]
+        layers = list(re.findall(r"\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", statement))
+        layers = sorted({layer for group in layers for layer in group})
+        layers += sorted(set(re.findall(r"\+\s+RECT\s+(\S+)", statement)) - set(layers))
         if match and layers:
-            cuts[match.group(1)] = layers[0]
+            cuts[match.group(1)] = layers
     return cuts
 
 
@@ -88,7 +89,8 @@ def wiring(statement, cuts):
         for via in vias:
             if via not in cuts:
                 raise DiffError(f"via {via} has no cut layer in the LEF or the DEF")
-            shapes[cuts[via]].add(f"{via} {points[-1] if points else ''}")
+            for via_layer in cuts[via]:
+                shapes[via_layer].add(f"{via} {points[-1] if points else ''}")
     return shapes
 
 

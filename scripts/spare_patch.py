@@ -144,6 +144,134 @@ def verilog_expression(expression, pins):
     return re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: pins[m.group(1)], text)
 
 
+# ----------------------------------------------------------------------
+# Proof of a patch's function
+# ----------------------------------------------------------------------
+
+
+class Cones:
+    """Combinational cones of a netlist down to its registers, ports and
+    ties, as SMT-LIB terms and as values of single assignments. Leaves
+    take the names that the random patterns use, so that the cones of
+    two netlists meet at the same registers and ports."""
+
+    def __init__(self, netlist, functions, tag):
+        self.netlist = netlist
+        self.functions = functions
+        self.tag = tag
+        self.terms = {}
+        self.lines = []
+
+    def leaf(self, net):
+        if net.startswith(("1'b0", "1'h0")):
+            return ("const", 0)
+        if net.startswith(("1'b1", "1'h1")):
+            return ("const", 1)
+        kind, name, pin = self.netlist.driver.get(net, (None, None, None))
+        if kind is None:
+            return ("const", 0)
+        if kind == "port":
+            return ("var", f"port:{name}")
+        master = self.netlist.cells[name]
+        if eco_patch.TIE.match(master):
+            return ("const", 1 if master.startswith("TIEHI") else 0)
+        if BOUNDARY.match(master):
+            return ("var", f"seq:{name}:{pin}")
+        return None
+
+    def smt(self, net, leaves):
+        """SMT term of a net; leaves collects the variables met."""
+        if net in self.terms:
+            return self.terms[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.terms:
+                stack.pop()
+                continue
+            fixed = self.leaf(current)
+            if fixed is not None:
+                kind, value = fixed
+                if kind == "const":
+                    self.terms[current] = "true" if value else "false"
+                else:
+                    leaves.setdefault(value, f"b{len(leaves)}")
+                    self.terms[current] = leaves[value]
+                stack.pop()
+                continue
+            _, name, pin = self.netlist.driver[current]
+            inputs = self.netlist.inputs[name]
+            missing = [n for _, n in inputs if n not in self.terms]
+            if missing:
+                stack.extend(missing)
+                continue
+            _, expression = self.functions[(self.netlist.cells[name], pin)]
+            term = liberty_smt(expression, {p: self.terms[n] for p, n in inputs})
+            define = f"{self.tag}{len(self.lines)}"
+            self.lines.append(f"(define-fun {define} () Bool {term})")
+            self.terms[current] = define
+            stack.pop()
+        return self.terms[net]
+
+    def value(self, net, assignment, cache):
+        """Value of a net, 0 or 1, under one assignment of the leaves."""
+        if net in cache:
+            return cache[net]
+        fixed = self.leaf(net)
+        if fixed is not None:
+            kind, value = fixed
+            result = value if kind == "const" else assignment.get(value, 0)
+        else:
+            _, name, pin = self.netlist.driver[net]
+            inputs = {p: self.value(n, assignment, cache) for p, n in self.netlist.inputs[name]}
+            code, _ = self.functions[(self.netlist.cells[name], pin)]
+            result = eval(code, {}, {"v": {p: -v for p, v in inputs.items()}}) & 1
+        cache[net] = result
+        return result
+
+
+def liberty_smt(expression, pins):
+    """A Liberty function as an SMT-LIB term over the given pin terms."""
+    import ast
+    python = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+
+    def walk(node):
+        if isinstance(node, ast.BinOp):
+            operator = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}[type(node.op)]
+            return f"({operator} {walk(node.left)} {walk(node.right)})"
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+            return f"(not {walk(node.operand)})"
+        if isinstance(node, ast.Name):
+            return pins[node.id]
+        if isinstance(node, ast.Constant):
+            return "true" if node.value else "false"
+        raise PatchError(f"unread Liberty function {expression}")
+
+    return walk(ast.parse(python, mode="eval").body)
+
+
+def prove(lines, left, right, leaves, solver, work):
+    """None where left equals right, else a counterexample as an
+    assignment of the leaves."""
+    path = os.path.join(work, "proof.smt2")
+    with open(path, "w") as handle:
+        for variable in leaves.values():
+            handle.write(f"(declare-const {variable} Bool)\n")
+        handle.write("\n".join(lines) + "\n")
+        handle.write(f"(assert (not (= {left} {right})))\n(check-sat)\n(get-model)\n")
+    result = subprocess.run(solver + [path], capture_output=True, text=True)
+    verdict = result.stdout.split("\n", 1)[0].strip()
+    if verdict == "unsat":
+        return None
+    if verdict != "sat":
+        raise PatchError(f"the solver gave no verdict on {path}: {result.stdout[:200]} {result.stderr[:200]}")
+    by_variable = {variable: key for key, variable in leaves.items()}
+    assignment = {}
+    for variable, value in re.findall(r"define-fun (b\d+) \(\) Bool\s+(true|false)", result.stdout):
+        assignment[by_variable[variable]] = 1 if value == "true" else 0
+    return assignment
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--before", required=True, help="base's synthesized netlist")
@@ -162,6 +290,7 @@ def main():
     parser.add_argument("--min-level", type=int, default=16,
                         help="patterns of each level that a reused net must show")
     parser.add_argument("--seed", type=int, default=1, help="seed of the boundary patterns")
+    parser.add_argument("--solver", default="z3 -smt2 -T:300", help="SMT-LIB solver command that proves the patch")
     parser.add_argument("--tcl", required=True, help="patch for the ECO stage")
     parser.add_argument("--report", required=True, help="patch report")
     args = parser.parse_args()
@@ -312,7 +441,6 @@ def run(args):
     # A new next state that only narrows or widens the old one is built as
     # the old net ANDed or ORed with a term of a few layout nets, where one
     # exists; else the new logic is copied whole
-    mask = (1 << width) - 1
 
     def term_nets(old_net, new_net):
         pool = set()
@@ -332,11 +460,28 @@ def run(args):
         reach(new_net)
         pool.update(leaves.values())
         leaves.clear(); leaves.update(saved[0]); copied.clear(); copied.update(saved[1]); order[:] = saved[2]
-        return sorted(net for net in pool if net in val_layout and entropy(val_layout[net], width) >= 1)
+        # Nearest drivers first, so that a term takes the closest of nets
+        # that carry one value
+        def distance(net):
+            at = layout_driver_place(net)
+            return math.hypot(at[0] - anchor[0], at[1] - anchor[1]) if at else 1e9
+        usable = [net for net in pool if net in val_layout and entropy(val_layout[net], width) >= 1]
+        return sorted(usable, key=lambda net: (distance(net), net))
+
+    # Counterexamples of the proofs join the random patterns as extra
+    # bits above them
+    counterexamples = []
+
+    def extended(cones, values, net):
+        value = values[net]
+        for index, assignment in enumerate(counterexamples):
+            value |= cones.value(net, assignment, assignment.setdefault(("cache", cones.tag), {})) << (width + index)
+        return value
 
     def find_term(old_net, new_net):
-        old_value = val_layout[old_net]
-        new_value = val_after[new_net]
+        mask = (1 << (width + len(counterexamples))) - 1
+        old_value = extended(layout_cones, val_layout, old_net)
+        new_value = extended(after_cones, val_after, new_net)
         if new_value & ~old_value & mask == 0:
             form, care, goal = "&", old_value, new_value
         elif ~new_value & old_value & mask == 0:
@@ -347,7 +492,8 @@ def run(args):
         seen = set()
         for net in term_nets(old_net, new_net):
             for inverted in (False, True):
-                value = (~val_layout[net] & mask) if inverted else val_layout[net]
+                value = extended(layout_cones, val_layout, net)
+                value = (~value & mask) if inverted else value
                 key = value & care
                 if key in seen:
                     continue
@@ -377,13 +523,53 @@ def run(args):
                             return form, [a, b, c], text
         return None
 
+    # Each term is proved over the cones of both netlists, down to their
+    # registers and ports; a counterexample joins the patterns and the
+    # search goes on
+    solver = shlex.split(args.solver)
+    after_cones = Cones(after, functions, "a")
+    layout_cones = Cones(layout, functions, "l")
+    smt_leaves = {}
+    proofs = []
+
+    def term_smt(form, text):
+        tokens = re.findall(r"~?[^\s()|&~]+|[()|&]", text)
+        out = []
+        for token in tokens:
+            if token in "()|&":
+                out.append(token)
+            else:
+                inverted = token.startswith("~")
+                net = token.lstrip("~")
+                term = layout_cones.smt(net, smt_leaves)
+                out.append(f"(not {term})" if inverted else term)
+        import ast
+        python = " ".join(f"t{index}" if item not in "()|&" else item for index, item in enumerate(out))
+        terms_by_name = {f"t{index}": item for index, item in enumerate(out) if item not in "()|&"}
+        return liberty_smt(python.replace("&", "*").replace("|", "+"), terms_by_name)
+
     sink_nets = {}
     terms = {}
     for (kind, name, pin), net in changed:
         sink_nets[(name, pin)] = net
         inst, layout_pin = sink_pin(name, pin)
         old_net = layout.net_of(inst, layout_pin)
-        found = find_term(old_net, net) if old_net in val_layout else None
+        found = None
+        for attempt in range(40):
+            found = find_term(old_net, net) if old_net in val_layout else None
+            if not found:
+                break
+            form, nets, text = found
+            new_term = after_cones.smt(net, smt_leaves)
+            old_term = layout_cones.smt(old_net, smt_leaves)
+            patch_term = f"({'and' if form == '&' else 'or'} {old_term} {term_smt(form, text)})"
+            counterexample = prove(after_cones.lines + layout_cones.lines, new_term, patch_term, smt_leaves,
+                                   solver, args.work)
+            if counterexample is None:
+                proofs.append(f"{name}/{pin} = {old_net} {form} {text}: proved after {attempt} counterexamples")
+                break
+            counterexamples.append(counterexample)
+            found = None
         if found:
             terms[(name, pin)] = (old_net,) + found
         else:
@@ -392,6 +578,34 @@ def run(args):
     # ------------------------------------------------------------------
     # Mapping onto the spare types
     # ------------------------------------------------------------------
+
+    free = defaultdict(list)
+    for name, master in layout.cells.items():
+        match = SPARE.match(name)
+        if not match or master.startswith(("TIE", "SDF")):
+            continue
+        outputs_used = [net for pin, net in layout.pins[name].items()
+                        if lef_pins[master].get(pin) == "OUTPUT" and layout.loads.get(net)]
+        if outputs_used:
+            continue
+        x, y = place_of(name)
+        free[master].append((name, x, y))
+
+    # Free spares of each type in the cluster nearest the endpoints
+    clusters = defaultdict(lambda: defaultdict(list))
+    for master, options in free.items():
+        for name, x, y in options:
+            clusters["_".join(name.split("_")[1:3])][master].append((x, y))
+    nearest_cluster = {}
+    best_cluster = None
+    if clusters and anchor is not None:
+        def cluster_distance(cluster):
+            points = [point for options in clusters[cluster].values() for point in options]
+            x = sum(p[0] for p in points) / len(points)
+            y = sum(p[1] for p in points) / len(points)
+            return math.hypot(x - anchor[0], y - anchor[1])
+        best_cluster = min(clusters, key=lambda c: (cluster_distance(c), c))
+        nearest_cluster = {master: len(options) for master, options in clusters[best_cluster].items()}
 
     mapped = []
     if copied or terms:
@@ -436,65 +650,79 @@ def run(args):
             for wire in internal:
                 handle.write(f"  wire {wire};\n")
             handle.write("\n".join(lines) + "\nendmodule\n")
-        libs = liberty_subset(args.liberty, set(logic_types.values()), args.work)
-        output = os.path.join(args.work, "patch_mapped.v")
-        lib_words = " ".join(f"{args.map_lib_flag} {shlex.quote(lib)}".strip() for lib in libs)
-        command = args.map.format(libs=lib_words, top="spare_patch",
-                                  input=shlex.quote(source), output=shlex.quote(output))
-        result = subprocess.run(command, shell=True, capture_output=True, text=True)
-        with open(os.path.join(args.work, "map.log"), "w") as handle:
-            handle.write(result.stdout + result.stderr)
-        if result.returncode != 0 or not os.path.isfile(output):
-            raise PatchError(f"the mapping command failed ({result.returncode}); see {args.work}/map.log")
-        net_of_port = {name: net for net, name in ports.items()}
-        patch = Netlist(output, lef_pins)
-        for name, master in patch.cells.items():
-            if master not in logic_types.values():
-                raise PatchError(f"the mapping used {master}, which is no spare type")
-        for alias, source_net in patch.alias.items():
-            raise PatchError(f"the mapping joined {alias} to {source_net} by assignment; not handled")
+        # The logic mapped onto the allowed spare types
+        def map_onto(allowed):
+            libs = liberty_subset(args.liberty, allowed, args.work)
+            output = os.path.join(args.work, "patch_mapped.v")
+            lib_words = " ".join(f"{args.map_lib_flag} {shlex.quote(lib)}".strip() for lib in libs)
+            command = args.map.format(libs=lib_words, top="spare_patch",
+                                      input=shlex.quote(source), output=shlex.quote(output))
+            result = subprocess.run(command, shell=True, capture_output=True, text=True)
+            with open(os.path.join(args.work, "map.log"), "w") as handle:
+                handle.write(result.stdout + result.stderr)
+            if result.returncode != 0 or not os.path.isfile(output):
+                raise PatchError(f"the mapping command failed ({result.returncode}); see {args.work}/map.log")
+            net_of_port = {name: net for net, name in ports.items()}
+            patch = Netlist(output, lef_pins)
+            for name, master in patch.cells.items():
+                if master not in logic_types.values():
+                    raise PatchError(f"the mapping used {master}, which is no spare type")
+            for alias, source_net in patch.alias.items():
+                raise PatchError(f"the mapping joined {alias} to {source_net} by assignment; not handled")
 
-        # The mapped logic over the same patterns as the copy
-        values = {}
-        for name in inputs:
-            values[port(name)] = input_values[name]
-        pending = list(patch.cells)
-        mask = (1 << width) - 1
-        while pending:
-            progress = False
-            for name in list(pending):
-                ins = patch.inputs[name]
-                if any(n not in values for _, n in ins):
-                    continue
-                master = patch.cells[name]
-                for pin, net in patch.pins[name].items():
-                    if lef_pins[master].get(pin) == "OUTPUT":
-                        code, _ = functions[(master, pin)]
-                        values[net] = eval(code, {}, {"v": {p: values[n] for p, n in ins}}) & mask
-                pending.remove(name)
-                progress = True
-            if not progress:
-                raise PatchError("the mapped logic has a loop or an undriven input")
-        for net in outputs:
-            if values.get(port(net)) != val_after[net]:
-                raise PatchError(f"the mapped logic differs from the revision at {net}")
-        mapped = [(name, patch.cells[name], patch.pins[name]) for name in patch.cells]
+            # The mapped logic over the same patterns as the copy
+            values = {}
+            for name in inputs:
+                values[port(name)] = input_values[name]
+            pending = list(patch.cells)
+            mask = (1 << width) - 1
+            while pending:
+                progress = False
+                for name in list(pending):
+                    ins = patch.inputs[name]
+                    if any(n not in values for _, n in ins):
+                        continue
+                    master = patch.cells[name]
+                    for pin, net in patch.pins[name].items():
+                        if lef_pins[master].get(pin) == "OUTPUT":
+                            code, _ = functions[(master, pin)]
+                            values[net] = eval(code, {}, {"v": {p: values[n] for p, n in ins}}) & mask
+                    pending.remove(name)
+                    progress = True
+                if not progress:
+                    raise PatchError("the mapped logic has a loop or an undriven input")
+            for net in outputs:
+                if values.get(port(net)) != val_after[net]:
+                    raise PatchError(f"the mapped logic differs from the revision at {net}")
+            return [(name, patch.cells[name], patch.pins[name]) for name in patch.cells]
+
+        # A patch within one cluster keeps its wires short. Where the
+        # nearest cluster lacks a type that the mapping used, the type
+        # is barred and the logic mapped again.
+        net_of_port = {name: net for net, name in ports.items()}
+        allowed = set(logic_types.values())
+        mapped = map_onto(allowed)
+        first = mapped
+        while True:
+            need = defaultdict(int)
+            for _, master, _ in mapped:
+                need[master] += 1
+            lacking = {master for master, count in need.items() if nearest_cluster.get(master, 0) < count}
+            if not lacking:
+                break
+            allowed -= lacking
+            if not allowed:
+                mapped = first
+                break
+            try:
+                mapped = map_onto(allowed)
+            except PatchError:
+                mapped = first
+                break
 
     # ------------------------------------------------------------------
     # Spares
     # ------------------------------------------------------------------
-
-    free = defaultdict(list)
-    for name, master in layout.cells.items():
-        match = SPARE.match(name)
-        if not match or master.startswith(("TIE", "SDF")):
-            continue
-        outputs_used = [net for pin, net in layout.pins[name].items()
-                        if lef_pins[master].get(pin) == "OUTPUT" and layout.loads.get(net)]
-        if outputs_used:
-            continue
-        x, y = place_of(name)
-        free[master].append((name, x, y))
 
     used = {}
     cluster_of = {}
@@ -502,7 +730,8 @@ def run(args):
         options = free[master]
         if not options:
             raise PatchError(f"no free spare {master} is left")
-        best = min(options, key=lambda o: (math.hypot(o[1] - anchor[0], o[2] - anchor[1]), o[0]))
+        best = min(options, key=lambda o: ("_".join(o[0].split("_")[1:3]) != best_cluster,
+                                           math.hypot(o[1] - anchor[0], o[2] - anchor[1]), o[0]))
         options.remove(best)
         used[name] = best[0]
         cluster_of[best[0]] = "_".join(best[0].split("_")[1:3])
@@ -582,6 +811,7 @@ def run(args):
         out.write(f"tie swaps              {len(swaps)}\n")
         out.write(f"changed endpoints      {len(changed)}\n")
         out.write(f"terms on the old state {len(terms)}\n")
+        out.write(f"counterexamples        {len(counterexamples)}\n")
         out.write(f"copied cells           {len(copied)}\n")
         out.write(f"spares used            {len(mapped)}\n")
         out.write(f"layout nets reused     {len(set(leaves.values()))}\n")
@@ -593,6 +823,9 @@ def run(args):
         out.write("\nchanged endpoints\n")
         for (kind, name, pin), _ in changed:
             out.write(f"  {name}/{pin} at {sink_places[name][0]:.2f} {sink_places[name][1]:.2f} um\n")
+        out.write("\nproofs of the terms\n")
+        for line in proofs:
+            out.write(f"  {line}\n")
         out.write("\nnew next states as the old one with a term of layout nets\n")
         for (name, pin), (old_net, form, nets, text) in sorted(terms.items()):
             out.write(f"  {name}/{pin} = {old_net} {form} {text}\n")

@@ -97,7 +97,7 @@ workload = "test=workload,cases=cases"
 [frozen]
 start  = "build/lp_spare/flow/final/kenitra_bvh.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 reason = "metal revision 1 reconnects spare cells and a revision tie pair of the base's routed layout, so every cell, fill and tap stays as placed and only the patch's nets are routed again; the layers listed are those that the router left untouched (run record)"
 
 # A metal revision adds, moves and resizes no cell

@@ -42,6 +42,7 @@ VARIANT_PATCHES      :=
 VARIANT_SOURCES      :=
 VARIANT_LAYOUT_FILES :=
 VARIANT_VIEWS_BASE   := build/handoff
+LAYOUT_HIGHLIGHT     :=
 
 ifneq ($(VARIANT),)
 ifneq ($(GRADE),)
@@ -513,14 +514,25 @@ compare-views:
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/compare_views.py $(BASE_DIR)/handoff $(BUILD_DIR)/handoff --report $(CHECKS_DIR)/compare_views.txt
 
-# Picture of the patch's cells over the part of the block that holds them
+# Picture of the patch's cells over the part of the block that holds them.
+# A metal revision's shows the spares used and left, the moved tie pair,
+# the endpoint and the wires of the nets that it routed again.
 PATCH_IMAGE := doc/layout$(patsubst kenitra_bvh%,%,$(ECO_CONFIG))_patch.png
-PATCH_AREA  ?= 120 0 272.16 181.44
+ifeq ($(ECO_KIND),metal)
+PATCH_AREA   ?= 106 0 136 34
+PATCH_SCALE  ?= 30
+PATCH_EXTRAS := --spares 'spare_*' --used $(ECO_USED_SPARES) --nets $(CHECKS_DIR)/metal_diff.txt \
+                --mark 'u_regs.g_revision?0?.u_revision.u_*' --mark 'u_regs.job_done_flag$$_DFFE_PP_'
+else
+PATCH_AREA   ?= 120 0 272.16 181.44
+PATCH_SCALE  ?= 4
+PATCH_EXTRAS :=
+endif
 
 .PHONY: patch-image
-patch-image: $(FLOW_DIR)/6_final.odb scripts/patch_picture.py
+patch-image: $(FLOW_DIR)/6_final.odb scripts/patch_picture.py $(if $(filter metal,$(ECO_KIND)),metal-diff)
 	python3 scripts/patch_picture.py --start $(BASE_FLOW)/6_final.def --final $(FINAL_DIR)/kenitra_bvh.def \
-	  $(addprefix --lef ,$(ECO_LEFS)) --area $(PATCH_AREA) --scale 4 --out $(PATCH_IMAGE)
+	  $(addprefix --lef ,$(ECO_LEFS)) --area $(PATCH_AREA) --scale $(PATCH_SCALE) $(PATCH_EXTRAS) --out $(PATCH_IMAGE)
 
 # Worst paths of the block and through the patch's cells, with the
 # sign-off's extraction: setup at SS in func and mbist, hold at FF in
@@ -579,7 +591,7 @@ endif
 layout-image: $(FLOW_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=openroad RUN_SCRIPT=$(CURDIR)/flow/layout_image.tcl \
 	  RUN_LOG_NAME_STEM=layout_image IMAGE_DEF=$(CURDIR)/$(FINAL_DIR)/kenitra_bvh.def \
-	  IMAGE_FILE=$(CURDIR)/$(LAYOUT_IMAGE) IMAGE_WIDTH=800
+	  IMAGE_FILE=$(CURDIR)/$(LAYOUT_IMAGE) IMAGE_WIDTH=800 IMAGE_HIGHLIGHT='$(LAYOUT_HIGHLIGHT)'
 
 # Congestion map of global routing on the clock tree database, from the
 # placement that the flow's global routing starts from

@@ -11,3 +11,6 @@ VARIANT_SOURCES      := rtl
 VARIANT_LAYOUT_FILES := flow/config_compact.mk flow/macros_compact.tcl flow/config_lp.mk flow/spare_cells.tcl \
                         flow/revision_keep.tcl
 VARIANT_VIEWS_BASE   := build/lp/handoff
+
+# The layout picture marks the spare clusters
+LAYOUT_HIGHLIGHT     := spare_*

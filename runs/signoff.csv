@@ -89,3 +89,33 @@ kenitra_bvh_lp,setup_slack_ns,0.054872
 kenitra_bvh_lp,synth_cells,62488
 kenitra_bvh_lp,timed_endpoints,143434
 kenitra_bvh_lp,wire_length_um,678074
+kenitra_bvh_lp_metal,bench_job_cycles,4361
+kenitra_bvh_lp_metal,bench_mbist_cycles,2568
+kenitra_bvh_lp_metal,bench_split_cycles,32
+kenitra_bvh_lp_metal,cell_area_um2,13089.7
+kenitra_bvh_lp_metal,core_area_um2,35991.7
+kenitra_bvh_lp_metal,die_area_um2,39366
+kenitra_bvh_lp_metal,excepted_endpoints,0
+kenitra_bvh_lp_metal,exceptions,3
+kenitra_bvh_lp_metal,hold_slack_ns,0.013015
+kenitra_bvh_lp_metal,period_ns,0.943
+kenitra_bvh_lp_metal,power_mw,77.9346
+kenitra_bvh_lp_metal,setup_slack_ns,0.063946
+kenitra_bvh_lp_metal,synth_cells,62589
+kenitra_bvh_lp_metal,timed_endpoints,143434
+kenitra_bvh_lp_metal,wire_length_um,676210
+kenitra_bvh_lp_spare,bench_job_cycles,4361
+kenitra_bvh_lp_spare,bench_mbist_cycles,2568
+kenitra_bvh_lp_spare,bench_split_cycles,32
+kenitra_bvh_lp_spare,cell_area_um2,13089.7
+kenitra_bvh_lp_spare,core_area_um2,35991.7
+kenitra_bvh_lp_spare,die_area_um2,39366
+kenitra_bvh_lp_spare,excepted_endpoints,0
+kenitra_bvh_lp_spare,exceptions,3
+kenitra_bvh_lp_spare,hold_slack_ns,0.013015
+kenitra_bvh_lp_spare,period_ns,0.943
+kenitra_bvh_lp_spare,power_mw,77.9346
+kenitra_bvh_lp_spare,setup_slack_ns,0.063946
+kenitra_bvh_lp_spare,synth_cells,62546
+kenitra_bvh_lp_spare,timed_endpoints,143434
+kenitra_bvh_lp_spare,wire_length_um,676155

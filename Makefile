@@ -542,8 +542,8 @@ patch-image: $(FLOW_DIR)/6_final.odb scripts/patch_picture.py $(if $(filter meta
 ECO_PATHS_SIDE    ?= revision
 ECO_PATHS_DIR     := $(CHECKS_DIR)/eco_paths$(if $(filter base,$(ECO_PATHS_SIDE)),_base)
 ECO_PATHS_RUNS    := func_slow mbist_slow func_fast shift_fast mbist_fast
-ECO_PATHS_FLOW    := $(if $(filter base,$(ECO_PATHS_SIDE)),$(BASE_FLOW),$(FLOW_DIR))
-ECO_PATHS_SIGNOFF := $(if $(filter base,$(ECO_PATHS_SIDE)),$(BASE_DIR)/signoff-full,$(SIGNOFF_DIR))
+ECO_PATHS_FLOW     = $(if $(filter base,$(ECO_PATHS_SIDE)),$(BASE_FLOW),$(FLOW_DIR))
+ECO_PATHS_SIGNOFF  = $(if $(filter base,$(ECO_PATHS_SIDE)),$(BASE_DIR)/signoff-full,$(SIGNOFF_DIR))
 
 .PHONY: eco-paths
 eco-paths: $(FLOW_DIR)/6_final.odb flow/eco_paths.tcl $(CONSTRAINTS)

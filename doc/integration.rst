@@ -535,3 +535,60 @@ For the derivative the top provides the items of section 5 with ``clk``
 at 943 ps (5 ns in shift), its tree ahead of the block's pin by the mean
 arrival above, and at most 1.51% of drop at the block's pins for the
 workload's average current.
+
+10 Spare-cell base and metal revision 1 (release 1.5)
+=====================================================
+
+``kenitra_bvh_lp_spare`` is the power-recovery derivative with spare
+cells and the ``REVISION`` field designed in, and ``kenitra_bvh_lp_metal``
+is its metal revision 1 (specification, section Spare cells and metal
+revisions). Both keep the ports, pin order and positions, layers, port
+budgets, modes, protocols and memory test map of the power-recovery
+derivative, so a top takes either in its slot with its own views. ``make
+handoff VARIANT=lp_spare`` writes the base's views to
+``build/lp_spare/handoff/`` and ``make handoff VARIANT=lp_spare
+ECO=metal`` the revision's to ``build/lp_spare/eco_metal/handoff/``,
+under the file names of section 1. The base's figures come from run 33,
+the revision's from run 35.
+
+.. image:: layout_lp_spare.png
+   :width: 480
+   :alt: routed kenitra_bvh, spare-cell base with its spare clusters marked
+
+The following table gives what differs for the top.
+
+==============================  ==========================  ==========================  ==========================
+Item                            Release 1.4 (lp)            Spare-cell base             Metal revision 1
+==============================  ==========================  ==========================  ==========================
+``REVISION`` (0x20)             reads 0 (no field)          reads 0                     reads 1
+``STATUS.DONE`` on a write      ignored                     ignored                     cleared by a write of 1
+of 1
+Power on the workload, TT       77.8 mW (est.)              77.9 mW (est.)              77.9 mW (est.)
+Mean clock arrival, SS and FF   405.6 ps, 215.0 ps          374.5 ps, 206.9 ps          the base's (the same tree)
+Static IR drop, VDD and VSS     1.38%, 1.49% (est.)         1.39%, 1.49% (est.)         1.39%, 1.49% (est.)
+Hold at an input, largest       282 to 377 ps (SS),         306 to 382 ps (SS),         the base's, within 0.5 ps
+entry                           171 to 204 ps (FF)          188 to 220 ps (FF)
+Clock to output, smallest load  446 to 652 ps (SS),         475 to 672 ps (SS),         the base's, within 0.7 ps
+                                246 to 350 ps (FF)          256 to 361 ps (FF)
+==============================  ==========================  ==========================  ==========================
+
+Software tells the builds apart by ``REVISION``: a build that reads 0 at
+0x20 clears ``DONE`` only by the next START, and one that reads 1 or more
+also on a write of 1 to ``STATUS`` bit 1 (interface, section Metal
+revisions). The top's tree must reach the base's ``clk`` pin ahead of
+its own registers on the block's ports by the mean arrival above, 31.1
+ps less at SS and 8.1 ps less at FF than for release 1.4, since the
+base's tree is faster; the port budgets count from that mean arrival as
+in section 3.
+Against release 1.4's models, clock to output moved by -111.9 to +73.1
+ps at SS and -54.7 to +34.4 ps at FF, and hold at an input by -24.5 to
++64.9 ps at SS and -1.5 to +37.0 ps at FF; every port's arc changed with
+the new placement and tree.
+
+The revision's base layers are the base's, cell for cell and fill for
+fill, and its wires differ on M1 to M6 and V1 to V5 alone, so its views differ
+from the base's where the patch's nets run. Against the base's models, clock to output moved by 0 to +0.7 ps and hold at an input by -0.5 to +0.04 ps (run 35), so a top timed against the base's views holds for the revision.
+
+The GDS of every configuration now carries fixed library and structure
+dates (1 January 1970), which the GDS merge would otherwise stamp with the
+time of writing, so a rebuilt layout gives the same GDS byte for byte.

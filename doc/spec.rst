@@ -800,9 +800,13 @@ in the following steps.
    whose driver differs, is found by name, and the new logic of its input
    is expressed over nets of the base's routed netlist that carry the same
    values.
-3. The new logic is re-expressed in the spares' cell types, and each gate
-   takes the nearest free spare of its type to the register that it feeds.
-   The patch is a list of pin connections only: no cell is added, moved or
+3. Where a new next state only narrows or widens the old one, it is built
+   as the old state ANDed or ORed with a term of a few layout nets, and
+   each such term is proved over the cones of both netlists by an SMT
+   solver before it is used. The new logic is re-expressed in the spares'
+   cell types, within the cluster nearest the register where its types
+   allow, and each gate takes the nearest free spare of its type. The
+   patch is a list of pin connections only: no cell is added, moved or
    resized.
 4. A scripted stage (``flow/eco_metal.tcl``) starts from the base's saved
    routed database, makes the connections, removes the wires of the nets

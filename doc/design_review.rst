@@ -291,7 +291,7 @@ The spare-cell plan, the revision field and the metal ECO flow
 (specification, section Spare cells and metal revisions, and the
 interface document) were reviewed before the base's layout, from those
 two documents alone. The faults that the review showed, and those that
-the testbenches' authors found in the documents, are listed in the
+writing the testbenches from the documents showed, are listed in the
 following table with their fix.
 
 .. list-table::

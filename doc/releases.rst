@@ -31,6 +31,8 @@ Release  Commit   Added                                                 Signed o
 1.2.1    e994039  the counts as patches, memory test faults             run 23
 1.3      456ce1d  compact derivative ``kenitra_bvh_compact``            runs 26, 27
 1.4      46cba53  power-recovery derivative ``kenitra_bvh_lp``          runs 30, 31
+1.5      0102733  spare-cell base ``kenitra_bvh_lp_spare`` and its      runs 33, 35,
+                  metal revision 1 ``kenitra_bvh_lp_metal``             36
 =======  =======  ====================================================  =============
 
 2 Release 1.0
@@ -358,3 +360,58 @@ layout took 538 more hold buffers (+0.28 mW). Leakage at TT is the
 macros' alone, so no threshold swap was made. The derivative leaves the
 top 1.51% of drop, against 0.24% for release 1.3 (integration notes,
 section Power-recovery derivative (release 1.4)).
+
+8 Release 1.5
+=============
+
+Release 1.5 is commit 0102733. It adds the spare-cell base
+``kenitra_bvh_lp_spare``, the power-recovery derivative with 104 clusters
+of spare cells fixed on a grid of 15 by 10 tiles and a ``REVISION``
+register at 0x20 driven by pairs of tie cells, and its metal revision 1
+``kenitra_bvh_lp_metal``, in which ``STATUS.DONE`` also clears on a write
+of 1 and ``REVISION`` reads 1 (specification, section Spare cells and
+metal revisions; interface, section Metal revisions). The change is
+``variant/lp_spare/1_revision.patch`` for the base and ``eco/metal/`` for
+the revision, on copies of the sources, so every released netlist and
+layout is unchanged. The plan was reviewed before the base's layout
+(design review, section 7).
+
+The base's layout was the first tried (run 32). Its whole sign-off ended
+**SIGNOFF PASS** (28 checks passed, run 33), at a cost of 1,456 spare and
+tie cells (189.5 um2, 0.11 uW of leakage), 0.8 points of utilization and
+0.09 mW of workload power. The revision reconnects three spares of one
+cluster and one tie pair in the base's routed database, adds, moves and
+resizes no cell, and changes M1 to M6 and V1 to V5 (run 34). Its whole
+sign-off, with the base layers, pins, pin order, outline, clock tree and
+M7 to M9 frozen, ended **SIGNOFF PASS** (29 checks passed, run 35).
+
+From a clean checkout of release 1.5, with an empty build folder and an
+empty ``HOME``, the six released configurations rebuilt to routed DEFs
+byte-identical to runs 23, 27 and 31 (e32c8da9, d8c1515c, fe1dd0ca,
+6d2ed72b, 19c938bd, 76940311), both new ones to the DEFs and GDS of runs
+33 and 35, both ended **SIGNOFF PASS** with ``--release`` and every own
+check, and ``.ci/run`` ended ``58 passed, 0 failed`` (run 36).
+
+The figures of both are given in the following table.
+
+==============================  ===================  ===========================  ===========================
+Item                            Limit                Spare-cell base (run 33)     Metal revision 1 (run 35)
+==============================  ===================  ===========================  ===========================
+``REVISION``, ``DONE`` write    .                    0, ignored                   1, clears ``DONE``
+Power on the workload, TT       117.6 mW             77.9 mW (est.)               77.9 mW (est.)
+Cells, synthesized and placed   ceiling 100,000      62,546, 78,567               62,589, 78,567
+Spare cells, share, clusters    1% at least          1,248, 1.59%, 104            1,245 free, 3 used
+Worst register to a cluster     about 15 um          10.6 um                      10.6 um
+Standard cell area              .                    13,090 um2                   13,090 um2
+Hold buffers                    .                    6,947 (554 um2)              6,947 (554 um2)
+Setup, func and mbist, SS, OCV  >= 0                 +63.9 ps                     +63.9 ps
+Hold, SS, TT and FF, all modes  >= +10 ps            +25.0, +24.2, +13.0 ps       +25.0, +24.2, +13.0 ps
+Static IR drop, VDD and VSS     3% per rail          1.39%, 1.49% (est.)          1.39%, 1.49% (est.)
+Mean clock insertion, SS, FF    .                    374.5, 206.9 ps              374.5, 206.9 ps
+Cells added, moved, resized     0 (revision)         .                            0, 0, 0
+Layers changed                  M7 to M9 frozen      .                            M1 to M6, V1 to V5
+Job, split, memory test         4,600, 40, 6,000     4,361, 32, 2,568 cycles      4,361, 32, 2,568 cycles
+Coverage, mutants               90%; 85% and 70%     99.7%, 100% and 95%          99.7%, 100% and 95%
+DRC, LVS, router                clean                0, matched, 0                0, matched, 0
+==============================  ===================  ===========================  ===========================
+

@@ -71,6 +71,16 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-24  29 lp, ICGx8DC macro gates      sign-off subset    +54.9 ps   0          +14.5 ps   0 (tightest 121%)   0      25,549 um2
 2026-12-24  30 lp whole sign-off            sign-off, views    +54.9 ps   0          +14.5 ps   .                   0      25,549 um2
 2026-12-24  31 release 1.4, lp              release bars       +54.9 ps   0          +14.5 ps   .                   0      25,549 um2
+2026-12-24  32 lp_spare first layout        final, GDS         +55.9 ps   0          +14.0 ps   0                   0      25,824 um2
+2026-12-24  33 lp_spare sign-off            sign-off (fail)    +63.9 ps   0          +13.0 ps   .                   0      25,824 um2
+2026-12-24  33 lp_spare, recorded           sign-off, views    +63.9 ps   0          +13.0 ps   .                   0      25,824 um2
+2026-12-24  34 lp_metal, ten spares         ECO stage          +55.9 ps   0          +14.0 ps   .                   0      25,824 um2
+2026-12-24  34 lp_metal, unproved term      ECO stage          +55.9 ps   0          +14.0 ps   .                   0      25,824 um2
+2026-12-24  34 lp_metal, proved term        ECO stage          +55.9 ps   0          +14.0 ps   .                   0      25,824 um2
+2026-12-24  35 lp_metal, unproved term      sign-off (fail)    .          .          .          .                   0      25,824 um2
+2026-12-24  35 lp_metal, recorded           sign-off, views    +63.9 ps   0          +13.0 ps   .                   0      25,824 um2
+2026-12-24  36 release 1.5, lp_spare        release bars       +63.9 ps   0          +13.0 ps   .                   0      25,824 um2
+2026-12-24  36 release 1.5, lp_metal        release bars       +63.9 ps   0          +13.0 ps   .                   0      25,824 um2
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2). Rows marked 1g2 are
@@ -85,3 +95,8 @@ figure times the written constraints of the final step (run 25).
 Rows marked lp are the power-recovery derivative: run 29's first try
 stopped in the tree step, since no macro clock tap found its lead, and
 run 28's area column gives the workload power that it broke down.
+Rows marked lp_spare and lp_metal are the spare-cell base and its metal
+revision 1; the ECO stage rows give the flow's final report, which
+times the base's layout and the patch alike, and run 35's first sign-off
+failed on the unproved term and was stopped before its figures were
+kept.

@@ -27,7 +27,12 @@ foreach vt {RVT LVT} {
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+# Memory macros: the build's list, or release 1.0's
+set macros {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+if {[info exists ::env(MACRO_NAMES)]} {
+  set macros $::env(MACRO_NAMES)
+}
+foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
 }
 

@@ -127,7 +127,7 @@ EQUIV_LIBS    = $(foreach vt,RVT LVT SLVT, \
                   $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                   $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
                   $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-                $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(EQUIV_LIB_DIR)/$(macro).lib)
+                $(foreach macro,$(MACRO_NAMES),$(EQUIV_LIB_DIR)/$(macro).lib)
 
 # Tap, fill and decap cells have no pins and no model in these libraries.
 # Their instances come off the copy, and any that is left stops the job.

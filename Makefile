@@ -44,6 +44,9 @@ VARIANT_LAYOUT_FILES :=
 VARIANT_VIEWS_BASE   := build/handoff
 LAYOUT_HIGHLIGHT     :=
 
+# Memory macros that synthesis, the layout and the equivalence jobs read
+MACRO_NAMES          := fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+
 ifneq ($(VARIANT),)
 ifneq ($(GRADE),)
 $(error VARIANT '$(VARIANT)' is a derivative of release 1.0; leave GRADE empty)
@@ -93,7 +96,7 @@ ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
 $(error ECO '$(ECO)' has no sign-off configuration $(SIGNOFF_CONFIG))
 endif
 endif
-export BUILD_DIR SOURCE_DIR
+export BUILD_DIR SOURCE_DIR MACRO_NAMES
 
 ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
 $(error speed grade '$(GRADE)' has no sign-off configuration $(SIGNOFF_CONFIG))

@@ -15,6 +15,6 @@ set_timing_derate -late  1.05 -net_delay
 
 # The memory macros have a typical view only, so they carry twice the
 # derate of the cells.
-set memory_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeregfile_64x64}]
+set memory_cells [get_lib_cells {*/fakeram_* */fakeregfile_*}]
 set_timing_derate -early 0.90 -cell_delay $memory_cells
 set_timing_derate -late  1.10 -cell_delay $memory_cells

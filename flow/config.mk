@@ -21,7 +21,7 @@ export SDC_FILE            = $(PROJECT_DIR)/constraints/flow.sdc
 # The first threshold voltage gives taps, ties, fillers and hold buffers
 export ASAP7_USE_VT = RVT LVT
 
-MACRO_NAMES = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+export MACRO_NAMES ?= fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 MACRO_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)

@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.34 0.34}
 
 # Macros: their supply pins run on M4 across the whole macro, and the
 # core's M5 straps cross them
-define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} \
+define_pdn_grid -name macros -macro -cells $::env(MACRO_NAMES) \
   -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -121,6 +121,8 @@ EQUIV_WALL_S  ?= 1800
 EQUIV_THREADS ?= 4
 
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+# Memory macros, release 1.0's unless the build names its own
+MACRO_NAMES   ?= fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 EQUIV_LIBS    = $(foreach vt,RVT LVT SLVT, \
                   $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                   $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \

@@ -284,8 +284,8 @@ foreach row $macro_rows {
   puts $out $line
 }
 set macros [llength [lsort -unique [lmap row $macro_rows { lindex $row 0 }]]]
-if {$macros != 22} {
-  lappend problems "$macros macros found, 22 expected"
+if {$macros != $::env(MACRO_COUNT)} {
+  lappend problems "$macros macros found, $::env(MACRO_COUNT) expected"
 }
 if {$macro_scene ni $scenes} {
   lappend problems "no $macro_scene corner"

@@ -22,6 +22,7 @@ export SDC_FILE            = $(PROJECT_DIR)/constraints/flow.sdc
 export ASAP7_USE_VT = RVT LVT
 
 export MACRO_NAMES ?= fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+export MACRO_COUNT  = 22
 MACRO_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)

@@ -10,7 +10,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 # Macro clock pins
-# The tree builder would put the 22 macros on a tree of their own, timed
+# The tree builder would put the macros on a tree of their own, timed
 # apart from their channel registers. Their clock pins are taken off
 # their nets here and hung on the register tree below the same net once
 # it is built (cts_finish.tcl), at a point that leads the channel
@@ -47,6 +47,6 @@ puts "cts: [llength $::macro_clock_pins] clock pins of $macros macros taken off 
 if {$gates} {
   puts "cts: $gates of them behind clock gates, whose clock pins were taken off in their place"
 }
-if {$macros != 22} {
-  error "cts: expected 22 macros with clock pins, found $macros"
+if {$macros != $::env(MACRO_COUNT)} {
+  error "cts: expected $::env(MACRO_COUNT) macros with clock pins, found $macros"
 }

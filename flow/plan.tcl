@@ -52,12 +52,13 @@ proc plan_macro_gap {} {
   return [plan_um [[[ord::get_db_tech] findLayer M4] getPitch]]
 }
 
-# A bank unit is two fakeram_256x64 facing each other across the channel.
-# Returns the offset of the high half and the unit's width, which leaves
-# at least the macro gap to the next unit with both on the site grid.
+# A bank unit is two bank macros (the first of MACRO_NAMES) facing each
+# other across the channel. Returns the offset of the east macro and the
+# unit's width, which leaves at least the macro gap to the next unit with
+# both on the site grid.
 proc plan_bank_unit {} {
   lassign [plan_site] site_width
-  lassign [plan_master_size fakeram_256x64] width
+  lassign [plan_master_size [lindex $::env(MACRO_NAMES) 0]] width
   set high [plan_snap_up [expr {$width + $::env(BANK_CHANNEL)}] $site_width]
   set unit [plan_snap_up [expr {$high + $width + [plan_macro_gap]}] $site_width]
   return [list $high $unit]

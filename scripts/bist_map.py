@@ -20,6 +20,7 @@ CONTROLLERS = ("u_mbist_bank", "u_mbist_queue")
 USES = [
     (re.compile(r"^u_bank(\d)\.u_ram_(lo|hi)\.u_macro$"),
      lambda match: f"record bank {match.group(1)} half {0 if match.group(2) == 'lo' else 1}"),
+    (re.compile(r"^u_bank(\d)\.u_ram\.u_macro$"), lambda match: f"record bank {match.group(1)}"),
     (re.compile(r"^u_queue\.u_stack_ram\.u_macro$"), lambda match: "binned task stack"),
     (re.compile(r"^u_queue\.u_fifo_ram\.u_macro$"), lambda match: "linear task FIFO"),
     (re.compile(r"^u_node_asm\.g_slice\[(\d)\]\.u_ram\.u_macro$"),

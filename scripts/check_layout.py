@@ -475,7 +475,10 @@ def check_floorplan(report, design, floorplan, masters, sites, settings):
 
     planned = cell_area(floorplan.components) / core_area
     placed = cell_area(design.components) / core_area
-    bank_width = masters["fakeram_256x64"]["size"][0]
+    # Bank macros: two 256x64 halves for each bank, or one 256x128
+    bank_master = setting(settings, "MACRO_NAMES").split()[0]
+    whole_banks = bank_master == "fakeram_256x128"
+    bank_width = masters[bank_master]["size"][0]
     channel = float(setting(settings, "BANK_CHANNEL"))
     high = math.ceil((bank_width + channel) / site_width - 1e-6) * site_width
     # Units leave one M4 pitch (48 nm) to the next, as the floorplan does
@@ -501,7 +504,8 @@ def check_floorplan(report, design, floorplan, masters, sites, settings):
                  f"no taps, fill or decap; under {100 * ceiling:.0f}%)")
 
     # Macros: orientation, grid, inside the core, no overlap
-    report.check(len(macros) == 22, f"{len(macros)} macros placed (22 expected)")
+    expected_macros = int(setting(settings, "MACRO_COUNT"))
+    report.check(len(macros) == expected_macros, f"{len(macros)} macros placed ({expected_macros} expected)")
     bad_orient = [n for n, c in macros.items() if c["orient"] not in ("N", "FN")]
     report.check(not bad_orient, "macros in R0 or MY only" + (f": {bad_orient[:4]}" if bad_orient else ""))
     off_grid = []
@@ -519,22 +523,35 @@ def check_floorplan(report, design, floorplan, masters, sites, settings):
                    if overlaps(macro_boxes[a], macro_boxes[b], 1e-6)]
     report.check(not overlapping, "macros do not overlap" + (f": {overlapping[:2]}" if overlapping else ""))
 
-    # Bank units: the halves face each other across the channel
+    # Bank units: the halves of a bank, or two whole banks 2k and 2k+1,
+    # face each other across the channel with the west one mirrored
     facing = []
-    for bank in range(8):
-        halves = {}
+    if whole_banks:
+        pattern, sides, units_checked = r"u_bank(\d)\.(?:.*\.)?u_ram\.", ("west", "east"), range(4)
+    else:
+        pattern, sides, units_checked = None, ("lo", "hi"), range(8)
+    for index in units_checked:
+        members = {}
         for name in macros:
-            match = re.match(rf"u_bank{bank}\.(?:.*\.)?u_ram_(lo|hi)\.", name.replace("\\", ""))
-            if match:
-                halves[match.group(1)] = name
-        if set(halves) != {"lo", "hi"}:
-            facing.append(f"bank {bank} halves")
+            clean = name.replace("\\", "")
+            if whole_banks:
+                match = re.match(pattern, clean)
+                if match and int(match.group(1)) in (2 * index, 2 * index + 1):
+                    members["west" if int(match.group(1)) == 2 * index else "east"] = name
+            else:
+                match = re.match(rf"u_bank{index}\.(?:.*\.)?u_ram_(lo|hi)\.", clean)
+                if match:
+                    members[match.group(1)] = name
+        label = f"banks {2 * index}, {2 * index + 1}" if whole_banks else f"bank {index}"
+        if set(members) != set(sides):
+            facing.append(f"{label} macros")
             continue
-        low, high_half = macros[halves["lo"]], macros[halves["hi"]]
-        gap = macro_boxes[halves["hi"]][0] - macro_boxes[halves["lo"]][2]
-        if low["orient"] != "FN" or high_half["orient"] != "N" or abs(gap - channel) > site_width:
-            facing.append(f"bank {bank} ({low['orient']}, {high_half['orient']}, {gap:.2f} um)")
-    report.check(not facing, f"bank halves face a {channel:g} um channel, low half MY"
+        west, east = macros[members[sides[0]]], macros[members[sides[1]]]
+        gap = macro_boxes[members[sides[1]]][0] - macro_boxes[members[sides[0]]][2]
+        if west["orient"] != "FN" or east["orient"] != "N" or abs(gap - channel) > site_width:
+            facing.append(f"{label} ({west['orient']}, {east['orient']}, {gap:.2f} um)")
+    report.check(not facing, (f"banks 2k and 2k+1 face a {channel:g} um channel, bank 2k MY" if whole_banks else
+                              f"bank halves face a {channel:g} um channel, low half MY")
                  + (f": {facing}" if facing else ""))
 
     # Channels: a gap under 14 um is a seam narrower than the row halos,

@@ -397,7 +397,7 @@ ECO_LEF_DIR  := $(FLOW_HOME)/platforms/asap7/lef
 ECO_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LEFS     := $(wildcard $(ECO_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
                 $(wildcard $(ECO_LEF_DIR)/asap7sc7p5t_DF*.lef) \
-                $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(ECO_LEF_DIR)/$(macro).lef)
+                $(foreach macro,$(MACRO_NAMES),$(ECO_LEF_DIR)/$(macro).lef)
 ECO_LIBS     := $(foreach vt,RVT LVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
 ifneq ($(ECO_KIND),metal)
@@ -672,6 +672,19 @@ handoff: $(addprefix $(HANDOFF_DIR)/views/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/abst
 	  test -s $(HANDOFF_DIR)/$$file || { echo "handoff: $$file is missing or empty" >&2; exit 1; }; done
 	@ls -l $(HANDOFF_DIR)/kenitra_bvh*
 
+# Committed copies of the hand-off views, which the sign-off compares
+# with fresh ones ([[rebuilt]]); generated here and committed with a note
+COMMITTED_VIEWS     := kenitra_bvh.lef kenitra_bvh_slow.lib kenitra_bvh_fast.lib kenitra_bvh_func.sdc \
+                       kenitra_bvh_shift.sdc kenitra_bvh_mbist.sdc kenitra_bvh_pins.txt kenitra_bvh_bist_map.txt \
+                       kenitra_bvh_scan_chains.txt
+COMMITTED_VIEWS_DIR ?=
+
+.PHONY: views-update
+views-update: handoff
+	@test -n "$(COMMITTED_VIEWS_DIR)" || { echo "views-update: this build keeps no committed views" >&2; exit 1; }
+	mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_VIEWS_DIR)/
+
 # Abstract pins where the routed DEF has them, signal layers obstructed
 $(HANDOFF_DIR)/abstract.pass: $(HANDOFF_DIR)/views/layout scripts/check_abstract.py
 	rm -f $@
@@ -713,13 +726,16 @@ $(HANDOFF_DIR)/stamp.sha: $(HANDOFF_FLOW)/6_final.odb $(HANDOFF_SPEFS) \
 	$(content_stamp)
 
 # One session for each corner or mode, with its working folders kept
-# under the hand-off folder
+# under the hand-off folder. The views leave out the writer's version
+# line, so that they compare with committed copies across tool builds.
 $(HANDOFF_DIR)/views/%: $(HANDOFF_DIR)/stamp.sha
 	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/logs
 	$(ORFS) run WORK_HOME=$(abspath $(HANDOFF_DIR))/orfs RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
 	  RUN_LOG_NAME_STEM=handoff_$* LOG_DIR=$(abspath $(HANDOFF_DIR))/logs \
 	  HANDOFF_VIEW=$* HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_DB=$(abspath $(HANDOFF_FLOW)/6_final.odb) \
 	  HANDOFF_SPEF=$(abspath $(call handoff_spef,$*))
+	for file in $(HANDOFF_DIR)/kenitra_bvh_$*.lib $(HANDOFF_DIR)/kenitra_bvh_$*.sdc $(if $(filter layout,$*),$(HANDOFF_DIR)/kenitra_bvh.lef); do \
+	  if test -f $$file; then sed -i -e '1{/^\(#\|\/\*\) generated-by: /d}' $$file; fi; done
 	touch $@
 
 # Each corner's model timed in a top of one instance with the budgets of
@@ -760,7 +776,7 @@ BIST_MAP       ?= $(HANDOFF_DIR)/kenitra_bvh_bist_map.txt
 BIST_EXPECTED  ?= tests/cases/bist_map.txt
 BIST_NETLIST   ?= $(FINAL_DIR)/kenitra_bvh.v
 BIST_DEF       ?= $(FINAL_DIR)/kenitra_bvh.def
-BIST_KIT_CELLS := fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+BIST_KIT_CELLS := $(MACRO_NAMES)
 BIST_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 BIST_LIBS      := $(wildcard $(BIST_LIB_DIR)/asap7sc7p5t_*_RVT_TT_*.lib*) $(BIST_KIT_CELLS:%=$(BIST_LIB_DIR)/%.lib)
 BIST_ARGS       = --netlist $(BIST_NETLIST) --def $(BIST_DEF) \
@@ -806,9 +822,17 @@ SIGNOFF_DIR := $(BUILD_DIR)/signoff-full
 # --record after a change that moves the figures, to rewrite runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
+# A configuration whose sign-off compares committed hand-off views with
+# fresh ones ([[rebuilt]]) builds them first from an extraction of its own
+# (VIEWS_BEFORE_SIGNOFF), which equals the whole run's.
+VIEWS_BEFORE_SIGNOFF ?=
+VIEWS_SPEF_DIR       := $(BUILD_DIR)/signoff-views
+
 .PHONY: signoff signoff-checks
 signoff: $(FLOW_DIR)/6_final.odb
 	status=0; \
+	$(if $(VIEWS_BEFORE_SIGNOFF),signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(VIEWS_SPEF_DIR) && \
+	  $(MAKE) --no-print-directory handoff HANDOFF_SPEF_DIR=$(VIEWS_SPEF_DIR)/parasitics || status=1;) \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
@@ -871,7 +895,8 @@ CI_STEPS := function synth place placed-timing supply check-layout check-pins ea
               early equiv equiv-release) \
             $(addprefix lp_spare-,function synth place placed-timing supply check-layout check-pins early equiv \
               equiv-lp) \
-            $(addprefix lp_metal-,function unit-regs)
+            $(addprefix lp_metal-,function unit-regs) \
+            $(addprefix wide-,function unit-mbist synth place placed-timing supply check-layout check-pins early equiv)
 
 # Steps after placement read the placed databases as they stand, so that
 # steps running side by side never redo the layout's stamps.
@@ -1111,3 +1136,44 @@ ci-lp_metal-unit-regs: ci-lp_metal-function
 	@$(CI_STEP) lp_metal-unit-regs lp_metal-function -- $(CI_MAKE) -f tools/tools.mk copy-unit-bvh_regs \
 	  UNIT_SOURCE_DIR=$(CI_METAL_SRC)
 
+# The wide-bank derivative: its patched copy of the sources with the bench,
+# models and memory test map, the memory test's unit bench there,
+# synthesis and layout through placement, with the placed checks, the
+# early sign-off and the proof against its RTL
+CI_WIDE_MAKE   := $(CI_MAKE) VARIANT=wide
+CI_WIDE_FLOW   := build/wide/flow
+CI_WIDE_SRC    := build/wide/src
+CI_WIDE_PLACED := $(foreach stage,$(PLACED_STAGES),-o $(CI_WIDE_FLOW)/$(stage).odb)
+
+ci-wide-function:
+	@$(CI_STEP) wide-function -- bash -c '$(CI_WIDE_MAKE) variant-sources \
+	  && signoff run signoff/kenitra_bvh_wide.toml --only lock,design,bench --out $(CI_DIR)/signoff-wide'
+
+ci-wide-unit-mbist: ci-wide-function
+	@$(CI_STEP) wide-unit-mbist wide-function -- $(CI_MAKE) -f tools/tools.mk copy-unit-mbist UNIT_SOURCE_DIR=$(CI_WIDE_SRC)
+
+ci-wide-synth: ci-wide-function
+	@$(CI_STEP) wide-synth wide-function -- $(CI_WIDE_MAKE) synth
+
+ci-wide-place: ci-wide-synth
+	@$(CI_STEP) wide-place wide-synth -- $(CI_WIDE_MAKE) place
+
+ci-wide-placed-timing: ci-wide-place
+	@$(CI_STEP) wide-placed-timing wide-place -- $(CI_WIDE_MAKE) placed-timing $(CI_WIDE_PLACED)
+
+ci-wide-check-layout: ci-wide-place
+	@$(CI_STEP) wide-check-layout wide-place -- $(CI_WIDE_MAKE) check-layout $(CI_WIDE_PLACED)
+
+ci-wide-check-pins: ci-wide-place
+	@$(CI_STEP) wide-check-pins wide-place -- $(CI_WIDE_MAKE) check-pins $(CI_WIDE_PLACED)
+
+ci-wide-early: ci-wide-place
+	@$(CI_STEP) wide-early wide-place -- signoff run signoff/kenitra_bvh_wide.toml \
+	  --early $(CI_WIDE_FLOW)/3_6_place_repair_timing.def --out $(CI_DIR)/signoff-early-wide
+
+ci-wide-supply: ci-wide-place
+	@$(CI_STEP) wide-supply wide-place -- env SUPPLY_DB=$(CI_WIDE_FLOW)/3_6_place_repair_timing.odb \
+	  $(LAYOUT_EXE) -no_init -no_splash -exit scripts/check_supply.tcl
+
+ci-wide-equiv: ci-wide-place
+	@$(CI_STEP) wide-equiv wide-place -- $(CI_WIDE_MAKE) equiv $(CI_WIDE_PLACED) EQUIV_DIR=$(CI_DIR)/equiv-wide

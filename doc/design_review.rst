@@ -348,3 +348,72 @@ following table with their fix.
      - low
      - Both are stated in the interface document
      - bench run ``regs`` of both revisions
+
+8 Wide-bank derivative
+======================
+
+The wide-bank derivative's specification section, the interface's memory
+test section with the derivative's macro numbers and the floorplan plan
+were reviewed before the layout, from those texts and the kit's macro
+sizes alone. The faults that the review showed are listed in the
+following table with their fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Floorplan B stacked four staging macros below the bank row, 4 x 28.0 = 112 um in a band of 73.7 um
+     - medium
+     - B places the staging macros as two facing pairs side by side under unit 3, one grid step below the row, as the floorplan script does
+     - layout check ``macros`` and ``channels`` on B's placed design (runs 39, 40)
+   * - W2
+     - A start sampled during a job waits for the job's last node, up to 4,600 cycles, so the 6,000 cycles counted from the sampling edge could not hold
+     - medium
+     - The interface counts the 6,000 cycles from the job's last node for a start held pending
+     - bench runs ``mbist`` and ``mbist_fault`` (``bench_max_mbist_cycles``, sign-off goal)
+   * - W3
+     - The plan gave no access time for the 256x128, and one collar compares 128 bits into one fail bit
+     - medium
+     - Its view gives the same 218 ps access as the 256x64; the compare runs from the collar's read register to its fail register in one cycle, with no stage added on either controller, so the equal path to the report holds
+     - sign-off ``slack`` in mbist mode; bench run ``mbist_fault`` (same-cycle pairs across both controllers)
+   * - W4
+     - A report of macro 5 means bank 2's bits 127:64 in a 22-memory configuration and bank 5 here, and ``ID`` and ``REVISION`` read the same in both
+     - medium
+     - None in the register map, which the derivative keeps unchanged. The integration notes state that the top knows which configuration it instantiates and which numbering applies
+     - integration notes, section Wide-bank derivative
+   * - W5
+     - The macro area was given as the view's 1,375.9 um2, while the outline is 16.72 x 84.0 = 1,404.5 um2
+     - low
+     - Both figures are stated; eight 256x128 outlines equal sixteen 256x64 outlines
+     - specification, section Wide-bank derivative
+   * - W6
+     - The leakage saving assumed the 256x64's 0.129 mW without stating it, and 8 x 2.853 x 0.402 is 9.17, not 9.18 mW
+     - low
+     - The view's leakage (0.129 mW, the same as the 256x64) is stated and the sum corrected
+     - sign-off ``power`` and the power breakdown (run 41)
+   * - W7
+     - The floorplan plan named three criteria without an order, so a split outcome had no decision
+     - low
+     - Overflow first, then setup after placement, then wire length
+     - runs 38 and 39
+   * - W8
+     - The unit width is 53.44 um, so the gap is 24.92 um, and B's row, snapped down to the macro grid, leaves a sliver at the north edge
+     - low
+     - The figures are restated; the sliver is a seam under 14 um, which the floorplan blocks
+     - layout check ``channels`` (runs 39, 40)
+   * - W9
+     - Eight collars' registers and eight gates leave the netlist, so release 1.0's chain order cannot stand and the chains' balance is unmeasured
+     - low
+     - The chains are stitched again on the new layout and their lengths reported
+     - layout check ``chains`` (16 chains of 1,217 flops, run 39) and the scan shift simulation (run 41)
+   * - W10
+     - A case copied from the 22-memory bench for macro 2b+1 bit j checks bank 2b+1 instead of bank b at bit 64+j, and no case covered bits 64 to 127 of one compare
+     - low
+     - The bench's copy numbers every case by the new map and faults bits in both halves of a bank word, bit 127 among them
+     - bench runs ``mbist_fault`` on the patched bench, and the memory test's unit bench on the copy

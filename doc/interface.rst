@@ -382,7 +382,8 @@ and the test starts in the cycle after the job's last node.
 ``mbist_done`` is low from the start of a test until its end, then high until
 the next test starts or a reset. ``mbist_fail`` is high with ``mbist_done``
 when any memory failed. A test takes at most 6,000 cycles from the edge that
-samples ``mbist_start`` to the rise of ``mbist_done``. A test overwrites every
+samples ``mbist_start`` to the rise of ``mbist_done``, or, for a start held
+pending behind a job, from the job's last node. A test overwrites every
 memory, so a job started afterwards must load all its records again, as every
 job does.
 
@@ -426,6 +427,30 @@ Number    Memory
 17        linear task queue
 18 to 21  node staging, slice 0 to 3 (node bits 63:0 to 255:192)
 ========  =====================================================================
+
+9.3 Wide-bank derivative
+------------------------
+
+In ``kenitra_bvh_wide`` each record bank is one 256x128 macro that holds
+all 128 bits of its records, so the block has 14 memories. The first
+controller steps through addresses 0 to 255 of the eight bank memories, the
+second through addresses 0 to 127 of the six task and node staging
+memories, and everything else in sections 9.1 and 9.2 holds: the element
+order, one operation a cycle, solid backgrounds, equal paths to the report,
+the lower number on a tie and the 6,000-cycle limit. The macro numbers are
+given in the following table.
+
+========  =====================================================================
+Number    Memory
+========  =====================================================================
+0 to 7    record bank b (number b, all record bits 127:0)
+8         binned task stack
+9         linear task queue
+10 to 13  node staging, slice 0 to 3 (node bits 63:0 to 255:192)
+========  =====================================================================
+
+Numbers 14 to 31 are never reported. A bank's fault at any of its 128 bits
+is reported with the bank's number and the word address.
 
 10 Scan
 =======

@@ -819,3 +819,134 @@ order, outline and clock tree frozen against the base's routed layout, with
 M8 and M9 unchanged. Its run record gives the spares used and left, the
 nets and layers that changed and so the masks that the fix costs, and the
 worst paths through the patch before and after.
+
+15 Wide-bank derivative
+=======================
+
+A record is 128 bits wide, and release 1.0 builds each record bank from
+two 256x64 macros that every access clocks together. The kit's single-port
+``fakeram_256x128`` holds a whole bank in the outline of two 256x64 (16.72 x
+84.0 um, 1,404.5 um2), and its view gives the same 218 ps access, the same
+1.345 pJ at each clock edge and the same 0.129 mW leakage as the 256x64. The
+wide-bank derivative ``kenitra_bvh_wide`` is the spare-cell base (section
+14) with each bank on one such macro, so it has 14 macros instead of 22,
+half the bank macros' clock edges and eight fewer memory test collars, in
+the same macro area. ``make VARIANT=wide`` applies the power-recovery
+derivative's and the spare-cell base's patches and then
+``variant/wide/*.patch`` to a copy of the RTL, the bench and the test cases
+in ``build/wide/src``, synthesizes the copy into ``build/wide/synth`` and
+lays it out into ``build/wide``. The frozen sources and every released
+configuration stay as they are. ``REVISION`` reads 0.
+
+The targets are those of section 13 but the workload power, as given in
+the following table.
+
+==========================  ==================  ==================  ========================================
+Item                        Spare-cell base     Wide-bank           Reason
+==========================  ==================  ==================  ========================================
+Workload power at TT        77.9 mW             70.1 mW at most     the spare-cell base's less 10%, on the
+                            (measured)                              same workload and corner
+Macro power for the drop    1.2 mW per 256x64   2.4 mW per 256x128  the same power per bit
+analysis
+==========================  ==================  ==================  ========================================
+
+Ports, pin order, the register map, job time, the split decision and the
+16 scan chains are unchanged. Only the macro numbers of the memory test
+differ (interface section 9.3).
+
+15.1 Memories
+-------------
+
+The derivative's macros are listed in the following table.
+
+=============================  =========================  =====  =========================  ==================
+Use                            Kit macro                  Count  Wrapper                    Test controller
+=============================  =========================  =====  =========================  ==================
+record banks                   ``fakeram_256x128``        8      ``sram_sp_256x128``        ``u_mbist_bank``
+binned stack, linear FIFO      ``fakeregfile_128x64``     2      ``sram_1r1w_128x64``       ``u_mbist_queue``
+node staging                   ``fakeregfile_64x64``      4      ``sram_1r1w_64x64``        ``u_mbist_queue``
+=============================  =========================  =====  =========================  ==================
+
+A bank's channel registers, its one collar (128 bits) and the macro's
+clock gate on ``ce`` are as in the spare-cell base, and the collar's fail
+bit goes to bit b of the bank controller's fail vector. The bank controller
+tests 8 macros of 256 words and the queue controller 6 of 128 words, both
+with the same March C- and the same latency as before, so a test still
+takes about 2,600 cycles. The bank controller reports macro numbers 0 to 7
+and the queue controller 8 to 13. The bench's copy carries a 256x128 model
+that takes the faults of the same package, which is widened to 128-bit
+words. It faults every one of the 14 macros with each of the four
+classes, at bits in both halves of a bank word: stuck-at and transition
+faults with the pairs in run ``mbist_fault``, and coupling and decoder
+faults in run ``mbist_classes``, 56 tests in all, since a test reports
+only its first fault.
+
+15.2 Where the power goes
+-------------------------
+
+The expected change of each class, worked out from the spare-cell base's
+breakdown (run 33, 77.93 mW) before the layout, is given in the following
+table. A macro clock pin draws 2 x 1.345 pJ a cycle, 2.85 mW at 943 ps,
+and a bank macro's clock runs on 40.2% of the workload's edges.
+
+=====================================  ==============  =====================================================
+Class                                  Expected mW     Basis
+=====================================  ==============  =====================================================
+bank macro clock pins                  -9.17           8 of 16 gated macro clocks, 8 x 2.853 x 0.402
+macro leakage                          -1.03           8 macros of 0.129 mW fewer (the views' figure)
+bank collars                           -0.05           8 broadcast registers and compares fewer; the read
+                                                       registers are gated and keep their width
+macro clock gates and tree             -0.06           8 gates and their taps fewer
+macro data pins                        0.00            0.013 pJ a pin toggle; the same data bits
+total                                  -10.3 (67.6)    against 70.1 allowed
+=====================================  ==============  =====================================================
+
+The measured figures are kept in the runs.
+
+15.3 Floorplan
+--------------
+
+An 84.0 um macro stands once in the compact outline's 157.7 um core
+height, since two would need 168 um before halos, so the spare-cell base's
+bank columns cannot be reused. A bank unit is two bank macros facing each
+other across the 20 um channel, which holds both banks' channel registers
+and collars, 53.44 um wide and 84 um tall, the west macro mirrored so that
+both pin edges face the channel. Four units and the 24.92 um gap between
+units 1 and 2 take the core width exactly, as in the compact derivative's
+south row.
+The data flow runs from the ingest under ``in_data`` (north-west) to the
+eight banks, from bank i to lane i of the merge tree, then to the bins,
+the split unit and the queue, and from the node assembler through the
+staging macros to ``out_data`` (north-east). Two floorplans follow from it
+and are judged at placement and global route: first by global route
+overflow, then by the worst setup slack after placement, then by the wire
+length, with the congestion map read for the hot regions.
+
+==========  ==========================================  ==========================================
+Region      A: south row                                B: north row
+==========  ==========================================  ==========================================
+banks       units 0-1, 2-3 west and 4-5, 6-7 east of    the same four units and gap flush with the
+            the south gap, flush with the south edge,   north edge under the stream pins, which
+            each bank under its lane                    reach the logic over the macros on M5 and
+                                                        M7
+south gap   south pins, register block, controllers     south pins, register block, controllers
+            (24.6 um between units)                     (the whole south band)
+logic       a band 73.7 um tall above the row: merge    a band 73.7 um tall below the row: ingest
+            tree and bins in the centre, split and      under the west units, merge tree, bins,
+            queue beside them, ingest north-west,       split and queue in the centre, node
+            node assembler north-east                   assembler under the east units
+queue       pair in the centre of the band              pair in the centre of the band
+staging     north-east corner under ``out_data``, two   two facing pairs side by side under unit
+            facing pairs side by side flush with the    3, flush with the east edge, one grid
+            east edge                                   step below the row
+==========  ==========================================  ==========================================
+
+Floorplan A keeps the lane reads short and every macro flush with an edge,
+but all 1,024 lane bits and the 256-bit write bus cross the band above the
+row, where the power-recovery derivative's congestion was highest. B puts
+the write bus next to the ingest and the staging macros under the output,
+but the stream pins' wires cross the bank row and the lane reads turn
+south into the band. The rules of section 8.2 for macros, channels and gaps
+hold for both, the power grid is the compact derivative's with the M5
+straps over every macro, and the spare-cell plan of section 14.1 is laid
+out again on the chosen floorplan with the same grid, mix and reach.

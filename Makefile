@@ -423,7 +423,8 @@ eco-patch: $(ECO_PATCH)
 # The ECO stage starts from the grade's final database and ends where the
 # flow's final steps take over: fill, final report and GDS
 $(FLOW_DIR)/stamps/eco.sha: $(ECO_PATCH) $(BASE_FLOW)/6_final.odb flow/eco.tcl flow/route_prepare.tcl \
-                            flow/final_prepare.tcl flow/final_timing.tcl scripts/gds_dates.py $(FLOW_CONFIG) FORCE
+                            flow/final_prepare.tcl flow/final_timing.tcl scripts/gds_dates.py $(FLOW_CONFIG) \
+                            eco/$(ECO).mk FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/eco.sha
@@ -479,7 +480,8 @@ eco-patch: $(ECO_PATCH)
 # The stage writes the fill stage's database of its own flow variant, and
 # the flow's final report and GDS merge follow
 $(FLOW_DIR)/stamps/eco.sha: $(ECO_PATCH) $(BASE_FLOW)/6_final.odb flow/eco_metal.tcl flow/route_prepare.tcl \
-                            flow/final_prepare.tcl flow/final_timing.tcl scripts/gds_dates.py $(FLOW_CONFIG) FORCE
+                            flow/final_prepare.tcl flow/final_timing.tcl scripts/gds_dates.py $(FLOW_CONFIG) \
+                            eco/$(ECO).mk FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/eco.sha

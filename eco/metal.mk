@@ -10,5 +10,7 @@ ECO_VARIANT := lp_spare
 ECO_KIND    := metal
 ECO_CONFIG  := kenitra_bvh_lp_metal
 
-# Signal layers asked of the patch's global route
-ECO_ROUTING_LAYERS := M2-M3
+# Layers planned for the patch, from M1 up: the fewest that reach the
+# spares and the register. The ECO stage routes the patch within them,
+# and the sign-off configuration freezes every layer above them.
+ECO_ROUTING_LAYERS := M1-M3

@@ -22,6 +22,7 @@ import math
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 from collections import defaultdict
@@ -259,7 +260,10 @@ def prove(lines, left, right, leaves, solver, work):
             handle.write(f"(declare-const {variable} Bool)\n")
         handle.write("\n".join(lines) + "\n")
         handle.write(f"(assert (not (= {left} {right})))\n(check-sat)\n(get-model)\n")
-    result = subprocess.run(solver + [path], capture_output=True, text=True)
+    try:
+        result = subprocess.run(solver + [path], capture_output=True, text=True)
+    except OSError as error:
+        raise PatchError(f"the solver {solver[0]} did not start: {error}")
     verdict = result.stdout.split("\n", 1)[0].strip()
     if verdict == "unsat":
         return None
@@ -303,6 +307,12 @@ def main():
 
 
 def run(args):
+    solver = shlex.split(args.solver)
+    if not solver:
+        raise PatchError("--solver names no command")
+    if shutil.which(solver[0]) is None:
+        hint = " (Debian package z3: apt-get install z3)" if os.path.basename(solver[0]) == "z3" else ""
+        raise PatchError(f"the SMT solver {solver[0]}, which proves the patch, is not on PATH{hint}")
     os.makedirs(args.work, exist_ok=True)
     lef_pins = read_lef_pins(args.lef)
     before = Netlist(args.before, lef_pins)
@@ -526,7 +536,6 @@ def run(args):
     # Each term is proved over the cones of both netlists, down to their
     # registers and ports; a counterexample joins the patterns and the
     # search goes on
-    solver = shlex.split(args.solver)
     after_cones = Cones(after, functions, "a")
     layout_cones = Cones(layout, functions, "l")
     smt_leaves = {}

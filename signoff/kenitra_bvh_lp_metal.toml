@@ -97,12 +97,16 @@ workload = "test=workload,cases=cases"
 [frozen]
 start  = "build/lp_spare/flow/final/kenitra_bvh.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
-reason = "metal revision 1 reconnects spare cells and a revision tie pair of the base's routed layout, so every cell, fill and tap stays as placed and only the patch's nets are routed again; the layers listed are those that the router left untouched (run record)"
+layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "metal revision 1 reconnects spare cells and a revision tie pair of the base's routed layout, so every cell, fill and tap stays as placed and only the patch's nets are routed again; the patch is planned onto M1 to M3 (ECO_ROUTING_LAYERS), and every layer above the plan is frozen"
 
-# A metal revision adds, moves and resizes no cell
+# A metal revision adds, removes, moves and resizes no cell
 [[goal]]
 figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
 max    = 0
 
 [[goal]]

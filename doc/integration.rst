@@ -592,3 +592,54 @@ from the base's where the patch's nets run. Against the base's models, clock to 
 The GDS of every configuration now carries fixed library and structure
 dates (1 January 1970), which the GDS merge would otherwise stamp with the
 time of writing, so a rebuilt layout gives the same GDS byte for byte.
+
+11 Wide-bank derivative (release 1.6)
+=====================================
+
+``kenitra_bvh_wide`` is the spare-cell base with each record bank on one
+256x128 macro (specification, section Wide-bank derivative), so the
+block holds 14 macros instead of 22. Ports, pin order and positions,
+layers, port budgets, register map, protocols and modes are those of the
+spare-cell base, and ``REVISION`` reads 0. ``make handoff VARIANT=wide``
+writes the views to ``build/wide/handoff/`` under the file names of
+section 1, and copies of the abstract, timing models, mode constraints,
+pin list, memory test map and scan order stand in ``handoff/wide/``,
+which the derivative's sign-off compares with fresh ones. The figures
+below come from run 41.
+
+.. image:: layout_wide.png
+   :width: 480
+   :alt: routed kenitra_bvh, wide-bank derivative with its spare clusters marked
+
+The following table gives what differs from the spare-cell base for the
+top.
+
+==============================  ==========================  ==========================
+Item                            Spare-cell base (1.5)       Wide-bank (1.6)
+==============================  ==========================  ==========================
+Memories                        22 (16 bank halves)         14 (8 banks)
+Memory test macro numbers       0 to 21                     0 to 13
+Power on the workload, TT       77.9 mW (est.)              66.6 mW (est.)
+Leakage                         2.86 mW                     1.83 mW
+Mean clock arrival, SS and FF   374.5 ps, 206.9 ps          390.5 ps, 205.0 ps
+Static IR drop, worst rail      1.49% (est.)                1.47% (est.)
+Hold margin inside the block    +13.0 ps (FF)               +12.7 ps (FF)
+==============================  ==========================  ==========================
+
+The memory test reports the numbers of the interface's section 9.3: a
+fault in record bank b is reported as macro b at any of its 128 bits, the
+stack as 8, the FIFO as 9 and the staging slices as 10 to 13. ``ID`` and
+``REVISION`` read the same as in the spare-cell base, so the registers do
+not tell the two numberings apart: the top's software must take the
+numbering from the configuration that it instantiates. The memory test
+map in the hand-off (``kenitra_bvh_bist_map.txt``) gives each macro's
+instance, controller, collar, number, depth and place.
+
+The bank row stands along the north edge under the stream pins, whose
+wires reach the logic over the macros on M5 and M7, and the pin
+positions are those of the spare-cell base. The top's tree must reach
+the block's ``clk`` pin ahead of its own registers on the block's ports
+by the mean arrival above, 16.0 ps more at SS and 1.9 ps less at FF than
+for the spare-cell base. Every port's model arc changed with the new
+placement and tree.
+

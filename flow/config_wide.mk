@@ -22,3 +22,18 @@ export MACRO_COUNT          = 14
 # (A: +1.2 ps) and 5% less wire (runs 38 and 39).
 export WIDE_FLOORPLAN      ?= north
 export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/macros_wide.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The staging macros stand under the bank row, where no tree point within
+# 80 um leads their channel registers by the 50 to 85 ps aimed at:
+# slices 0 to 2 kept 35.8 to 37.7 ps on the flow's values and led by 41.9
+# to 44.5 ps at sign-off, under the 45 ps asked (run 41). The nearest
+# earlier point is the root net, 91.5 um from slice 1 and 119 ps ahead
+# of its registers. Taps may reach 120 um, and a lead of up to 125 ps is
+# taken, which costs setup only on the paths into the macro, whose
+# channel registers stand beside it.
+export MACRO_CLOCK_REACH      = 120
+export MACRO_CLOCK_LEAD       = 50 125

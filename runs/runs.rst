@@ -81,6 +81,13 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-24  35 lp_metal, recorded           sign-off, views    +63.9 ps   0          +13.0 ps   .                   0      25,824 um2
 2026-12-24  36 release 1.5, lp_spare        release bars       +63.9 ps   0          +13.0 ps   .                   0      25,824 um2
 2026-12-24  36 release 1.5, lp_metal        release bars       +63.9 ps   0          +13.0 ps   .                   0      25,824 um2
+2026-12-24  37 lp_metal, held to M1 to M3   ECO stage, checks  +63.9 ps   0          +13.0 ps   .                   0      25,824 um2
+2026-12-24  38 wide floorplan A, south      global route       +1.2 ps    0          ideal      4 tracks, 4 edges   .      25,216 um2
+2026-12-24  39 wide floorplan B, north      global route       +13.7 ps   0          ideal      0                   .      25,058 um2
+2026-12-24  40 wide first layout            final, GDS         +47.8 ps   0          +16.0 ps   0                   0      25,574 um2
+2026-12-24  41 wide sign-off, recorded      sign-off, views    +59.1 ps   0          +12.7 ps   .                   0      25,574 um2
+2026-12-24  42 wide, reach 120 um           clock tree         .          .          .          .                   .      .
+2026-12-24  42 wide, lead up to 125 ps      final, GDS         +52.5 ps   0          +16.0 ps   0                   0      .
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2). Rows marked 1g2 are
@@ -100,3 +107,9 @@ revision 1; the ECO stage rows give the flow's final report, which
 times the base's layout and the patch alike, and run 35's first sign-off
 failed on the unproved term and was stopped before its figures were
 kept.
+Rows marked wide are the wide-bank derivative: runs 38 and 39 give
+placement slack after setup repair and the area reported there, run 41's
+sign-off passed while the project's clock report failed on three staging
+macros, and run 42's first try was stopped at the tree. Run 37 gives the
+metal revision's checks run with ``--only``.
+

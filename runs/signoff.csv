@@ -119,3 +119,18 @@ kenitra_bvh_lp_spare,setup_slack_ns,0.063946
 kenitra_bvh_lp_spare,synth_cells,62546
 kenitra_bvh_lp_spare,timed_endpoints,143434
 kenitra_bvh_lp_spare,wire_length_um,676155
+kenitra_bvh_wide,bench_job_cycles,4361
+kenitra_bvh_wide,bench_mbist_cycles,2568
+kenitra_bvh_wide,bench_split_cycles,32
+kenitra_bvh_wide,cell_area_um2,12839.6
+kenitra_bvh_wide,core_area_um2,37635.1
+kenitra_bvh_wide,die_area_um2,39366
+kenitra_bvh_wide,excepted_endpoints,0
+kenitra_bvh_wide,exceptions,3
+kenitra_bvh_wide,hold_slack_ns,0.012744
+kenitra_bvh_wide,period_ns,0.943
+kenitra_bvh_wide,power_mw,66.6196
+kenitra_bvh_wide,setup_slack_ns,0.059137
+kenitra_bvh_wide,synth_cells,62269
+kenitra_bvh_wide,timed_endpoints,142131
+kenitra_bvh_wide,wire_length_um,671572

@@ -321,7 +321,7 @@ following table with their fix.
    * - E4
      - A revision that uses a spare flop changes a clock net and a chain, so a frozen clock tree fails by construction; the router also rips up neighbours, and antenna repair would add diodes
      - medium
-     - Metal revision 1 uses no spare flop; the ECO stage runs no antenna repair; the frozen check holds every cell in place and the layers that the router left, and ``make metal-diff`` lists every net and layer that changed
+     - Metal revision 1 uses no spare flop; the ECO stage runs no antenna repair and holds every other net's wires while it routes the patch; the frozen check holds every cell in place and every layer above the patch's plan (M4 to M9, V3 to V8, run 37), and ``make metal-diff`` lists every net and layer that changed
      - ``frozen`` of ``kenitra_bvh_lp_metal`` and ``make metal-diff`` (run 35)
    * - E5
      - The patch is built on nets of a repaired, renamed netlist found by their values over random patterns, which prove nothing

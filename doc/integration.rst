@@ -586,8 +586,11 @@ ps at SS and -54.7 to +34.4 ps at FF, and hold at an input by -24.5 to
 the new placement and tree.
 
 The revision's base layers are the base's, cell for cell and fill for
-fill, and its wires differ on M1 to M6 and V1 to V5 alone, so its views differ
-from the base's where the patch's nets run. Against the base's models, clock to output moved by 0 to +0.7 ps and hold at an input by -0.5 to +0.04 ps (run 35), so a top timed against the base's views holds for the revision.
+fill, and its wires differ on M1 to M3, V1 and V2 alone (run 37; M1 to M6
+and V1 to V5 in release 1.5), so its views differ from the base's only where
+the patch's nets run. Against the base's models, clock to output moved by 0
+to +0.7 ps and hold at an input by -0.5 to +0.04 ps (run 35), so a top timed
+against the base's views holds for the revision.
 
 The GDS of every configuration now carries fixed library and structure
 dates (1 January 1970), which the GDS merge would otherwise stamp with the

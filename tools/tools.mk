@@ -45,7 +45,17 @@ CHECKS_DIR = $(BUILD_DIR)/checks
 # function, so copies under their names are made at run time.
 KIT_MODELS     = $(sort $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_*.v)) $(KIT_VERILOG)/empty.v
 VT_MODELS      = $(CHECKS_DIR)/models/asap7_L.v $(CHECKS_DIR)/models/asap7_SL.v
-NETLIST_MODELS = -nospecify -f tb/models/models.f $(addprefix -v ,$(KIT_MODELS) $(VT_MODELS))
+NETLIST_MODELS = -nospecify -f $(MODELS_LIST) $(addprefix -v ,$(KIT_MODELS) $(VT_MODELS))
+
+# Memory models of the netlist simulations: the bench's, or those of a
+# patched copy of the sources that holds its own (MODELS_ROOT), listed
+# with paths from the project's root
+MODELS_ROOT ?= .
+MODELS_LIST  = $(CHECKS_DIR)/models/models.f
+
+$(MODELS_LIST): $(MODELS_ROOT)/tb/models/models.f FORCE
+	mkdir -p $(dir $@)
+	sed -e 's|^|$(MODELS_ROOT)/|' $< > $@
 
 $(CHECKS_DIR)/models/asap7_%.v: $(KIT_MODELS)
 	mkdir -p $(dir $@)
@@ -65,7 +75,7 @@ SCAN_DIR      ?= $(CHECKS_DIR)/scan
 SCAN_PLUSARGS ?=
 
 .PHONY: scan-sim
-scan-sim: $(VT_MODELS) $(SCAN_DB) $(SCAN_ORDER)
+scan-sim: $(VT_MODELS) $(MODELS_LIST) $(SCAN_DB) $(SCAN_ORDER)
 	mkdir -p $(SCAN_DIR)
 	ODB_FILE=$(abspath $(SCAN_DB)) VERILOG_FILE=$(abspath $(SCAN_DIR))/kenitra_bvh.v \
 	  $(LAYOUT_EXE) -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_verilog.tcl > $(SCAN_DIR)/netlist.log 2>&1
@@ -85,7 +95,7 @@ reset-sim:
 	$(SIM) -f $(RESET_RTL) -f tb/models/models.f -v $(KIT_SEQ) tb/reset_xcheck_tb.sv --top reset_xcheck_tb \
 	  > $(RESET_DIR)/rtl.log 2>&1; $(call sim_verdict,$(RESET_DIR)/rtl.log,RESET XCHECK PASS)
 
-reset-sim-netlist: $(VT_MODELS)
+reset-sim-netlist: $(VT_MODELS) $(MODELS_LIST)
 	mkdir -p $(RESET_DIR)
 	$(SIM) $(NETLIST_MODELS) $(RESET_NETLIST) tb/reset_xcheck_tb.sv --top reset_xcheck_tb --threads 4 \
 	  > $(RESET_DIR)/netlist.log 2>&1; $(call sim_verdict,$(RESET_DIR)/netlist.log,RESET XCHECK PASS)
@@ -303,3 +313,6 @@ equiv-release: $(RELEASE_NETLIST)
 
 # The including Makefile keeps its own default target
 .DEFAULT_GOAL :=
+
+.PHONY: FORCE
+FORCE:

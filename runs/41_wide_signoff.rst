@@ -47,11 +47,18 @@ of 80 um. The sign-off's hold check passed at these pins. The
 derivative's settings now let a macro tap reach 120 um
 (``MACRO_CLOCK_REACH``), and the layout was made again (run 42).
 
-The other own checks passed: scan shift through all 16 chains, the
-four-state reset of the netlist, the memory test map (14 macros), the
-pin order against the abstract, the layout check on the placed and routed
-design, the falling-edge write, the threshold share and the routed
-netlist's proof against the derivative's RTL.
+The scan shift simulation and the four-state reset simulation of the
+netlist failed too, at compile time, on every bank macro (``no module
+... is named fakeram_256x128``): they read the frozen bench's model list,
+which has no 256x128 model. This was seen only in the release run's log
+(run 43), and the netlist simulations now read the model list of the
+derivative's copy (``MODELS_ROOT``), with which both passed on this
+layout's successor (run 42): 16 chains of 19,472 flops shifted, and no
+control output unknown after reset. The other own checks passed: the
+memory test map (14 macros), the pin order against the abstract, the
+layout check on the placed and routed design, the falling-edge write,
+the threshold share and the routed netlist's proof against the
+derivative's RTL.
 
 Figures of this layout (later replaced by run 42's):
 

@@ -23,3 +23,6 @@ BIST_EXPECTED        := build/wide/src/tests/cases/bist_map.txt
 # they are built before it from an extraction of its own
 VIEWS_BEFORE_SIGNOFF := 1
 COMMITTED_VIEWS_DIR  := handoff/wide
+
+# The netlist simulations take the 256x128 model from the copy
+MODELS_ROOT          := build/wide/src

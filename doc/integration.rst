@@ -608,7 +608,7 @@ writes the views to ``build/wide/handoff/`` under the file names of
 section 1, and copies of the abstract, timing models, mode constraints,
 pin list, memory test map and scan order stand in ``handoff/wide/``,
 which the derivative's sign-off compares with fresh ones. The figures
-below come from run 41.
+below come from run 43 (release 1.6).
 
 .. image:: layout_wide.png
    :width: 480
@@ -622,11 +622,15 @@ Item                            Spare-cell base (1.5)       Wide-bank (1.6)
 ==============================  ==========================  ==========================
 Memories                        22 (16 bank halves)         14 (8 banks)
 Memory test macro numbers       0 to 21                     0 to 13
-Power on the workload, TT       77.9 mW (est.)              66.6 mW (est.)
+Power on the workload, TT       77.9 mW (est.)              66.7 mW (est.)
 Leakage                         2.86 mW                     1.83 mW
-Mean clock arrival, SS and FF   374.5 ps, 206.9 ps          390.5 ps, 205.0 ps
+Mean clock arrival, SS and FF   374.5 ps, 206.9 ps          411.9 ps, 218.9 ps
 Static IR drop, worst rail      1.49% (est.)                1.47% (est.)
-Hold margin inside the block    +13.0 ps (FF)               +12.7 ps (FF)
+Hold margin inside the block    +13.0 ps (FF)               +13.6 ps (FF)
+Hold at an input, largest       306 to 382 ps (SS),         283 to 358 ps (SS),
+entry                           188 to 220 ps (FF)          171 to 196 ps (FF)
+Clock to output, smallest load  475 to 672 ps (SS),         466 to 689 ps (SS),
+                                256 to 361 ps (FF)          250 to 369 ps (FF)
 ==============================  ==========================  ==========================
 
 The memory test reports the numbers of the interface's section 9.3: a
@@ -642,7 +646,11 @@ The bank row stands along the north edge under the stream pins, whose
 wires reach the logic over the macros on M5 and M7, and the pin
 positions are those of the spare-cell base. The top's tree must reach
 the block's ``clk`` pin ahead of its own registers on the block's ports
-by the mean arrival above, 16.0 ps more at SS and 1.9 ps less at FF than
-for the spare-cell base. Every port's model arc changed with the new
+by the mean arrival above, 37.4 ps more at SS and 12.0 ps more at FF
+than for the spare-cell base, since the staging macros' clocks are taken
+from the root net. Against the spare-cell base's models, clock to output
+moved by -68.4 to +100.6 ps at SS and -35.8 to +43.5 ps at FF, and hold
+at an input by -83.0 to +6.9 ps at SS and -40.0 to +0.1 ps at FF (``make
+VARIANT=wide compare-views``); every port's arc changed with the new
 placement and tree.
 

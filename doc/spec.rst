@@ -901,7 +901,9 @@ macro data pins                        0.00            0.013 pJ a pin toggle; th
 total                                  -10.3 (67.6)    against 70.1 allowed
 =====================================  ==============  =====================================================
 
-The measured figures are kept in the runs.
+The release run measured 66.7 mW, 11.2 mW less, of which 10.3 mW in the
+macros' views; the tree rebuilt on the new floorplan and the collars'
+registers gave the rest (release history, release 1.6; run 43).
 
 15.3 Floorplan
 --------------
@@ -950,3 +952,12 @@ south into the band. The rules of section 8.2 for macros, channels and gaps
 hold for both, the power grid is the compact derivative's with the M5
 straps over every macro, and the spare-cell plan of section 14.1 is laid
 out again on the chosen floorplan with the same grid, mix and reach.
+
+Floorplan B was chosen: it left no global route overflow against four
+tracks for A, 13.7 ps of setup after placement against 1.2 ps, and 5%
+less wire (runs 38 and 39). Under the bank row no tree point within the
+usual reach leads the staging macros' channel registers by 45 ps at FF,
+so their taps hang on the root net, which leads them by up to 137 ps;
+the derivative's settings allow a tap 120 um away and a lead of up to
+125 ps on the flow's estimate (run 42).
+

@@ -33,6 +33,8 @@ Release  Commit   Added                                                 Signed o
 1.4      46cba53  power-recovery derivative ``kenitra_bvh_lp``          runs 30, 31
 1.5      0102733  spare-cell base ``kenitra_bvh_lp_spare`` and its      runs 33, 35,
                   metal revision 1 ``kenitra_bvh_lp_metal``             36
+1.6      b8cbab4  wide-bank derivative ``kenitra_bvh_wide``; metal      run 43
+                  revision 1 on five masks
 =======  =======  ====================================================  =============
 
 2 Release 1.0
@@ -414,4 +416,79 @@ Job, split, memory test         4,600, 40, 6,000     4,361, 32, 2,568 cycles    
 Coverage, mutants               90%; 85% and 70%     99.7%, 100% and 95%          99.7%, 100% and 95%
 DRC, LVS, router                clean                0, matched, 0                0, matched, 0
 ==============================  ===================  ===========================  ===========================
+
+9 Release 1.6
+=============
+
+Release 1.6 is commit b8cbab4. It adds the wide-bank derivative
+``kenitra_bvh_wide``, the spare-cell base with each record bank on one
+256x128 macro, so that the block holds 14 macros instead of 22 and half
+the bank macros' clock edges (specification, section Wide-bank
+derivative; interface, section Memory test). The change is
+``variant/wide/`` on copies of the RTL, the bench and the cases, so every
+released netlist is unchanged. Its plan was reviewed before the layout
+(design review, section 8). Two floorplans were judged at global route,
+and the bank row on the north edge was chosen (runs 38, 39). The first
+layout's sign-off passed, while the project's clock report found three
+staging macros under the 45 ps clock lead (runs 40, 41); their taps now
+reach the root net (run 42). Metal revision 1 was laid again within its
+plan of M1 to M3, which changes 5 masks instead of 11, with its new DEF
+048eee4a (run 37).
+
+From a clean checkout of release 1.6, placed so that the sign-off's lock
+check applies, with an empty build folder and an empty ``HOME``, the seven released
+configurations other than metal revision 1 rebuilt to routed DEFs
+byte-identical to runs 23, 27, 31 and 36 (e32c8da9, d8c1515c, fe1dd0ca,
+6d2ed72b, 19c938bd, 76940311, 62acd2c1), metal revision 1 to its new DEF
+048eee4a, and the wide-bank derivative to f31483d9. The wide-bank
+derivative ended **SIGNOFF PASS** with ``--release`` (31 checks, the lock
+check and the committed views' rebuilt check among them) and every own
+check, and metal revision 1 **SIGNOFF PASS** with ``--release`` (30
+checks, 17 frozen items); its base-side path report passed once the base
+had been extracted in the same checkout. ``.ci/run`` ended ``68 passed, 0 failed`` on its second run; its first, beside the base extraction, failed the lp's proof against release 1.0 once (run 43).
+A first attempt on commit fc21f30 had failed the derivative's netlist
+simulations, which read the frozen bench's model list, and then filled
+the disk (run 43).
+
+The wide-bank derivative's figures against the spare-cell base's are
+given in the following table.
+
+==============================  ===================  ===========================  ===========================
+Item                            Limit                Spare-cell base (run 33)     Wide-bank (run 43)
+==============================  ===================  ===========================  ===========================
+Macros, memory test numbers     .                    22, 0 to 21                  14, 0 to 13
+Power on the workload, TT       70.1 mW (wide)       77.9 mW (est.)               66.7 mW (est.)
+of it in the macros' views      .                    32.3 mW                      22.0 mW
+Leakage                         .                    2.86 mW                      1.83 mW
+Cells, synthesized and placed   ceiling 100,000      62,546, 78,567               62,269, 77,883
+Hold buffers                    .                    6,947                        7,006
+Setup, func and mbist, SS, OCV  >= 0                 +63.9 ps                     +61.0 ps
+Hold, SS, TT and FF, all modes  >= +10 ps            +25.0, +24.2, +13.0 ps       +27.7, +25.0, +13.6 ps
+Static IR drop, worst rail      3% per rail          1.49% (est.)                 1.47% (est.)
+Mean clock insertion, SS, FF    .                    374.5, 206.9 ps              411.9, 218.9 ps
+Routed wire                     .                    676,155 um                   673,576 um
+Job, split, memory test         4,600, 40, 6,000     4,361, 32, 2,568 cycles      4,361, 32, 2,568 cycles
+Coverage, mutants               90%; 85% and 70%     99.7%, 100% and 95%          99.7%, 100% and 95%
+DRC, LVS, router                clean                0, matched, 0                0, matched, 0
+==============================  ===================  ===========================  ===========================
+
+The power was worked out by class before the layout and measured on it,
+as given in the following table (mW, from the power breakdown of each
+sign-off).
+
+=====================================  ===========  ========
+Class                                  Expected     Measured
+=====================================  ===========  ========
+macros' views (clock pins, leakage)    -10.20       -10.28
+flip-flops                             -0.05        -0.29
+clock tree buffers and gates           -0.06        -0.76
+hold buffers                           .            +0.19
+other cells                            0.00         -0.04
+total                                  -10.3        -11.19
+=====================================  ===========  ========
+
+The macros' share came within 0.1 mW of the estimate. The flip-flops lost
+143 registers with the eight collars, and the tree, rebuilt on the new
+floorplan, has 230 fewer buffers (1,159), which the estimate, counting
+only the eight macro gates and taps, left out.
 

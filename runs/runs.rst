@@ -88,6 +88,9 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-24  41 wide sign-off, recorded      sign-off, views    +59.1 ps   0          +12.7 ps   .                   0      25,574 um2
 2026-12-24  42 wide, reach 120 um           clock tree         .          .          .          .                   .      .
 2026-12-24  42 wide, lead up to 125 ps      final, GDS         +52.5 ps   0          +16.0 ps   0                   0      .
+2026-12-25  43 release 1.6, first, wide     sign-off (fail)    +61.0 ps   0          +13.6 ps   .                   0      25,641 um2
+2026-12-25  43 release 1.6, wide            release bars       +61.0 ps   0          +13.6 ps   .                   0      25,641 um2
+2026-12-25  43 release 1.6, lp_metal        release bars       +63.9 ps   0          +13.0 ps   .                   0      25,824 um2
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2). Rows marked 1g2 are
@@ -110,6 +113,7 @@ kept.
 Rows marked wide are the wide-bank derivative: runs 38 and 39 give
 placement slack after setup repair and the area reported there, run 41's
 sign-off passed while the project's clock report failed on three staging
-macros, and run 42's first try was stopped at the tree. Run 37 gives the
+macros, run 42's first try was stopped at the tree, and run 43's first attempt
+passed the sign-off but failed the netlist simulations' model list. Run 37 gives the
 metal revision's checks run with ``--only``.
 

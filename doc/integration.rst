@@ -654,3 +654,38 @@ at an input by -83.0 to +6.9 ps at SS and -40.0 to +0.1 ps at FF (``make
 VARIANT=wide compare-views``); every port's arc changed with the new
 placement and tree.
 
+
+12 Scan test (release 1.7)
+==========================
+
+The stuck-at patterns of a configuration are written by ``make
+scan-test`` to ``build/<configuration>/scan_test/patterns.txt`` with the
+chain test first. The protocol is that of the specification (section Scan
+test): ``rst_n`` 1 and ``mbist_start`` 0 throughout, every other input X,
+L shifts at 5 ns with ``scan_en`` 1, then ``scan_en`` 0 for one or three
+capture pulses at 5 ns, then ``scan_en`` 1 for the unload, which overlaps
+the next load. The file is plain text, one statement a line, with ``#``
+comments. Its statements are listed in the following table.
+
+==================================  ==================================================================
+Statement                           Meaning
+==================================  ==================================================================
+``design NAME``                     the block's module name
+``shifts L``                        shifts of every load and unload
+``hold PORT VALUE``                 a port held through the whole test
+``chain C IN OUT LENGTH``           chain C from port IN to port OUT with LENGTH registers
+``pattern N chain``                 the chain test: a load and its unload with no capture
+``pattern N pulses P masked M``     pattern N with P capture pulses and M masked response bits
+``load C BITS``                     the L bits of chain C in the order given at ``scan_in``
+``unload C BITS``                   the L bits expected at ``scan_out`` of chain C, X not compared
+==================================  ==================================================================
+
+Bit i of a load (from the left, i = 0 first) is driven on ``scan_in``
+ahead of the (i+1)th shift edge. Bit i of an unload is the value on
+``scan_out`` while ``scan_en`` is high after the capture, ahead of the
+(i+1)th shift edge of the next load, so bit 0 is the last register of
+the chain. A chain of LENGTH below L drops the first L - LENGTH bits of
+its load, and its last L - LENGTH unload bits are X. The polarity of
+every register is already folded in, so a tester applies and compares
+the bits as they stand. The chain order file of the hand-off
+(``kenitra_bvh_scan_chains.txt``) gives the register behind each bit.

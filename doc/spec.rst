@@ -961,3 +961,185 @@ so their taps hang on the root net, which leads them by up to 137 ps;
 the derivative's settings allow a tap 120 um away and a lead of up to
 125 ps on the flow's estimate (run 42).
 
+
+16 Scan test
+============
+
+The block is tested for stuck-at faults through its 16 scan chains, the
+clock, ``scan_en`` and three held inputs. The patterns and their coverage
+are worked out from the routed netlist of each configuration by the
+project's own pattern generator and fault simulator, which read the kit's
+cell functions from its Liberty files at run time. ``make scan-test``
+runs the generation, the netlist simulation of the patterns and the
+cross-checks of section 16.5 for one configuration. Transition-delay
+patterns are not part of this plan.
+
+16.1 Test protocol
+------------------
+
+A pattern is loaded into all 16 chains at the 200 MHz shift clock with
+``scan_en`` high, while the previous pattern's response is unloaded. Every
+chain shifts L times, L being the longest chain (1,227 in release 1.0 and
+1,217 in the wide-bank derivative), so the first bits given to a shorter
+chain fall out and are not compared. ``scan_en`` then falls, the clock
+gives one capture pulse, or three for a memory pattern (section 16.3),
+and ``scan_en`` rises before the first shift of the next load. Each change
+of ``scan_en`` keeps to the shift protocol of the interface document
+(section Scan). A test opens with the chain test, which shifts a
+repeated 0011 sequence through every chain without a capture and compares
+it at ``scan_out``. The ports are held as given in the following table.
+
+================  ==============================  ==========================
+Port              Load and unload                 Capture
+================  ==============================  ==========================
+``clk``           L pulses at 5 ns                1 or 3 pulses at 5 ns
+``scan_en``       1                               0
+``scan_in``       the pattern's bits              X
+``scan_out``      compared with the response      not observed
+``rst_n``         1                               1
+``mbist_start``   0                               0
+other inputs      X                               X
+other outputs     not observed                    not observed
+================  ==============================  ==========================
+
+This is the internal test of a block whose ports face its neighbours in
+the engine, without wrapper cells, so the faults that only a port can
+control or observe count against the coverage. The internal reset comes
+from the two registers of the reset pipeline, which are on the chains, so
+a pattern can hold the logic in reset or out of it while ``rst_n`` stays
+high.
+
+The capture pulses run at the shift clock. Mode ``shift`` creates ``clk``
+at 5,000 ps with no case analysis on ``scan_en`` (constraint file
+``constraints/shift.sdc``), so every path from register to register or
+macro, at ``scan_en`` 0 as well as 1, and ``scan_en`` itself with its
+input delay are timed at 5 ns at SS and FF. A capture needs no mode of its
+own.
+
+16.2 Fault model and classes
+----------------------------
+
+Each input and output pin of every logic cell of the routed netlist can be
+stuck at 0 or at 1, one fault at a time. Fill, tap and decap cells have no
+pins, and the macros' pins are not fault sites, since the nets on them are
+faulted at the logic cells' pins. The faults are collapsed by equivalence
+in two steps: an output and the single input that it drives on a net with
+one load, and an input fault whose cell then gives the same function as
+one of its output faults (an input of an AND held at 0 and its output held
+at 0, say), read from the cell's Liberty function. Both counts are given.
+
+Every fault ends in one class of the following table.
+
+=====  ===========================  ===============================================  ==========
+Class  Name                         Meaning                                          Coverage
+=====  ===========================  ===============================================  ==========
+DT     detected                     a compared response bit is known in both the     detected
+                                    good and the faulty circuit and differs
+DI     detected by the chain test   on the scan path or the clock (scan input,       detected
+                                    scan enable, clock pin, the cells between two
+                                    chain stages, the clock tree and the clock
+                                    gates' clock pins), shown by the generator's
+                                    simulation of the chain test with the fault
+UU     unused                       no path to a compared register (spare cells,     left out
+                                    a tie cell that drives only such cells)
+TI     tied                         the site is held by tie cells at the stuck       left out
+                                    value
+BL     blocked                      every path to a compared register passes an      left out
+                                    input that tie cells hold at its controlling
+                                    value
+RE     redundant                    proved by the solver to change no compared bit   left out
+                                    for any load, port value and X source value
+AU     ATPG untestable              changes no known compared bit under the          against
+                                    protocol's held ports and X sources, by a
+                                    solver proof over one and three pulses or
+                                    because the site's input cone holds X sources
+                                    alone, but not redundant
+ND     not detected                 none of the above                                against
+=====  ===========================  ===============================================  ==========
+
+Test coverage = (DT + DI) / (all − UU − TI − BL − RE), and fault coverage
+= (DT + DI) / all. An undecided or timed-out proof leaves a fault in ND.
+
+16.3 What the generator models
+------------------------------
+
+The generator works with three values (0, 1 and X) in the cells' own
+functions, as the netlist simulation does in four states, and treats every
+cycle of the capture as one frame of the combinational logic.
+
+============================  ==================================================================
+Element                       Model in capture
+============================  ==================================================================
+scan flip-flop                captures D while ``scan_en`` is 0 and its clock reaches it, else
+                              holds the loaded value; QN gives the inverse
+clock gate (ICG)              passes the pulse when ENA or SE (``scan_en``) is 1 in that cycle,
+                              so the registers and macro clocks behind a closed gate hold
+clock tree                    buffers and inverters from ``clk`` to each clock pin, traced
+                              through the netlist
+spare flip-flop               X, since its clock is tied and it is on no chain
+macro                         a memory whose words are X at the start of each pattern; a
+                              write with enables and address known gives a known word, and
+                              a read at a known address returns it at the next pulse; any
+                              other read data is X
+held ports                    ``scan_en`` 0, ``rst_n`` 1, ``mbist_start`` 0
+other inputs                  X
+============================  ==================================================================
+
+A one-pulse pattern sees the macros' read data as X. A memory pattern has
+three pulses: the first writes a word through the channel registers or
+the collar, the second reads it back, and the third loads the read data
+into the collar's read register, so the nets between each macro and its
+channel and collar registers can be tested. Memory contents are not
+carried from one pattern to the next, although the macros keep them
+during shift (their enables are held off), since the generator's expected
+bits must not rest on an earlier pattern. The expected responses mask
+every bit that is X in the good circuit, and the number of masked bits is
+reported for each pattern.
+
+16.4 Generation
+---------------
+
+The chain test comes first and settles the DI faults. Random patterns
+then load every chain with random bits, each set is fault simulated, and
+a pattern that detects no fault not yet detected is dropped. The faults
+that remain are given to the solver one at a time, over the fault's
+cones in the good and the faulty circuit and in the same three values, and
+each test it finds is simulated against every fault left. A fault the
+solver cannot detect under the protocol is tried again with every port and
+X source free, to tell RE from AU. The pattern file's format is given in
+the integration notes (section Scan test).
+
+16.5 Checks
+-----------
+
+The generator's own tests run in CI on small circuits whose classes are
+known by hand: a few dozen cells, a gated register, an X source and a
+redundant fault. On the routed netlist of a configuration, ``make
+scan-test`` then runs these checks, each of which must pass.
+
+==============================  ==================================================================
+Check                           Passes when
+==============================  ==================================================================
+patterns in simulation          at least 64 patterns spread over the set, loaded, captured and
+                                unloaded in the netlist simulation (four states, the kit's cell
+                                models, the project's memory models), give no mismatch
+planted change                  the same harness fails on a netlist with one cell's function
+                                changed
+detected faults forced          at least 100 faults drawn at random from DT, each forced in the
+                                netlist simulation on the pattern that the generator gives for
+                                it, all make the unload mismatch
+chain test faults               every DI claim is shown by the generator's chain test
+                                simulation
+redundant faults                every RE claim rests on a solver proof
+coverage                        test coverage at least 98.0%
+==============================  ==================================================================
+
+16.6 Targets
+------------
+
+The stuck-at test coverage must be at least 98.0% of the collapsed faults
+on the routed netlist of release 1.0 (``kenitra_bvh``) and of the
+wide-bank derivative (``kenitra_bvh_wide``). The uncollapsed figure is
+given beside it. The pattern count and the tester time at 200 MHz, about
+(patterns + 1) x (L + 3) x 5 ns with the chain test and the last unload,
+are reported without a target.

@@ -174,10 +174,14 @@ def group_of_point(point, pins):
 
 def check_whole(whole, status, pins, cells, problems):
     if status != 1 or whole.get("exit_code") != 1:
-        problems.append(f"the whole design ended with exit {status}, not 1 (a difference)")
+        problems.append(f"the whole design ended with exit {status}, not 1 (a difference): "
+                        f"{whole.get('verdict')} {whole.get('why', '')}".strip())
     diagnosis = whole.get("diagnosis") or {}
     failing = diagnosis.get("failing") or []
-    if diagnosis.get("failing_found") != len(failing):
+    if not failing:
+        cause = "the report holds no diagnosis" if not diagnosis else "the diagnosis lists none"
+        problems.append(f"the whole design ended without listing its differing points ({cause})")
+    elif diagnosis.get("failing_found") != len(failing):
         problems.append(f"the whole design lists {len(failing)} of {diagnosis.get('failing_found')} differing points")
 
     found = Counter()

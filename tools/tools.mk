@@ -265,6 +265,14 @@ RELEASE_JOBS     = whole proof
 # Every differing point is listed, not the first few
 RELEASE_JOB_KEYS = max_reported_differences: 100000
 
+# The whole design's search is bounded in eqcheck's steps as well as in
+# wall time. Bounded in time alone, it ran for up to 290 s beside other
+# jobs on the same cores, and its report then came without the diagnosis,
+# which lists the differing points. It takes 667 to 673 million steps,
+# alone or loaded, and 1e9 is the most that budget_steps takes. The proof
+# needs more than 1e9 steps, so it keeps the wall-time budget alone.
+RELEASE_WHOLE_STEPS ?= 1000000000
+
 .PHONY: equiv-release
 equiv-release: $(RELEASE_NETLIST)
 	@test -z "$(filter-out lp,$(VARIANT))" || { echo "equiv-release: the points left out are the lp's, not $(VARIANT)'s"; exit 1; }
@@ -297,6 +305,7 @@ equiv-release: $(RELEASE_NETLIST)
 	  sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 	    tools/equiv.yaml > $(RELEASE_DIR)/$$job/job.yaml; \
 	  echo "$(RELEASE_JOB_KEYS)" >> $(RELEASE_DIR)/$$job/job.yaml; \
+	  if [ $$job = whole ]; then echo "budget_steps: $(RELEASE_WHOLE_STEPS)" >> $(RELEASE_DIR)/$$job/job.yaml; fi; \
 	done
 
 	for job in $(RELEASE_JOBS); do \
@@ -310,6 +319,65 @@ equiv-release: $(RELEASE_NETLIST)
 	  --proof $(RELEASE_DIR)/proof/report.json --proof-status $$(cat $(RELEASE_DIR)/proof/status) \
 	  --netlist $(RELEASE_NETLIST) --rtl $(RELEASE_SOURCE)/rtl/files.f --out $(RELEASE_DIR)/left_out.txt \
 	  --names $(RELEASE_DIR)/left_out_names.txt
+
+# ----------------------------------------------------------------------
+# Scan test: patterns in the netlist simulation
+# ----------------------------------------------------------------------
+
+# The stuck-at patterns of the scan test run on the routed netlist: a
+# sample of them, every fault of forced.txt on its own pattern, and the
+# sample again on a copy with one cell's function changed, which must fail
+SCAN_TEST_DIR      ?= $(BUILD_DIR)/scan_test
+SCAN_TEST_NETLIST  ?= $(BUILD_DIR)/flow/final/kenitra_bvh.v
+SCAN_TEST_CHAINS   ?= $(BUILD_DIR)/handoff/kenitra_bvh_scan_chains.txt
+SCAN_TEST_SPREAD   ?= 64
+SCAN_TEST_THREADS  ?= 4
+SCAN_TEST_SIM_DIR   = $(SCAN_TEST_DIR)/sim
+SCAN_TEST_PATTERNS  = $(SCAN_TEST_DIR)/patterns.txt
+
+# sample.txt, where the generator writes one, or an even spread over the set
+scan_test_sample = $$(if [ -f $(SCAN_TEST_DIR)/sample.txt ]; then echo --sample $(SCAN_TEST_DIR)/sample.txt; \
+                   else echo --spread $(SCAN_TEST_SPREAD); fi) --minimum $(SCAN_TEST_SPREAD)
+
+#   $(1) folder  $(2) netlist read  $(3) netlist simulated  $(4) options
+scan_test_sim = python3 scripts/scan_capture_tb.py --patterns $(SCAN_TEST_PATTERNS) --chains $(SCAN_TEST_CHAINS) \
+                  --netlist $(2) --out $(1)/scan_capture_tb.sv --data $(1)/bits.mem $(4) && \
+                $(SIM) $(NETLIST_MODELS) $(3) $(1)/scan_capture_tb.sv --top scan_capture_tb \
+                  --threads $(SCAN_TEST_THREADS) > $(1)/sim.log 2>&1
+
+.PHONY: scan-patterns-sim scan-faults-sim scan-planted
+scan-patterns-sim: $(VT_MODELS) $(MODELS_LIST) $(SCAN_TEST_NETLIST) $(SCAN_TEST_CHAINS) $(SCAN_TEST_PATTERNS)
+	rm -rf $(SCAN_TEST_SIM_DIR)/patterns
+	mkdir -p $(SCAN_TEST_SIM_DIR)/patterns
+	$(call scan_test_sim,$(SCAN_TEST_SIM_DIR)/patterns,$(SCAN_TEST_NETLIST),$(SCAN_TEST_NETLIST),$(scan_test_sample)); \
+	  $(call sim_verdict,$(SCAN_TEST_SIM_DIR)/patterns/sim.log,SCAN PATTERNS PASS)
+
+# Each faulted input pin gets a wire of its own in a copy of the netlist,
+# because forcing a cell's input port forces its whole net
+scan-faults-sim: $(VT_MODELS) $(MODELS_LIST) $(SCAN_TEST_NETLIST) $(SCAN_TEST_CHAINS) $(SCAN_TEST_PATTERNS) \
+                 $(SCAN_TEST_DIR)/forced.txt
+	rm -rf $(SCAN_TEST_SIM_DIR)/faults
+	mkdir -p $(SCAN_TEST_SIM_DIR)/faults
+	$(call scan_test_sim,$(SCAN_TEST_SIM_DIR)/faults,$(SCAN_TEST_NETLIST),$(SCAN_TEST_SIM_DIR)/faults/kenitra_bvh.v, \
+	  --faults $(SCAN_TEST_DIR)/forced.txt $(addprefix --cells ,$(KIT_MODELS)) \
+	  --fault-netlist $(SCAN_TEST_SIM_DIR)/faults/kenitra_bvh.v); \
+	  $(call sim_verdict,$(SCAN_TEST_SIM_DIR)/faults/sim.log,SCAN FAULTS PASS)
+
+# The planted change is chosen by scripts/scan_plant.py from the sample
+# and written to planted.txt. The run passes only where the harness fails.
+scan-planted: $(VT_MODELS) $(MODELS_LIST) $(SCAN_TEST_NETLIST) $(SCAN_TEST_CHAINS) $(SCAN_TEST_PATTERNS)
+	rm -rf $(SCAN_TEST_SIM_DIR)/planted
+	mkdir -p $(SCAN_TEST_SIM_DIR)/planted
+	python3 scripts/scan_plant.py --patterns $(SCAN_TEST_PATTERNS) --chains $(SCAN_TEST_CHAINS) \
+	  --netlist $(SCAN_TEST_NETLIST) $(addprefix --cells ,$(KIT_MODELS)) $(scan_test_sample) \
+	  --out $(SCAN_TEST_SIM_DIR)/planted/kenitra_bvh.v --report $(SCAN_TEST_SIM_DIR)/planted/planted.txt
+	$(call scan_test_sim,$(SCAN_TEST_SIM_DIR)/planted,$(SCAN_TEST_SIM_DIR)/planted/kenitra_bvh.v, \
+	  $(SCAN_TEST_SIM_DIR)/planted/kenitra_bvh.v,$(scan_test_sample)); \
+	  status=$$?; log=$(SCAN_TEST_SIM_DIR)/planted/sim.log; tail -n 30 $$log; cat $(SCAN_TEST_SIM_DIR)/planted/planted.txt; \
+	  if [ $$status -ne 0 ] && grep -qE '^SCAN PATTERNS FAIL: .* [1-9][0-9]* mismatches$$' $$log \
+	     && ! grep -q '^SCAN PATTERNS PASS' $$log; then \
+	    echo "SCAN PLANTED PASS: the harness fails on the changed netlist"; \
+	  else echo "SCAN PLANTED FAIL: the harness did not fail on the changed netlist"; exit 1; fi
 
 # The including Makefile keeps its own default target
 .DEFAULT_GOAL :=

@@ -542,16 +542,32 @@ patch-image: $(FLOW_DIR)/6_final.odb scripts/patch_picture.py $(if $(filter meta
 # Worst paths of the block and through the patch's cells, with the
 # sign-off's extraction: setup at SS in func and mbist, hold at FF in
 # every mode
-# ECO_PATHS_SIDE=base times the base's layout, with its own sign-off's
-# extraction, to the endpoints that a metal revision's patch names
+# ECO_PATHS_SIDE=base times the base's layout, with an extraction of the
+# base by its own sign-off configuration, to the endpoints that a metal
+# revision's patch names
 ECO_PATHS_SIDE    ?= revision
 ECO_PATHS_DIR     := $(CHECKS_DIR)/eco_paths$(if $(filter base,$(ECO_PATHS_SIDE)),_base)
 ECO_PATHS_RUNS    := func_slow mbist_slow func_fast shift_fast mbist_fast
 ECO_PATHS_FLOW     = $(if $(filter base,$(ECO_PATHS_SIDE)),$(BASE_FLOW),$(FLOW_DIR))
-ECO_PATHS_SIGNOFF  = $(if $(filter base,$(ECO_PATHS_SIDE)),$(BASE_DIR)/signoff-full,$(SIGNOFF_DIR))
+ECO_PATHS_SIGNOFF  = $(if $(filter base,$(ECO_PATHS_SIDE)),$(ECO_BASE_SPEF_DIR),$(SIGNOFF_DIR))
+
+# The base's extraction has a folder of its own, because the base's whole
+# sign-off is no part of a revision's build and sign-off empties the
+# folder that it writes. The paths always read it from there, so they never
+# rest on a whole sign-off of the base that is older than its database.
+ECO_BASE_CONFIG   := signoff/kenitra_bvh$(if $(GRADE),_$(GRADE))$(if $(VARIANT),_$(VARIANT)).toml
+ECO_BASE_SPEF_DIR := $(BASE_DIR)/signoff-parasitics
+ECO_BASE_SPEF     := $(ECO_BASE_SPEF_DIR)/parasitics/SS.spef $(ECO_BASE_SPEF_DIR)/parasitics/FF.spef
+
+$(ECO_BASE_SPEF) &: $(BASE_FLOW)/6_final.odb
+	signoff run $(ECO_BASE_CONFIG) --only parasitics --out $(ECO_BASE_SPEF_DIR) \
+	  || { rm -rf $(ECO_BASE_SPEF_DIR)/parasitics; exit 1; }
+	@for spef in $(ECO_BASE_SPEF); do \
+	  test -s $$spef || { echo "eco-paths: the base's extraction wrote no $$spef"; exit 1; }; \
+	done
 
 .PHONY: eco-paths
-eco-paths: $(FLOW_DIR)/6_final.odb flow/eco_paths.tcl $(CONSTRAINTS)
+eco-paths: $(FLOW_DIR)/6_final.odb flow/eco_paths.tcl $(CONSTRAINTS) $(if $(filter base,$(ECO_PATHS_SIDE)),$(ECO_BASE_SPEF))
 	mkdir -p $(ECO_PATHS_DIR)
 	rm -f $(ECO_PATHS_DIR)/*.log $(ECO_PATHS_DIR)/*.txt
 	status=0; \
@@ -870,6 +886,50 @@ signoff-checks: $(FLOW_DIR)/6_final.odb
 	$(if $(and $(filter lp_spare,$(VARIANT)),$(if $(ECO),,1)),$(MAKE) --no-print-directory equiv-lp || status=1; \
 	  $(MAKE) --no-print-directory hold-spread || status=1;) \
 	exit $$status
+
+# ======================================================================
+# Scan test
+# ======================================================================
+
+# Stuck-at patterns of the routed netlist from the project's pattern
+# generator (tools/atpg), read with the kit's cell functions at run time,
+# then a sample of the patterns and a draw of the detected faults in the
+# netlist simulation, the harness on a planted change, and the coverage
+# against the specification's target. Every step runs; any failure fails.
+SCAN_TEST_DIR      := $(BUILD_DIR)/scan_test
+SCAN_TEST_NETLIST  := $(FINAL_DIR)/kenitra_bvh.v
+SCAN_TEST_CHAINS   := $(HANDOFF_SCAN)
+SCAN_TEST_TARGET   := 98.0
+SCAN_TEST_THREADS  ?= 8
+SCAN_TEST_SEED     ?= 1
+SCAN_TEST_LIBS     := $(filter-out %FAKE.lib,$(foreach vt,RVT LVT SLVT,\
+                        $(wildcard $(BIST_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_*.lib*)))
+SCAN_TEST_MEMORIES := $(foreach macro,$(sort $(MACRO_NAMES)),--memory-cell $(macro))
+SCAN_TEST_VARS      = SCAN_TEST_DIR=$(SCAN_TEST_DIR) SCAN_TEST_NETLIST=$(SCAN_TEST_NETLIST) \
+                      SCAN_TEST_CHAINS=$(SCAN_TEST_CHAINS)
+
+.PHONY: scan-test scan-patterns
+scan-test: scan-patterns
+	status=0; \
+	$(MAKE) --no-print-directory scan-patterns-sim $(SCAN_TEST_VARS) || status=1; \
+	$(MAKE) --no-print-directory scan-faults-sim $(SCAN_TEST_VARS) || status=1; \
+	$(MAKE) --no-print-directory scan-planted $(SCAN_TEST_VARS) || status=1; \
+	python3 scripts/scan_coverage.py --summary $(SCAN_TEST_DIR)/summary.json --target $(SCAN_TEST_TARGET) \
+	  --classes $(SCAN_TEST_DIR)/classes.txt || status=1; \
+	exit $$status
+
+scan-patterns: $(SCAN_TEST_DIR)/summary.json
+
+$(SCAN_TEST_DIR)/summary.json: $(SCAN_TEST_NETLIST) $(SCAN_TEST_CHAINS) $(wildcard tools/atpg/*.py tools/atpg/*.c)
+	rm -rf $(SCAN_TEST_DIR)/run
+	mkdir -p $(SCAN_TEST_DIR)
+	python3 tools/atpg/atpg.py --netlist $(SCAN_TEST_NETLIST) --chains $(SCAN_TEST_CHAINS) \
+	  $(addprefix --liberty ,$(SCAN_TEST_LIBS)) $(SCAN_TEST_MEMORIES) --hold rst_n=1 --hold mbist_start=0 \
+	  --threads $(SCAN_TEST_THREADS) --seed $(SCAN_TEST_SEED) --out $(SCAN_TEST_DIR)/run \
+	  > $(SCAN_TEST_DIR)/atpg.log 2>&1 || { tail -n 20 $(SCAN_TEST_DIR)/atpg.log; exit 1; }
+	cd $(SCAN_TEST_DIR)/run && mv patterns.txt forced.txt sample.txt faults.txt classes.txt log.txt ..
+	mv $(SCAN_TEST_DIR)/run/summary.json $@
+	grep -E 'coverage|patterns:|chain test:|solver:' $(SCAN_TEST_DIR)/atpg.log
 
 .PHONY: clean-flow
 clean-flow:

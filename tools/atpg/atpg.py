@@ -134,6 +134,8 @@ def main():
     parser.add_argument("--random-stop", type=float, default=0.0005,
                         help="stop random patterns when a batch detects less than this share of the faults left")
     parser.add_argument("--memory-batches", type=int, default=100, help="batches of three-pulse patterns")
+    parser.add_argument("--memory-tries", type=int, default=16, help="write and read-back loads a macro and round")
+    parser.add_argument("--memory-rounds", type=int, default=8)
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--solver-limit", type=int, default=30, help="seconds a solver call may take")
     parser.add_argument("--solver-faults", type=int, default=-1, help="faults given to the solver, -1 for all")
@@ -215,8 +217,15 @@ def generate(run, args, rng):
 
     # memory patterns: three pulses, so that a word written at the first
     # can be read at the second and loaded into its read register at the
-    # third
+    # third; the solver finds loads that do so for each macro
     open_reps = [rep for rep in open_reps if rep.cls is None]
+    if args.memory_tries and model.macros and args.solver_faults != 0:
+        solver.check_solver(args.solver)
+        for round_number in range(args.memory_rounds):
+            detected = solver.memory_patterns(run, args, rng, model, engine, open_reps, patterns, args.memory_tries)
+            open_reps = [rep for rep in open_reps if rep.cls is None]
+            if detected < args.random_stop * max(len(open_reps), 1):
+                break
     if args.memory_batches and model.macros:
         run.log(f"memory patterns: {len(open_reps)} collapsed faults open")
         for batch in range(args.memory_batches):
@@ -344,6 +353,9 @@ def write_forced(run, args, rng, model, reps, patterns):
         samples.add(chaintest.FLUSHES + (k * (total - 1)) // 63 if total > 1 else chaintest.FLUSHES)
     for rep in uniform + extra:
         samples.add(rep.pattern + chaintest.FLUSHES)
+    memory = [pattern.number for pattern in patterns if pattern.pulses > 1]
+    for k in range(min(32, len(memory))):
+        samples.add(memory[(k * (len(memory) - 1)) // max(min(32, len(memory)) - 1, 1)] + chaintest.FLUSHES)
     with open(os.path.join(args.out, "sample.txt"), "w") as handle:
         handle.write("\n".join(str(number) for number in sorted(samples)) + "\n")
     run.log(f"forced faults: {len(uniform) + len(extra)}; sample of {len(samples)} patterns")
@@ -379,7 +391,8 @@ def write_report(run, args, model, faults, reps, patterns, chain):
         "shifts": chain.shifts,
         "masked_bits_per_pattern": {"min": min(run.masked, default=0), "max": max(run.masked, default=0),
                                     "mean": round(sum(run.masked) / max(len(run.masked), 1), 1)},
-        "tester_time_ms": round((chaintest.FLUSHES + len(patterns) + 1) * (chain.shifts + 3) * 5e-6, 3),
+        "tester_time_ms": round(((chaintest.FLUSHES + len(patterns) + 1) * chain.shifts
+                                 + sum(pattern.pulses for pattern in patterns)) * 5e-6, 3),
         "seconds": round(time.time() - run.started, 1),
         "threads": args.threads,
         "seed": args.seed,

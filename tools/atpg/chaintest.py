@@ -14,17 +14,17 @@ from model import X
 # bit i on scan_out in frame L + i.
 
 
-# The chain test is two loads: 0011 repeated, then pseudo-random bits of
-# a fixed sequence for each chain. The second load gives every flop D
-# and SI values that seldom agree, so a flop that loads D in shift
-# shows, and the first unload is compared while known bits enter.
-FLUSHES = 2
+# The chain test is three loads: 0011 repeated, then two pseudo-random
+# sequences fixed for each chain. The random loads give every flop D and
+# SI values that seldom agree, so a flop that loads D in shift shows, and
+# every unload but the last is compared while known bits enter.
+FLUSHES = 3
 
 
 def flush_bit(index, load=0, chain=0):
     if load == 0:
         return (index // 2) % 2
-    state = (0x9E3779B9 ^ ((chain + 1) * 0x85EBCA6B) ^ (index * 0xC2B2AE35)) & 0xFFFFFFFF
+    state = (0x9E3779B9 ^ ((chain + 1) * 0x85EBCA6B) ^ (index * 0xC2B2AE35) ^ (load * 0x27D4EB2F)) & 0xFFFFFFFF
     for _ in range(3):
         state ^= (state << 13) & 0xFFFFFFFF
         state ^= state >> 17
@@ -249,7 +249,7 @@ class ChainTest:
         return frames, nets, values
 
     def scan_enable_nets(self):
-        """scan_en and the buffers that carry it"""
+        """scan_en and the buffers and inverters that carry it"""
         model = self.model
         start = model.ports["scan_en"][1][0]
         nets = {start}
@@ -261,8 +261,8 @@ class ChainTest:
                     continue
                 gate = model.gates[model.order[position]]
                 cell = gate["cell"]
-                if len(gate["in"]) == 1 and len(gate["out"]) == 1 and \
-                        cell.trees[cell.outputs[0]] == ("in", cell.inputs[0]):
+                tree = cell.trees[cell.outputs[0]] if len(gate["out"]) == 1 else None
+                if len(gate["in"]) == 1 and tree in (("in", cell.inputs[0]), ("not", ("in", cell.inputs[0]))):
                     if gate["out"][0] not in nets:
                         nets.add(gate["out"][0])
                         stack.append(gate["out"][0])
@@ -275,11 +275,11 @@ class ChainTest:
         tree = self.scan_enable_nets()
         candidates = []
         for rep, members in reps:
-            if rep.cls is not None or rep.value != 0:
+            if rep.cls is not None:
                 continue
             for member in members:
-                if member.pin == "SE" and member.kind in ("flop", "icg") or \
-                        member.site == "output" and member.net in tree:
+                if member.pin == "SE" and member.kind in ("flop", "icg") and member.value == 0 or \
+                        member.net in tree:
                     candidates.append((rep, members))
                     break
         if not candidates:

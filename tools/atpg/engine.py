@@ -215,5 +215,6 @@ class Engine:
             faults_net.ctypes.data_as(ctypes.c_void_p), faults_value.ctypes.data_as(ctypes.c_void_p),
             faults_reader.ctypes.data_as(ctypes.c_void_p), faults_pin.ctypes.data_as(ctypes.c_void_p),
             ctypes.c_int(len(out_net)), out_net.ctypes.data_as(ctypes.c_void_p),
-            expected.ctypes.data_as(ctypes.c_void_p), result.ctypes.data_as(ctypes.c_void_p), ctypes.c_int(threads))
+            expected.ctypes.data_as(ctypes.c_void_p), result.ctypes.data_as(ctypes.c_void_p), ctypes.c_int(threads),
+            ctypes.c_int(16))
         return result

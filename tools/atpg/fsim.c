@@ -407,13 +407,18 @@ static void group_enables(const u64 *nets, u64 *groups, int w)
     }
 }
 
-/* Next state of flop i: enable ? (SE ? SI : D) : Q */
+/* Next state of flop i: enable ? (SE ? SI : D) : Q. An unknown clock
+ * enable gives X even where D equals Q, since the kit's flop model turns
+ * X when D moves while its gated clock stands at X. */
 static void next_state(const u64 *d, const u64 *si, const u64 *se, const u64 *q, const u64 *en,
                        u64 *out, int w)
 {
     u64 m1[MAXW], m0[MAXW];
     mux3(se, se + w, d, d + w, si, si + w, m1, m0, w);
-    mux3(en, en + w, q, q + w, m1, m0, out, out + w, w);
+    for (int j = 0; j < w; j++) {
+        out[j] = (en[w + j] & q[j]) | (en[j] & m1[j]);
+        out[w + j] = (en[w + j] & q[w + j]) | (en[j] & m0[j]);
+    }
 }
 
 /* One frame of the good circuit: nets from the state, then enables */
@@ -1010,9 +1015,9 @@ typedef struct {
  * mismatch, or -1. */
 void fsim_shift_faults(int frames, int nports, const int *port_net, const int *port_value, int count,
                        const int *fnet, const int *fvalue, const int *freader, const int *fpin, int nout,
-                       const int *out_net, const unsigned char *expected, int *result, int threads)
+                       const int *out_net, const unsigned char *expected, int *result, int threads, int words)
 {
-    int w = M.words;
+    int w = words < 1 ? 1 : words > MAXW ? MAXW : words;
     int lanes = 64 * w;
     int groups_of_faults = (count + lanes - 1) / lanes;
 #pragma omp parallel num_threads(threads)

@@ -412,8 +412,8 @@ def miter(model, cones, fault, two_valued):
                 e1 = "(and " + " ".join(f"(or {a[0]} {b[0]})" for a, b in gates_on) + " true)"
                 e0 = "(or " + " ".join(f"(and {a[1]} {b[1]})" for a, b in gates_on) + " false)"
                 q1, q0 = f"s{flop}", f"(not s{flop})"
-                n1 = f"(or (and {e0} {q1}) (and {e1} {m1}) (and {q1} {m1}))"
-                n0 = f"(or (and {e0} {q0}) (and {e1} {m0}) (and {q0} {m0}))"
+                n1 = f"(or (and {e0} {q1}) (and {e1} {m1}))"
+                n0 = f"(or (and {e0} {q0}) (and {e1} {m0}))"
                 lines.append(f"(define-fun {tag}n{flop}_1 () Bool {n1})(define-fun {tag}n{flop}_0 () Bool {n0})")
         if f"s{flop}" not in " ".join(lines[:0]) and flop not in loads:
             lines.append(f"(declare-const s{flop} Bool)")
@@ -557,17 +557,21 @@ def deterministic(run, args, rng, model, engine, open_faults, patterns):
             fault.cls = "RE"
             fault.note = "solver: no compared bit changes for any load, port or X source value"
             redundant += 1
+        elif verdict == "macro":
+            # the one-pulse proof does not hold for a memory pattern
+            fault.cls = None
+            fault.note = "reaches a macro: no test found, and no proof over three pulses"
         else:
             fault.cls = "AU"
     pool.shutdown()
     run.log(f"solver: {counts}; {redundant} of {len(suspects)} untestable faults proved redundant")
 
 
-def pack(rng, model, cubes, words):
+def pack(rng, model, cubes, words, merge=True):
     """Lanes of the cubes, compatible cubes merged, the rest random"""
     lanes = []
     for fault, values in cubes:
-        for lane in lanes:
+        for lane in lanes if merge else []:
             if len(lane) > 400:
                 continue
             if all(lane.get(flop, bit) == bit for flop, bit in values.items()):
@@ -591,3 +595,196 @@ def pack(rng, model, cubes, words):
     load[loadable, 0, :] = bits[loadable]
     load[loadable, 1, :] = ~bits[loadable]
     return load
+
+
+# ----------------------------------------------------------------------
+# Memory patterns: a word written at the first pulse and read back at
+# the second, both through the macro's own pins
+# ----------------------------------------------------------------------
+
+class Frames:
+    """Three-valued rails of nets over two frames of the capture, the
+    second frame's flops from the first frame's next states"""
+
+    def __init__(self, model, cones):
+        self.model = model
+        self.cones = cones
+        self.lines = []
+        self.defined = set()
+        self.loads = set()
+        self.read_nets = set()
+        for layout in model.memory_layouts():
+            self.read_nets.update(net for net in layout["read"] if net is not None)
+
+    def state(self, flop):
+        if flop not in self.loads:
+            self.loads.add(flop)
+            self.lines.append(f"(declare-const s{flop} Bool)")
+        return f"s{flop}"
+
+    def rails(self, net, frame):
+        """(one, zero) of a net in a frame, defining its cone first"""
+        name = f"v{frame}_{net}"
+        if (frame, net) in self.defined:
+            return f"{name}_1", f"{name}_0"
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if (frame, current) in self.defined:
+                continue
+            source = self.cones.driver.get(current)
+            if source is None:
+                one, zero = self.source(current, frame)
+                self.define(frame, current, one, zero)
+                continue
+            gate = self.model.gates[self.model.order[source[0]]]
+            if not expanded:
+                stack.append((current, True))
+                for n in gate["in"]:
+                    if (frame, n) not in self.defined:
+                        stack.append((n, False))
+                continue
+            cell = gate["cell"]
+            inputs = {pin: (f"v{frame}_{n}_1", f"v{frame}_{n}_0") for pin, n in zip(cell.inputs, gate["in"])}
+            for pin, out in zip(cell.outputs, gate["out"]):
+                if (frame, out) not in self.defined:
+                    one, zero = rail(cell.trees[pin], inputs)
+                    self.define(frame, out, one, zero)
+        return f"{name}_1", f"{name}_0"
+
+    def define(self, frame, net, one, zero):
+        self.defined.add((frame, net))
+        self.lines.append(f"(define-fun v{frame}_{net}_1 () Bool {one})(define-fun v{frame}_{net}_0 () Bool {zero})")
+
+    def source(self, net, frame):
+        model = self.model
+        flop = self.cones.qn_flop.get(net)
+        if flop is not None:
+            if not model.observed[flop]:
+                return "false", "false"
+            if frame == 0:
+                s = self.state(flop)
+                return f"(not {s})", s
+            one, zero = self.next_state(flop)
+            return zero, one
+        held = model.source_values.get(net)
+        if held is not None:
+            return ("true", "false") if held else ("false", "true")
+        return "false", "false"
+
+    def enable(self, group, frame):
+        if group < 0:
+            return "false", "true"
+        ones, zeros = [], []
+        for icg in self.cones.group_gates.get(group, ()):
+            g = self.model.icgs[icg]
+            a1, a0 = self.rails(g["ENA"], frame)
+            b1, b0 = self.rails(g["SE"], frame)
+            ones.append(f"(or {a1} {b1})")
+            zeros.append(f"(and {a0} {b0})")
+        return "(and " + " ".join(ones) + " true)", "(or " + " ".join(zeros) + " false)"
+
+    def next_state(self, flop):
+        """Q of the flop in the second frame"""
+        key = ("next", flop)
+        if key in self.defined:
+            return f"q{flop}_1", f"q{flop}_0"
+        f = self.model.flops[flop]
+        d1, d0 = self.rails(f["D"], 0)
+        i1, i0 = self.rails(f["SI"], 0)
+        e1, e0 = self.rails(f["SE"], 0)
+        c1, c0 = self.enable(self.model.flop_group[flop], 0)
+        s = self.state(flop)
+        m1 = f"(or (and {e0} {d1}) (and {e1} {i1}) (and {d1} {i1}))"
+        m0 = f"(or (and {e0} {d0}) (and {e1} {i0}) (and {d0} {i0}))"
+        n1 = f"(or (and {c0} {s}) (and {c1} {m1}))"
+        n0 = f"(or (and {c0} (not {s})) (and {c1} {m0}))"
+        self.defined.add(key)
+        self.lines.append(f"(define-fun q{flop}_1 () Bool {n1})(define-fun q{flop}_0 () Bool {n0})")
+        return f"q{flop}_1", f"q{flop}_0"
+
+
+def memory_script(model, cones, layout, address, data):
+    """A write of data at address at the first pulse, a read of it at the
+    second; None where a pin is not modelled"""
+    frames = Frames(model, cones)
+    abits, wbits = layout["abits"], layout["wbits"]
+    nets = layout["nets"]
+    read_enable, write_enable = nets[0], nets[1]
+    raddr = nets[2:2 + abits]
+    waddr = nets[2 + abits:2 + 2 * abits]
+    wdata = nets[2 + 2 * abits:2 + 2 * abits + wbits]
+    terms = []
+    single = layout["kind"] == 0
+
+    def known(net, frame, value):
+        one, zero = frames.rails(net, frame)
+        terms.append(one if value else zero)
+
+    # first pulse: the write
+    if single:
+        known(read_enable, 0, 1)
+    known(write_enable, 0, 1)
+    c1, _ = frames.enable(layout["wgroup"], 0)
+    terms.append(c1)
+    for bit, net in enumerate(waddr):
+        known(net, 0, (address >> bit) & 1)
+    if data is not None:
+        for bit, net in enumerate(wdata):
+            known(net, 0, (data >> bit) & 1)
+    # second pulse: the read of the same word
+    known(read_enable, 1, 1)
+    c1, _ = frames.enable(layout["rgroup"], 1)
+    terms.append(c1)
+    for bit, net in enumerate(raddr):
+        known(net, 1, (address >> bit) & 1)
+    declarations = [line for line in frames.lines if line.startswith("(declare-const")]
+    rest = [line for line in frames.lines if not line.startswith("(declare-const")]
+    body = "\n".join(declarations + rest) + f"\n(assert (and {' '.join(terms)} true))\n(check-sat)\n"
+    if frames.loads:
+        body += "(get-value (" + " ".join(f"s{flop}" for flop in sorted(frames.loads)) + "))\n"
+    return body
+
+
+def memory_patterns(run, args, rng, model, engine, open_faults, patterns, tries=8):
+    """For each macro, loads that write a word and read it back, half of
+    them with the word's bits chosen at random, fault simulated over
+    three pulses"""
+    from atpg import keep_lanes, simulate_batch
+
+    cones = Cones(model)
+    layouts = model.memory_layouts()
+    jobs = []
+    for index, layout in enumerate(layouts):
+        for attempt in range(tries):
+            address = rng.randrange(1 << layout["abits"])
+            data = rng.getrandbits(layout["wbits"]) if attempt % 2 else None
+            jobs.append((index, address, data))
+    pool = ThreadPoolExecutor(max_workers=args.threads)
+
+    def work(job):
+        index, address, data = job
+        script = memory_script(model, cones, layouts[index], address, data)
+        result = answers(solve(args.solver, script, args.solver_limit))
+        return result[0] if result else ("unknown", {})
+
+    results = list(pool.map(work, jobs))
+    pool.shutdown()
+    cubes = [(None, values) for (verdict, values) in results if verdict == "sat"]
+    found = {}
+    for (index, _, _), (verdict, _) in zip(jobs, results):
+        found.setdefault(index, 0)
+        found[index] += verdict == "sat"
+    run.log("memory patterns: write and read back found for " +
+            ", ".join(f"{model.macros[index][0]} {count}/{tries}" for index, count in sorted(found.items())))
+    lanes = 64 * args.words
+    detected_total = 0
+    for start in range(0, len(cubes), lanes):
+        chunk = cubes[start:start + lanes]
+        load = pack(rng, model, chunk, args.words, merge=False)
+        open_now = [fault for fault in open_faults if fault.cls is None]
+        good, result = simulate_batch(engine, load, 3, open_now, args.threads)
+        detected, kept = keep_lanes(run, model, engine, load, good, result, open_now, patterns, 3, "memory")
+        detected_total += detected
+        run.log(f"  memory round: {len(chunk)} loads, {detected} detected in {kept} patterns")
+    return detected_total

@@ -949,7 +949,7 @@ CI_JOBS  ?= 6
 CI_UNITS := $(sort $(basename $(notdir $(wildcard tb/unit/*.f))))
 CI_GRADE := 1g2
 CI_STEPS := function synth place placed-timing supply check-layout check-pins early equiv \
-            model $(addprefix unit-,$(CI_UNITS)) \
+            model atpg $(addprefix unit-,$(CI_UNITS)) \
             $(addprefix grade-,function synth place placed-timing check-layout check-pins early) \
             counts-function \
             $(addprefix compact-,place placed-timing supply check-layout check-pins early equiv) \
@@ -988,6 +988,10 @@ ci-function:
 
 ci-model:
 	@$(CI_STEP) model -- /usr/bin/python3 -m pytest -q model/
+
+# The pattern generator's own tests on small circuits
+ci-atpg:
+	@$(CI_STEP) atpg -- /usr/bin/python3 -m pytest -q tools/atpg/tests
 
 $(addprefix ci-unit-,$(CI_UNITS)): ci-unit-%:
 	@$(CI_STEP) unit-$* -- $(CI_MAKE) -f tools/tools.mk unit-$*

@@ -417,3 +417,95 @@ following table with their fix.
      - low
      - The bench's copy numbers every case by the new map and faults bits in both halves of a bank word, bit 127 among them
      - bench runs ``mbist_fault`` on the patched bench, and the memory test's unit bench on the copy
+
+9 Scan test
+===========
+
+The specification's scan test section was reviewed before the first full
+generation run, from that section alone. The faults that the review
+showed are listed in the following table with their fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A buffer that drives only an output port has no path to a compared register, so it was UU (left out) although the section counts port faults against the coverage; a trace that stops at a macro's pins made every fault before a macro UU as well
+     - high
+     - The compared bits are the chain registers' values and the chain test's bits at ``scan_out``; paths pass through a macro from its inputs to its read data; a fault seen at an unobserved port alone is AU; the classes are given in a stated order
+     - specification, section Fault model and classes; the generator's test ``test_output_port_alone``
+   * - S2
+     - A clock pin stuck at 0 leaves its register at an unknown value, so a chain test compared only on known bits never shows it, while a clock gate's test enable stuck at 0 with ENA from an X input would be claimed from an X
+     - high
+     - DI needs a known bit of the chain test that differs in three-valued simulation, which holds for every X value; a register that no longer clocks is shown to differ for both of its values
+     - the generator's tests ``test_logic_scan_path_and_capture`` and ``test_gated_classes``
+   * - S3
+     - A register behind a clock gate whose ENA is X was neither held nor captured in the model, and 'holds the loaded value' was wrong for the second and third pulse
+     - high
+     - An X enable keeps a known value only where it equals the next state; a register behind a closed gate holds its current value
+     - the generator's test ``test_gated_response``; patterns in the netlist simulation (run 46)
+   * - S4
+     - A read of a word written at an earlier pulse was taken as known although a write with an X enable or address, a partly X word or an X read enable can change it
+     - high
+     - The memory model's rules are given in full (known read only with enable, clock and address known and a word written with known enable, clock, address and mask; X otherwise), as the simulator holds them
+     - patterns in the netlist simulation with the project's memory models (run 46)
+   * - S5
+     - A retry 'with every port and X source free' over one pulse proves a fault before a macro redundant although three pulses detect it, and a three-valued unsatisfiable miter proves no redundancy
+     - high
+     - RE needs a two-valued proof with every load, port and X source free, and only for a fault that reaches no macro; a fault before a macro that no pattern detects is ND
+     - specification, section Fault model and classes; the generator's tests ``test_redundant_proved`` and ``test_redundant_not_detected``
+   * - S6
+     - A wrong DI, UU, TI or BL claim raises the coverage and passes every check, since only DT faults are forced in the netlist simulation
+     - high
+     - None in this release: DI rests on the generator's chain test simulation and UU, TI and BL on its structural trace. The specification says so, and the generator's tests hold each class on small circuits
+     - listed open in the README
+   * - S7
+     - 100 faults drawn uniformly pass a tool whose DT claims are 1% wrong with a chance of 37%, mostly miss the solver's and the memory patterns, and forcing an input port forces the whole net
+     - medium
+     - 100 uniform draws and 100 more from the solver's patterns and from input pins; an input pin is forced on a wire of its own in a copy of the netlist
+     - detected faults forced (runs 46, 47)
+   * - S8
+     - A sample of 64 spread patterns need hold no chain test and no three-pulse pattern, patterns can be loaded by deposit, and a compare that passes an X hides the model's optimism
+     - medium
+     - The sample holds the chain test's loads, 64 spread patterns and every forced fault's pattern, loaded and unloaded through the ports; an X where a known bit is expected is a mismatch
+     - patterns in the netlist simulation (runs 46, 47)
+   * - S9
+     - One planted change shows little when it is on a path that the sample happens to observe, and the small circuits have no macro and no shorter chain
+     - medium
+     - None beyond the one planted change, chosen where the sample's patterns observe it
+     - listed open in the README
+   * - S10
+     - A half adder's input held at 0 fixes CON but changes SN, so taking it as CON's fault loses a testable fault; a macro pin on a net with one logic load was not counted as a load
+     - medium
+     - The cell rule applies to one-output combinational cells alone, and macro pins and ports count as loads
+     - the generator's collapsing (specification, section Fault model and classes)
+   * - S11
+     - Every clock gate is open in shift, so the macros are clocked 1,227 times a load, and nothing stated keeps their enables off
+     - medium
+     - Each collar gates ``ce``, ``ren`` and ``wen`` with ``scan_en`` (section Memories and memory test), which the specification now cites; the memories hold no defined contents after the test
+     - scan shift simulation (macro enables held off while ``scan_en`` is high)
+   * - S12
+     - A Liberty function with a consensus term gives a known value where a kit model written without it gives X
+     - medium
+     - None in the generator; the netlist simulation of the sample shows any such case as a mismatch
+     - patterns in the netlist simulation (run 46)
+   * - S13
+     - The section spoke of three held inputs and named two, and gave no strobe point, clock waveform, chain lengths or memory state after the test
+     - medium
+     - Two held inputs; changes of ``scan_en`` and the compare midway between rising edges as in the interface's shift protocol; chain lengths in the pattern file; no defined memory contents after the test
+     - specification, section Test protocol; integration notes, section Scan test
+   * - S14
+     - A register clocked through an odd number of inverters or a latch outside a clock gate would be given the wrong frame
+     - low
+     - The generator stops on either, and on a combinational loop
+     - the generator's model (``CircuitError``), none found in the routed netlists
+   * - S15
+     - The tester time counted (P + 1) loads with two stated, and the chain test's compare was not placed
+     - low
+     - (P + 4) x L shifts for the three chain test loads and the last unload, plus the capture pulses; each chain test load is compared at the unload that overlaps the next load
+     - specification, section Targets

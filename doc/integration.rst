@@ -659,8 +659,8 @@ placement and tree.
 ==========================
 
 The stuck-at patterns of a configuration are written by ``make
-scan-test`` to ``build/<configuration>/scan_test/patterns.txt`` with the
-chain test first. The protocol is that of the specification (section Scan
+scan-test`` to ``build/<configuration>/scan_test/patterns.txt``, with the
+chain test's three loads first (patterns 0 to 2). The protocol is that of the specification (section Scan
 test): ``rst_n`` 1 and ``mbist_start`` 0 throughout, every other input X,
 L shifts at 5 ns with ``scan_en`` 1, then ``scan_en`` 0 for one or three
 capture pulses at 5 ns, then ``scan_en`` 1 for the unload, which overlaps

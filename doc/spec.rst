@@ -966,7 +966,7 @@ the derivative's settings allow a tap 120 um away and a lead of up to
 ============
 
 The block is tested for stuck-at faults through its 16 scan chains, the
-clock, ``scan_en`` and three held inputs. The patterns and their coverage
+clock, ``scan_en`` and two held inputs. The patterns and their coverage
 are worked out from the routed netlist of each configuration by the
 project's own pattern generator and fault simulator, which read the kit's
 cell functions from its Liberty files at run time. ``make scan-test``
@@ -983,11 +983,14 @@ chain shifts L times, L being the longest chain (1,227 in release 1.0 and
 1,217 in the wide-bank derivative), so the first bits given to a shorter
 chain fall out and are not compared. ``scan_en`` then falls, the clock
 gives one capture pulse, or three for a memory pattern (section 16.3),
-and ``scan_en`` rises before the first shift of the next load. Each change
-of ``scan_en`` keeps to the shift protocol of the interface document
-(section Scan). A test opens with the chain test, which shifts a
-repeated 0011 sequence through every chain without a capture and compares
-it at ``scan_out``. The ports are held as given in the following table.
+and ``scan_en`` rises before the first shift of the next load. Every
+change of ``scan_en`` falls midway between two rising edges 5 ns apart,
+and ``scan_out`` is compared midway between rising edges, as in the shift
+protocol of the interface document (section Scan). The test opens with
+the chain test: three loads without a capture, the first a repeated 0011
+and the others two fixed pseudo-random sequences for each chain, each
+compared at the unload that overlaps the next load. The ports are held as
+given in the following table.
 
 ================  ==============================  ==========================
 Port              Load and unload                 Capture
@@ -1007,7 +1010,10 @@ the engine, without wrapper cells, so the faults that only a port can
 control or observe count against the coverage. The internal reset comes
 from the two registers of the reset pipeline, which are on the chains, so
 a pattern can hold the logic in reset or out of it while ``rst_n`` stays
-high.
+high. While ``scan_en`` is high every collar holds its macro's enables
+off (section 6), so shifting never reads or writes a macro. The patterns
+write macro words, so the memories hold no defined contents after the
+test.
 
 The capture pulses run at the shift clock. Mode ``shift`` creates ``clk``
 at 5,000 ps with no case analysis on ``scan_en`` (constraint file
@@ -1024,89 +1030,110 @@ stuck at 0 or at 1, one fault at a time. Fill, tap and decap cells have no
 pins, and the macros' pins are not fault sites, since the nets on them are
 faulted at the logic cells' pins. The faults are collapsed by equivalence
 in two steps: an output and the single input that it drives on a net with
-one load, and an input fault whose cell then gives the same function as
-one of its output faults (an input of an AND held at 0 and its output held
-at 0, say), read from the cell's Liberty function. Both counts are given.
+one load, where macro pins and ports count as loads, and an input fault
+of a one-output combinational cell whose function it turns into one of
+the output's faults (an input of an AND held at 0 and its output held at
+0, say), read from the cell's Liberty function. Both counts are given.
 
-Every fault ends in one class of the following table.
+A fault is observed where it changes a compared bit: a chain register's
+value at the unload, or the chain test's bits at ``scan_out``. A path to
+a compared register may pass through a macro, from its input pins to its
+read data. The classes of the following table are given in this order, so
+that a fault takes the first that fits.
 
 =====  ===========================  ===============================================  ==========
 Class  Name                         Meaning                                          Coverage
 =====  ===========================  ===============================================  ==========
-DT     detected                     a compared response bit is known in both the     detected
-                                    good and the faulty circuit and differs
-DI     detected by the chain test   on the scan path or the clock (scan input,       detected
-                                    scan enable, clock pin, the cells between two
-                                    chain stages, the clock tree and the clock
-                                    gates' clock pins), shown by the generator's
-                                    simulation of the chain test with the fault
-UU     unused                       no path to a compared register (spare cells,     left out
-                                    a tie cell that drives only such cells)
+UU     unused                       no path to a compared bit, not even through a    left out
+                                    macro (spare cells, a tie cell that drives
+                                    only such cells)
 TI     tied                         the site is held by tie cells at the stuck       left out
                                     value
-BL     blocked                      every path to a compared register passes an      left out
-                                    input that tie cells hold at its controlling
-                                    value
-RE     redundant                    proved by the solver to change no compared bit   left out
-                                    for any load, port value and X source value
-AU     ATPG untestable              changes no known compared bit under the          against
-                                    protocol's held ports and X sources, by a
-                                    solver proof over one and three pulses or
-                                    because the site's input cone holds X sources
-                                    alone, but not redundant
+BL     blocked                      every path to a compared bit passes an input     left out
+                                    that tie cells hold at its controlling value
+DI     detected by the chain test   a known bit of the chain test differs in the     detected
+                                    generator's three-valued simulation of the
+                                    chain test with the fault; a register that no
+                                    longer clocks holds an unknown value, so its
+                                    chain is shown to differ for both values
+DT     detected                     a compared bit of a pattern is known in both     detected
+                                    the good and the faulty circuit and differs
+RE     redundant                    proved by the solver, in two values with every   left out
+                                    load, port and X source free, to change no
+                                    compared bit at one pulse, for a fault that
+                                    reaches no macro
+AU     ATPG untestable              cannot change a known compared bit under the     against
+                                    protocol: seen at an unobserved port alone,
+                                    held at the stuck value by the held ports, or
+                                    proved by the solver for a fault that reaches
+                                    no macro
 ND     not detected                 none of the above                                against
 =====  ===========================  ===============================================  ==========
 
 Test coverage = (DT + DI) / (all − UU − TI − BL − RE), and fault coverage
-= (DT + DI) / all. An undecided or timed-out proof leaves a fault in ND.
+= (DT + DI) / all. An undecided or timed-out proof leaves a fault in ND,
+as does a fault that reaches a macro and that no pattern detects.
 
 16.3 What the generator models
 ------------------------------
 
-The generator works with three values (0, 1 and X) in the cells' own
+The generator works with three values (0, 1 and X) in the cells' Liberty
 functions, as the netlist simulation does in four states, and treats every
-cycle of the capture as one frame of the combinational logic.
+capture pulse as one frame of the combinational logic. It stops on a
+latch outside a clock gate, a register clocked through an odd number of
+inverters or a combinational loop, which the frame model cannot hold.
 
 ============================  ==================================================================
 Element                       Model in capture
 ============================  ==================================================================
-scan flip-flop                captures D while ``scan_en`` is 0 and its clock reaches it, else
-                              holds the loaded value; QN gives the inverse
-clock gate (ICG)              passes the pulse when ENA or SE (``scan_en``) is 1 in that cycle,
-                              so the registers and macro clocks behind a closed gate hold
-clock tree                    buffers and inverters from ``clk`` to each clock pin, traced
-                              through the netlist
+scan flip-flop                captures SE ? SI : D when its clock pulses, else holds its
+                              value; with an X enable it keeps a known value only where that
+                              equals the next state; QN gives the inverse
+clock gate (ICG)              passes the pulse where ENA or SE (``scan_en``) is 1 in that
+                              cycle, blocks it where both are 0, X otherwise
+clock tree                    buffers, inverters and clock gates from ``clk`` to each clock
+                              pin, traced through the netlist
 spare flip-flop               X, since its clock is tied and it is on no chain
-macro                         a memory whose words are X at the start of each pattern; a
-                              write with enables and address known gives a known word, and
-                              a read at a known address returns it at the next pulse; any
-                              other read data is X
+macro                         a memory whose words are X at the start of each pattern (see
+                              below)
 held ports                    ``scan_en`` 0, ``rst_n`` 1, ``mbist_start`` 0
 other inputs                  X
 ============================  ==================================================================
 
-A one-pulse pattern sees the macros' read data as X. A memory pattern has
-three pulses: the first writes a word through the channel registers or
-the collar, the second reads it back, and the third loads the read data
-into the collar's read register, so the nets between each macro and its
+A read returns a known bit only where the read enable and the macro's
+clock are known 1 and the address is known, and only where an earlier
+pulse of the same pattern wrote that word with a known enable, clock,
+address and mask. Any other read gives X, as does a bit written as X.
+A read at the edge of a write returns the old word, as the project's
+memory models do. A write whose enable or address holds an X makes every
+word that it may reach X for later reads, and a read with an X enable
+gives X where the old and the new read data differ. A one-pulse pattern
+therefore sees the macros' read data as X. A memory pattern has three
+pulses: the first writes a word through the channel registers or the
+collar, the second reads it back, and the third loads the read data into
+the collar's read register, so the nets between each macro and its
 channel and collar registers can be tested. Memory contents are not
-carried from one pattern to the next, although the macros keep them
-during shift (their enables are held off), since the generator's expected
-bits must not rest on an earlier pattern. The expected responses mask
-every bit that is X in the good circuit, and the number of masked bits is
+carried from one pattern to the next, since the generator's expected bits
+must not rest on an earlier pattern. The expected responses mask every
+bit that is X in the good circuit, and the number of masked bits is
 reported for each pattern.
 
 16.4 Generation
 ---------------
 
-The chain test comes first and settles the DI faults. Random patterns
-then load every chain with random bits, each set is fault simulated, and
-a pattern that detects no fault not yet detected is dropped. The faults
-that remain are given to the solver one at a time, over the fault's
-cones in the good and the faulty circuit and in the same three values, and
-each test it finds is simulated against every fault left. A fault the
-solver cannot detect under the protocol is tried again with every port and
-X source free, to tell RE from AU. The pattern file's format is given in
+The chain test comes first and settles the DI faults. Random one-pulse
+patterns then load every chain with random bits, each set is fault
+simulated, and a pattern that detects no fault not yet detected is
+dropped. For every macro the solver then finds loads that write a word at
+the first pulse and read it back at the second, half of them with the
+word's bits chosen at random, and these memory patterns are fault
+simulated over three pulses, followed by random three-pulse patterns.
+The faults that remain are given to the solver one at a time, over the
+fault's cones in the good and the faulty circuit and in the same three
+values, and each test it finds is simulated against every fault left;
+tests that do not conflict share a pattern. A fault that the solver
+cannot detect under the protocol is tried again in two values with every
+source free, to tell RE from AU. The pattern file's format is given in
 the integration notes (section Scan test).
 
 16.5 Checks
@@ -1120,19 +1147,26 @@ scan-test`` then runs these checks, each of which must pass.
 ==============================  ==================================================================
 Check                           Passes when
 ==============================  ==================================================================
-patterns in simulation          at least 64 patterns spread over the set, loaded, captured and
-                                unloaded in the netlist simulation (four states, the kit's cell
-                                models, the project's memory models), give no mismatch
+patterns in simulation          at least 64 patterns spread over the set, the chain test and the
+                                patterns of the forced faults, loaded, captured and unloaded
+                                through the ports in the netlist simulation (four states, the
+                                kit's cell models, the project's memory models), give no
+                                mismatch; an X where a known bit is expected is a mismatch
 planted change                  the same harness fails on a netlist with one cell's function
                                 changed
-detected faults forced          at least 100 faults drawn at random from DT, each forced in the
-                                netlist simulation on the pattern that the generator gives for
-                                it, all make the unload mismatch
-chain test faults               every DI claim is shown by the generator's chain test
-                                simulation
+detected faults forced          at least 100 faults drawn at random from DT, and half as many
+                                again from the solver's patterns and from input pins, each forced
+                                in the netlist simulation during the capture of the pattern that
+                                the generator gives for it, all make the unload mismatch; an
+                                input pin is forced on a wire of its own, so that the other loads
+                                of its net do not see it
 redundant faults                every RE claim rests on a solver proof
 coverage                        test coverage at least 98.0%
 ==============================  ==================================================================
+
+DI, UU, TI and BL claims are not forced in the netlist simulation, so
+they rest on the generator's own chain test simulation and structural
+trace alone.
 
 16.6 Targets
 ------------
@@ -1140,6 +1174,7 @@ coverage                        test coverage at least 98.0%
 The stuck-at test coverage must be at least 98.0% of the collapsed faults
 on the routed netlist of release 1.0 (``kenitra_bvh``) and of the
 wide-bank derivative (``kenitra_bvh_wide``). The uncollapsed figure is
-given beside it. The pattern count and the tester time at 200 MHz, about
-(patterns + 1) x (L + 3) x 5 ns with the chain test and the last unload,
-are reported without a target.
+given beside it. The pattern count and the tester time at 200 MHz are
+reported without a target. The tester shifts (P + 4) x L times for P
+patterns, the three chain test loads and the last unload, and gives one
+or three capture pulses a pattern, all at 5 ns.

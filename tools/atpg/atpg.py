@@ -242,6 +242,10 @@ def generate(run, args, rng):
     if args.solver_faults != 0 and open_reps:
         solver.deterministic(run, args, rng, model, engine, open_reps, patterns)
 
+    # scan enable faults shown at the unload of a memory pattern
+    shown = chaintest.unload_claims(run, args, model, engine, reps, patterns, chain)
+    run.log(f"unload of memory patterns: {shown} scan enable faults detected")
+
     for rep, members in reps:
         if rep.cls is None:
             rep.cls = "ND"
@@ -330,7 +334,7 @@ def write_patterns(run, args, model, patterns, chain):
 def write_forced(run, args, rng, model, reps, patterns):
     """Detected faults drawn for the netlist simulation: a uniform draw
     over DT, then solver patterns' faults and input pin faults"""
-    detected = [rep for rep, _ in reps if rep.cls == "DT" and rep.pattern >= 0]
+    detected = [rep for rep, _ in reps if rep.cls == "DT" and rep.pattern >= 0 and not rep.note.startswith("at the unload")]
     if not detected:
         return
     uniform = rng.sample(detected, min(args.forced, len(detected)))

@@ -249,10 +249,11 @@ class ChainTest:
         return frames, nets, values
 
     def scan_enable_nets(self):
-        """scan_en and the buffers and inverters that carry it"""
+        """scan_en and the buffers and inverters that carry it, with the
+        value that each net holds in shift"""
         model = self.model
         start = model.ports["scan_en"][1][0]
-        nets = {start}
+        nets = {start: 1}
         stack = [start]
         while stack:
             net = stack.pop()
@@ -262,10 +263,12 @@ class ChainTest:
                 gate = model.gates[model.order[position]]
                 cell = gate["cell"]
                 tree = cell.trees[cell.outputs[0]] if len(gate["out"]) == 1 else None
-                if len(gate["in"]) == 1 and tree in (("in", cell.inputs[0]), ("not", ("in", cell.inputs[0]))):
-                    if gate["out"][0] not in nets:
-                        nets.add(gate["out"][0])
-                        stack.append(gate["out"][0])
+                if len(gate["in"]) != 1 or tree not in (("in", cell.inputs[0]), ("not", ("in", cell.inputs[0]))):
+                    continue
+                value = nets[net] if tree[0] == "in" else 1 - nets[net]
+                if gate["out"][0] not in nets:
+                    nets[gate["out"][0]] = value
+                    stack.append(gate["out"][0])
         return nets
 
     def enable_claims(self, reps, threads):
@@ -278,8 +281,8 @@ class ChainTest:
             if rep.cls is not None:
                 continue
             for member in members:
-                if member.pin == "SE" and member.kind in ("flop", "icg") and member.value == 0 or \
-                        member.net in tree:
+                # the stuck value that differs from the net's value in shift
+                if member.net in tree and member.value != tree[member.net]:
                     candidates.append((rep, members))
                     break
         if not candidates:
@@ -313,3 +316,95 @@ class ChainTest:
             shown += 1
         self.enable_candidates = len(candidates)
         return shown
+
+
+# ----------------------------------------------------------------------
+# Unload of a memory pattern
+# ----------------------------------------------------------------------
+
+def unload_claims(run, args, model, engine, reps, patterns, chain):
+    """A flop whose scan enable is stuck at 0 loads D while the response
+    shifts out. After a memory pattern a collar's read register has D on
+    the macro's read data, which holds while the macros are not accessed,
+    so the unload of that pattern can show it. Each such claim is the
+    fault simulation of the pattern's unload from its captured state,
+    with X entering at scan_in."""
+    from atpg import lane_bits, unload_bits
+
+    candidates = []
+    for rep, members in reps:
+        if rep.cls not in (None, "AU", "ND"):
+            continue
+        if any(m.kind == "flop" and m.pin == "SE" and m.value == 0 for m in members):
+            candidates.append((rep, members))
+    memory = [pattern for pattern in patterns if pattern.pulses == 3]
+    if not candidates or not memory or not model.macros:
+        return 0
+
+    # the memory pattern that leaves each macro's read data most known
+    lanes = 64 * args.words
+    best = {}
+    for start in range(0, len(memory), lanes):
+        chunk = memory[start:start + lanes]
+        load = np.zeros((len(model.flops), 2, args.words), dtype=np.uint64)
+        for lane, pattern in enumerate(chunk):
+            word, bit = divmod(lane, 64)
+            mask = np.uint64(1 << bit)
+            load[pattern.load == 1, 0, word] |= mask
+            load[pattern.load == 0, 1, word] |= mask
+        engine.good(load, 3)
+        rd = engine.read_data()
+        for m in range(len(model.macros)):
+            for lane, pattern in enumerate(chunk):
+                known = int(np.count_nonzero(lane_bits(rd[m], lane) != 2))
+                if known > best.get(m, (0, None))[0]:
+                    best[m] = (known, pattern)
+    chosen = []
+    for m, (known, pattern) in sorted(best.items()):
+        if pattern is not None and pattern not in chosen:
+            chosen.append(pattern)
+
+    shifts = chain.shifts
+    scan_en = model.ports["scan_en"][1][0]
+    nets = [scan_en] + [c["in_net"] for c in model.chains]
+    values = np.full((shifts, len(nets)), X, dtype=np.int32)
+    values[:, 0] = 1
+    out_nets = [c["out_net"] for c in model.chains]
+    shown = 0
+    for pattern in chosen:
+        open_now = [(rep, members) for rep, members in candidates if rep.cls in (None, "AU", "ND")]
+        if not open_now:
+            break
+        load = np.zeros((len(model.flops), 2, args.words), dtype=np.uint64)
+        load[pattern.load == 1, 0, 0] = np.uint64(1)
+        load[pattern.load == 0, 1, 0] = np.uint64(1)
+        _, state, _ = engine.good(load, 3)
+        start_state = np.ascontiguousarray(state[3][:, :, 0])
+        start_rd = np.ascontiguousarray(engine.read_data()[:, :, :, 0])
+        expected = np.zeros((shifts, len(model.chains)), dtype=np.uint8)
+        for number, c in enumerate(model.chains):
+            bits, _ = unload_bits(model, c, shifts, pattern.response)
+            for i, bit in enumerate(bits):
+                if bit != "X":
+                    expected[i, number] = 1 if bit == "1" else 2
+        chosen_reps = [rep for rep, _ in open_now]
+        net = np.array([fault.net for fault in chosen_reps], dtype=np.int32)
+        value = np.array([fault.value for fault in chosen_reps], dtype=np.int32)
+        reader = np.array([fault.reader if fault.site == "input" else -1 for fault in chosen_reps], dtype=np.int32)
+        pin = np.array([fault.pin_code for fault in chosen_reps], dtype=np.int32)
+        result = engine.shift_faults(shifts, nets, values.reshape(-1), net, value, reader, pin, out_nets,
+                                     expected, args.threads, start_state, start_rd)
+        found = 0
+        for (rep, members), code in zip(open_now, result):
+            if code < 0:
+                continue
+            frame, number = divmod(int(code), len(model.chains))
+            rep.cls = "DT"
+            rep.pattern = pattern.number
+            rep.note = f"at the unload of its pattern: chain {number} bit {frame} differs"
+            for member in members:
+                member.cls = "DT"
+            found += 1
+        shown += found
+        run.log(f"  unload of memory pattern {pattern.number + FLUSHES}: {found} scan enable faults shown")
+    return shown

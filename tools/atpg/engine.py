@@ -201,8 +201,14 @@ class Engine:
                                 si.ctypes.data_as(ctypes.c_void_p), ena.ctypes.data_as(ctypes.c_void_p))
         return d, si, ena
 
+    def read_data(self):
+        """Read data of every macro after the last good frame"""
+        out = np.zeros((max(len(self.model.macros), 1), 128, 2, self.words), dtype=np.uint64)
+        self.library.fsim_read_data(out.ctypes.data_as(ctypes.c_void_p))
+        return out
+
     def shift_faults(self, frames, port_net, port_value, faults_net, faults_value, faults_reader, faults_pin,
-                     out_net, expected, threads):
+                     out_net, expected, threads, start_state=None, start_rd=None):
         """Chain test of each fault, a lane each; first mismatch code or -1"""
         port_net = i32(port_net)
         port_value = i32(port_value)
@@ -216,5 +222,7 @@ class Engine:
             faults_reader.ctypes.data_as(ctypes.c_void_p), faults_pin.ctypes.data_as(ctypes.c_void_p),
             ctypes.c_int(len(out_net)), out_net.ctypes.data_as(ctypes.c_void_p),
             expected.ctypes.data_as(ctypes.c_void_p), result.ctypes.data_as(ctypes.c_void_p), ctypes.c_int(threads),
-            ctypes.c_int(16))
+            ctypes.c_int(16),
+            None if start_state is None else np.ascontiguousarray(start_state, dtype=np.uint64).ctypes.data_as(ctypes.c_void_p),
+            None if start_rd is None else np.ascontiguousarray(start_rd, dtype=np.uint64).ctypes.data_as(ctypes.c_void_p))
         return result

@@ -1013,9 +1013,21 @@ typedef struct {
  * out nets (scan_out) are compared with expected codes (1 is 1, 2 is 0,
  * 0 not compared); result[k] is frame * nout + out of the first known
  * mismatch, or -1. */
+static inline void broadcast(u64 *v, const u64 *one_lane, int w)
+{
+    for (int j = 0; j < w; j++) {
+        v[j] = (one_lane[0] & 1) ? ~0ULL : 0;
+        v[w + j] = (one_lane[1] & 1) ? ~0ULL : 0;
+    }
+}
+
+/* The start state and the macros' read data may be given (lane 0 of a
+ * one-word set, [flop][2] and [macro][bit][2]), as after a pattern's
+ * capture; the shift holds the read data, since no macro is accessed. */
 void fsim_shift_faults(int frames, int nports, const int *port_net, const int *port_value, int count,
                        const int *fnet, const int *fvalue, const int *freader, const int *fpin, int nout,
-                       const int *out_net, const unsigned char *expected, int *result, int threads, int words)
+                       const int *out_net, const unsigned char *expected, int *result, int threads, int words,
+                       const u64 *start_state, const u64 *start_rd)
 {
     int w = words < 1 ? 1 : words > MAXW ? MAXW : words;
     int lanes = 64 * w;
@@ -1031,6 +1043,13 @@ void fsim_shift_faults(int frames, int nports, const int *port_net, const int *p
         int *flop_first = malloc(sizeof(int) * (M.flops + 1));
         int *icg_first = malloc(sizeof(int) * (M.icgs + 1));
         Force *forces = malloc(sizeof(Force) * lanes);
+        u64 *held_rd = NULL;
+        if (start_rd) {
+            held_rd = calloc((size_t)(M.macros + 1) * WORDBITS * 2 * w, sizeof(u64));
+            for (int m = 0; m < M.macros; m++)
+                for (int b = 0; b < WORDBITS; b++)
+                    broadcast(held_rd + ((long)m * WORDBITS + b) * 2 * w, start_rd + ((long)m * WORDBITS + b) * 2, w);
+        }
         for (int n = 0; n < M.nets; n++)
             stem_first[n] = -1;
         for (int g = 0; g <= M.gates; g++)
@@ -1063,6 +1082,9 @@ void fsim_shift_faults(int frames, int nports, const int *port_net, const int *p
                 }
             }
             memset(state, 0, sizeof(u64) * M.flops * 2 * w);
+            if (start_state)
+                for (int i = 0; i < M.flops; i++)
+                    broadcast(state + (long)i * 2 * w, start_state + (long)i * 2, w);
             for (int frame = 0; frame < frames; frame++) {
                 /* sources, the frame's port values and the state */
                 for (int s = 0; s < M.sources; s++)
@@ -1071,7 +1093,7 @@ void fsim_shift_faults(int frames, int nports, const int *port_net, const int *p
                     set_const(nets + (long)M.xnet[x] * 2 * w, 2, w);
                 for (int p = 0; p < nports; p++)
                     set_const(nets + (long)port_net[p] * 2 * w, port_value[(long)frame * nports + p], w);
-                set_read_data(nets, NULL, w);
+                set_read_data(nets, held_rd, w);
                 for (int i = 0; i < M.flops; i++) {
                     if (M.flop_qn[i] < 0)
                         continue;
@@ -1195,5 +1217,14 @@ void fsim_shift_faults(int frames, int nports, const int *port_net, const int *p
         free(flop_first);
         free(icg_first);
         free(forces);
+        free(held_rd);
     }
+}
+
+/* Read data of every macro after the last good frame, lane by lane:
+ * [macro][bit][2][w] */
+void fsim_read_data(u64 *out)
+{
+    int w = M.words;
+    memcpy(out, rd_planes(good_rd, good_frames, 0, w), sizeof(u64) * (size_t)M.macros * WORDBITS * 2 * w);
 }

@@ -885,6 +885,7 @@ signoff-checks: $(FLOW_DIR)/6_final.odb
 	  || status=1; $(MAKE) --no-print-directory hold-spread || status=1;) \
 	$(if $(and $(filter lp_spare,$(VARIANT)),$(if $(ECO),,1)),$(MAKE) --no-print-directory equiv-lp || status=1; \
 	  $(MAKE) --no-print-directory hold-spread || status=1;) \
+	$(if $(SCAN_TEST_SIGNOFF),$(MAKE) --no-print-directory scan-test || status=1;) \
 	exit $$status
 
 # ======================================================================
@@ -907,6 +908,14 @@ SCAN_TEST_LIBS     := $(filter-out %FAKE.lib,$(foreach vt,RVT LVT SLVT,\
 SCAN_TEST_MEMORIES := $(foreach macro,$(sort $(MACRO_NAMES)),--memory-cell $(macro))
 SCAN_TEST_VARS      = SCAN_TEST_DIR=$(SCAN_TEST_DIR) SCAN_TEST_NETLIST=$(SCAN_TEST_NETLIST) \
                       SCAN_TEST_CHAINS=$(SCAN_TEST_CHAINS)
+
+# The configurations that meet the target run the scan test among the
+# sign-off's own checks: release 1.0 here, the wide-bank derivative in its
+# variant file (run 46)
+ifeq ($(GRADE)$(VARIANT)$(ECO),)
+SCAN_TEST_SIGNOFF  ?= 1
+endif
+SCAN_TEST_SIGNOFF  ?=
 
 .PHONY: scan-test scan-patterns
 scan-test: scan-patterns

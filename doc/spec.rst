@@ -1133,7 +1133,12 @@ fault's cones in the good and the faulty circuit and in the same three
 values, and each test it finds is simulated against every fault left;
 tests that do not conflict share a pattern. A fault that the solver
 cannot detect under the protocol is tried again in two values with every
-source free, to tell RE from AU. The pattern file's format is given in
+source free, to tell RE from AU. Last, the unload of the memory pattern
+that leaves each macro's read data most known is fault simulated for
+every scan enable still stuck at 0 without a test: such a flop loads D
+while the response shifts out, and a collar's read register then loads
+the macro's read data, which holds while no macro is accessed. A fault
+shown there is DT on that pattern. The pattern file's format is given in
 the integration notes (section Scan test).
 
 16.5 Checks

@@ -24,5 +24,8 @@ BIST_EXPECTED        := build/wide/src/tests/cases/bist_map.txt
 VIEWS_BEFORE_SIGNOFF := 1
 COMMITTED_VIEWS_DIR  := handoff/wide
 
+# The scan test meets its target here, so it is one of the own checks
+SCAN_TEST_SIGNOFF    := 1
+
 # The netlist simulations take the 256x128 model from the copy
 MODELS_ROOT          := build/wide/src

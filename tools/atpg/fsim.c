@@ -576,6 +576,8 @@ typedef struct {
     Record *frecord;      /* [macro][frame][lane] */
     u64 *frd;             /* [macro][bit][2][w] read data that differ */
     u64 *rd_temp;
+    u64 *genable;         /* faulty enables of the groups marked in gmark */
+    int *gmark;
     int mark;
 } Scratch;
 
@@ -636,6 +638,8 @@ static Scratch *scratch_new(void)
     s->frecord = calloc((size_t)(M.macros + 1) * MAXF * 64 * w, sizeof(Record));
     s->frd = calloc((size_t)(M.macros + 1) * WORDBITS * 2 * w, sizeof(u64));
     s->rd_temp = calloc((size_t)WORDBITS * 2 * w, sizeof(u64));
+    s->genable = calloc((size_t)(M.groups + 1) * 2 * w, sizeof(u64));
+    s->gmark = calloc(M.groups + 1, sizeof(int));
     s->mark = 0;
     return s;
 }
@@ -662,6 +666,8 @@ static void scratch_free(Scratch *s)
     free(s->frecord);
     free(s->frd);
     free(s->rd_temp);
+    free(s->genable);
+    free(s->gmark);
     free(s);
 }
 
@@ -824,16 +830,10 @@ static int fault_one(Scratch *s, int frames, const u64 *nets, const u64 *state, 
         /* clock gates whose enable may change: their groups' flops */
         int group_changed_mark = s->mark;
         (void)group_changed_mark;
-        static __thread u64 *genable = NULL;
-        static __thread int genable_groups = 0;
-        static __thread int *gmark = NULL;
-        if (genable_groups < M.groups + 1) {
-            free(genable);
-            free(gmark);
-            genable = malloc(sizeof(u64) * 2 * MAXW * (M.groups + 1));
-            gmark = calloc(M.groups + 1, sizeof(int));
-            genable_groups = M.groups + 1;
-        }
+        /* the group marks live in the scratch, whose mark counts from 0
+         * in every call, so that no mark of an earlier call matches */
+        u64 *genable = s->genable;
+        int *gmark = s->gmark;
         for (int a = 0; a < s->icg_n; a++) {
             int i = s->icg_list[a];
             for (int k = M.icg_group0[i]; k < M.icg_group0[i + 1]; k++) {

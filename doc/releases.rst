@@ -492,3 +492,53 @@ The macros' share came within 0.1 mW of the estimate. The flip-flops lost
 floorplan, has 230 fewer buffers (1,159), which the estimate, counting
 only the eight macro gates and taps, left out.
 
+
+10 Release 1.7
+==============
+
+Release 1.7 is commit 7960c81. It adds the scan test: stuck-at patterns
+for the routed netlists from the project's own pattern generator and
+fault simulator (``tools/atpg``), their simulation on the routed netlist
+and a cross-check of the detected faults (specification, section Scan
+test; integration notes, section Scan test), with no layout changed. The
+specification's section was reviewed before the first full generation
+(design review, section 9). The first full run reached 93.54% on the
+wide-bank derivative (run 45), and three attempts followed: memory
+patterns over three pulses with the macros modelled, pseudo-random
+chain test loads, and the unload of the memory patterns for the scan
+enables stuck at 0 (run 46). The release also closes two findings of
+release 1.6's review: the lp's proof against release 1.0 is bounded by
+steps, since under load its time budget left no room to list the
+differing points, and metal revision 1's base-side path report extracts
+the base itself (run 44).
+
+From a clean checkout of release 1.7, placed so that the sign-off's lock
+check applies, with an empty build folder and an empty ``HOME``, the nine
+released configurations rebuilt to routed DEFs byte-identical to their
+runs (e32c8da9, d8c1515c, fe1dd0ca, 6d2ed72b, 19c938bd, 76940311,
+62acd2c1, 048eee4a, f31483d9). ``make scan-test`` passed for release 1.0
+and the wide-bank derivative, as given in the following table (run 47).
+
+=================================  ==================  ====================  ====================
+Item                               Target              Release 1.0           Wide-bank
+=================================  ==================  ====================  ====================
+Stuck-at test coverage, collapsed  98.0%               98.78%                98.91%
+uncollapsed                        .                   97.83%                97.60%
+Fault coverage, collapsed          .                   93.03%                92.33%
+Faults, collapsed (uncollapsed)    .                   492,441 (664,084)     479,267 (627,298)
+Patterns, of them three-pulse      .                   9,213, 875            9,245, 430
+Tester time at 200 MHz             .                   56.6 ms               56.3 ms
+Masked bits a pattern              .                   278 to 5,043          87 to 4,772
+Sample in the netlist simulation   0 mismatches        222 patterns,         222 patterns,
+                                                       4,076,979 bits, 0     4,049,413 bits, 0
+Forced detected faults             all caught          200 of 200            200 of 200
+Planted change                     harness fails       375 mismatches        152 mismatches
+Generation, 7 threads              .                   24.6 min              20.5 min
+=================================  ==================  ====================  ====================
+
+Metal revision 1 ended **SIGNOFF PASS** with ``--release`` (30 checks,
+17 frozen items) and every own check in the same checkout, whose build
+folder held no sign-off of the base; its base-side path report made the
+base's extraction itself. ``.ci/run`` ended ``69 passed, 0 failed``, the
+pattern generator's tests among them. The whole release took 80 minutes
+(run 47).

@@ -91,6 +91,14 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-25  43 release 1.6, first, wide     sign-off (fail)    +61.0 ps   0          +13.6 ps   .                   0      25,641 um2
 2026-12-25  43 release 1.6, wide            release bars       +61.0 ps   0          +13.6 ps   .                   0      25,641 um2
 2026-12-25  43 release 1.6, lp_metal        release bars       +63.9 ps   0          +13.0 ps   .                   0      25,824 um2
+2026-12-25  44 lp proof under load          proof, load        .          .          .          .                   .      .
+2026-12-25  44 metal base extraction        base paths         .          .          .          .                   .      .
+2026-12-25  45 scan test, wide, first       scan, 93.54%       .          .          .          .                   .      .
+2026-12-25  46 scan test, 1.0, memory       scan, 98.74%       .          .          .          .                   .      .
+2026-12-25  46 scan test, wide, memory      scan, 98.92%       .          .          .          .                   .      .
+2026-12-25  47 release 1.7, scan 1.0        scan, 98.78%       .          .          .          .                   .      .
+2026-12-25  47 release 1.7, scan wide       scan, 98.91%       .          .          .          .                   .      .
+2026-12-25  47 release 1.7, lp_metal        release bars       +63.9 ps   0          +13.0 ps   .                   0      25,824 um2
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2). Rows marked 1g2 are
@@ -115,5 +123,8 @@ placement slack after setup repair and the area reported there, run 41's
 sign-off passed while the project's clock report failed on three staging
 macros, run 42's first try was stopped at the tree, and run 43's first attempt
 passed the sign-off but failed the netlist simulations' model list. Run 37 gives the
-metal revision's checks run with ``--only``.
+metal revision's checks run with ``--only``. Rows 45 to 47 marked scan
+give the stuck-at test coverage of the collapsed faults of their
+run's last generation; run 46's figures rest on a fault simulator bug
+that its forced faults showed, and the release run's stand.
 

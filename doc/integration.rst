@@ -163,7 +163,8 @@ each ``scan_in`` port to its ``scan_out`` port. It gives a table of each
 chain's ports, length (1,226 or 1,227 flip-flops) and inverting stages,
 then every flip-flop in shift order with the polarity at which the chain
 carries its value. The scan shift simulation of the final netlist reads
-that same file. No capture patterns have been generated.
+that same file. The stuck-at patterns and their protocol are given in
+section 12.
 
 The memory test starts on ``mbist_start`` and reports on ``mbist_done``
 and ``mbist_fail``. Register ``MBIST`` holds the first fault's macro number
@@ -689,3 +690,31 @@ its load, and its last L - LENGTH unload bits are X. The polarity of
 every register is already folded in, so a tester applies and compares
 the bits as they stand. The chain order file of the hand-off
 (``kenitra_bvh_scan_chains.txt``) gives the register behind each bit.
+
+The coverage of each configuration on its routed netlist is given in the
+following table, from the release run (run 47) for release 1.0 and the
+wide-bank derivative, and from run 48 for the others, at the threads
+named, with the generator of release 1.7. Test coverage is of the collapsed faults, with the uncollapsed
+figure in parentheses. Every configuration's patterns shift L = 1,227
+but the wide-bank derivative's (1,217) and 1.2's count revisions' (1,234).
+
+======================  =========  ================  ========  ========  ===========  =============
+Configuration           Faults     Test coverage     Fault     Patterns  Tester time  Run, threads
+                        collapsed                    coverage
+======================  =========  ================  ========  ========  ===========  =============
+kenitra_bvh             492,441    98.78% (97.83%)   93.03%    9,213     56.6 ms      47, 7
+kenitra_bvh_1g2         497,865    98.68% (97.82%)   93.30%    9,248     56.8 ms      48, 4
+kenitra_bvh_counts      495,031    98.76% (97.81%)   93.02%    9,080     56.1 ms      48, 4
+kenitra_bvh_1g2_counts  500,441    98.77% (97.87%)   93.39%    9,431     58.3 ms      48, 4
+kenitra_bvh_compact     490,506    98.77% (97.80%)   93.00%    9,334     57.3 ms      48, 4
+kenitra_bvh_lp          477,381    98.75% (97.68%)   93.53%    9,124     56.1 ms      48, 3
+kenitra_bvh_lp_spare    483,707    98.77% (97.73%)   92.07%    8,942     54.9 ms      48, 3
+kenitra_bvh_lp_metal    483,701    98.77% (97.73%)   92.07%    8,938     54.9 ms      48, 3
+kenitra_bvh_wide        479,267    98.91% (97.60%)   92.33%    9,245     56.3 ms      47, 7
+======================  =========  ================  ========  ========  ===========  =============
+
+The seven configurations of run 48 were generated without the netlist
+simulation and the forced fault check, which ran for release 1.0 and the
+wide-bank derivative alone. The pattern files of the other
+configurations are written by ``make scan-test`` in their own build
+folders.

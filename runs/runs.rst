@@ -99,6 +99,7 @@ Date        Name                            Stage reached      WNS        TNS   
 2026-12-25  47 release 1.7, scan 1.0        scan, 98.78%       .          .          .          .                   .      .
 2026-12-25  47 release 1.7, scan wide       scan, 98.91%       .          .          .          .                   .      .
 2026-12-25  47 release 1.7, lp_metal        release bars       +63.9 ps   0          +13.0 ps   .                   0      25,824 um2
+2026-12-25  48 scan, other seven            scan, 98.68% min   .          .          .          .                   .      .
 ==========  ==============================  =================  =========  =========  =========  ==================  =====  ==============
 
 Area is the cell and macro area (macros 12,734 um2). Rows marked 1g2 are
@@ -123,7 +124,7 @@ placement slack after setup repair and the area reported there, run 41's
 sign-off passed while the project's clock report failed on three staging
 macros, run 42's first try was stopped at the tree, and run 43's first attempt
 passed the sign-off but failed the netlist simulations' model list. Run 37 gives the
-metal revision's checks run with ``--only``. Rows 45 to 47 marked scan
+metal revision's checks run with ``--only``. Rows 45 to 48 marked scan
 give the stuck-at test coverage of the collapsed faults of their
 run's last generation; run 46's figures rest on a fault simulator bug
 that its forced faults showed, and the release run's stand.

@@ -601,15 +601,15 @@ time of writing, so a rebuilt layout gives the same GDS byte for byte.
 =====================================
 
 ``kenitra_bvh_wide`` is the spare-cell base with each record bank on one
-256x128 macro (specification, section Wide-bank derivative), so the
-block holds 14 macros instead of 22. Ports, pin order and positions,
-layers, port budgets, register map, protocols and modes are those of the
-spare-cell base, and ``REVISION`` reads 0. ``make handoff VARIANT=wide``
-writes the views to ``build/wide/handoff/`` under the file names of
-section 1, and copies of the abstract, timing models, mode constraints,
-pin list, memory test map and scan order stand in ``handoff/wide/``,
-which the derivative's sign-off compares with fresh ones. The figures
-below come from run 43 (release 1.6).
+256x128 macro (specification, section Wide-bank derivative), so the block
+holds 14 macros instead of 22. Ports, pin order and positions, layers,
+port budgets, register map, protocols and modes are those of the
+spare-cell base (interface document, sections Metal revisions and Node).
+``make handoff VARIANT=wide`` writes the views to ``build/wide/handoff/``
+under the file names of section 1, and copies of the abstract, timing
+models, mode constraints, pin list, memory test map and scan order stand
+in ``handoff/wide/``, which the derivative's sign-off compares with fresh
+ones. The figures below come from run 43 (release 1.6).
 
 .. image:: layout_wide.png
    :width: 480

@@ -85,7 +85,7 @@ first rising edge at which it is sampled high again.
   defined start state, because two edges with ``rst_n`` low at the first
   fill it.
 * The first cycle after the reset ends is the cycle between R1 and R2. A
-  request presented in that cycle is sampled at R2 and served normally.
+  request presented in that cycle is sampled at R2 (section 3.2).
 
 3.2 State after reset
 ---------------------
@@ -93,7 +93,9 @@ first rising edge at which it is sampled high again.
 After reset the block is idle: no job is armed, ``JOB_COUNT`` is 0, every
 status flag and counter is 0, and the memory test is idle and armed. The
 contents of the memories are undefined and unused. A register request or an
-``mbist_start`` that is still high when the reset ends is served as a new one.
+``mbist_start`` that is high in the first cycle after the reset is served as
+a new one. A requester that has seen ``reg_ack`` must therefore have lowered
+``reg_req`` by that cycle.
 
 4 Register port
 ===============
@@ -107,11 +109,13 @@ The register port is a four-phase handshake on ``clk``:
    raises ``reg_req``. All four stay unchanged until ``reg_ack`` is seen.
 2. The block samples the request at edge A. ``reg_ack`` is high for exactly
    one cycle, the cycle after edge A+1, together with ``reg_rdata`` for a
-   read. A write takes effect at edge A+1.
+   read. A write takes effect at edge A+1. A read returns the values that
+   the registers hold after edge A.
 3. The requester lowers ``reg_req`` once it has seen ``reg_ack``.
 4. After an acknowledge, the block takes a new request only once it has
    sampled ``reg_req`` low. A request that is still high in the cycle after
-   ``reg_ack`` is therefore never served twice.
+   ``reg_ack`` is therefore never served twice, outside a reset (section
+   3.2).
 
 The block is armed (ready to take a request) after reset and after it has
 sampled ``reg_req`` low following an acknowledge. With a requester that
@@ -153,8 +157,10 @@ Bit   Name             Meaning
 0     ``BUSY``         a job is armed or running
 1     ``DONE``         the last job finished; cleared by the next accepted START,
                        and from metal revision 1 also by a write of 1
-4     ``ERR_COUNT``    START with ``JOB_COUNT`` of 0 or above 2,048
-5     ``ERR_BUSY``     START while a job or a memory test was pending or running
+4     ``ERR_COUNT``    START refused for ``JOB_COUNT`` of 0 or above 2,048
+                       (section 5.3)
+5     ``ERR_BUSY``     START refused while a job or a memory test was pending
+                       or running (section 5.3)
 6     ``ERR_ORDER``    a key was below its predecessor in a job
 8     ``MBIST_BUSY``   a memory test is pending or running
 9     ``MBIST_DONE``   the last memory test finished (equals ``mbist_done``)
@@ -187,6 +193,7 @@ releases 1.0 to 1.4         0 (no field)  ``DONE`` ignores writes
 ``kenitra_bvh_lp_spare``    0             as releases 1.0 to 1.4 (base with spare cells)
 ``kenitra_bvh_lp_metal``    1             a write of 1 to ``STATUS`` bit 1 clears
                                           ``DONE``; START still clears it as before
+``kenitra_bvh_wide``        0             as the spare-cell base
 ==========================  ============  ==============================================
 
 A write to ``STATUS`` takes effect at edge A+1 like any other write, and
@@ -222,7 +229,8 @@ wins over its clear.
 Keys should arrive in non-decreasing order. The block compares each key with
 the key that it kept for the record before. A key below that one is replaced
 by it for every later use, and ``ERR_ORDER`` is set. The job then completes
-normally, with every primitive in exactly one leaf.
+normally, with every primitive in exactly one leaf. ``ERR_ORDER`` is set at
+the second edge after the edge that transfers the beat holding the key.
 
 5.3 Requests that meet
 ----------------------
@@ -233,18 +241,26 @@ register or resource.
 =========================================  ==============================================
 Case                                       Outcome
 =========================================  ==============================================
-START while ``BUSY``                       ignored; ``ERR_BUSY`` set; the job runs on
-START while a memory test is pending       ignored; ``ERR_BUSY`` set
-or running
+START while ``BUSY``                       ignored; only ``ERR_BUSY`` is set, whatever
+                                           ``JOB_COUNT`` holds; the job runs on
+START while a memory test is pending       ignored; only ``ERR_BUSY`` is set, whatever
+or running                                 ``JOB_COUNT`` holds
+START taking effect at the edge that       ignored; ``ERR_BUSY`` set
+transfers the last node
+START taking effect at the edge at which   ignored; ``ERR_BUSY`` set
+``mbist_done`` rises
 START with ``JOB_COUNT`` 0 or above 2,048  ignored; ``ERR_COUNT`` set; block stays idle
 ``JOB_COUNT`` written during a job         stored; used by the next START only
-Any read during a job or a test            served normally, current values
+Any read during a job or a test            served normally, with the values of section
+                                           4.1
 ``mbist_start`` during a job               the test is pending (``MBIST_BUSY`` high) and
                                            starts in the cycle after the job's last node
-``mbist_start`` during reset               no effect until the reset ends; if still high
-                                           then, a test starts
-``mbist_start`` lowered and raised again   not taken while the test runs; a new test
-during a test                              starts when the running one ends
+``mbist_start`` during reset               no effect until the reset ends (section 3.2)
+``mbist_start`` lowered and raised again   not taken then. If it is sampled high at the
+while a test is pending or running         edge at which ``mbist_done`` rises, a new test
+                                           starts at the next edge, so ``mbist_done`` is
+                                           high for one cycle. A request withdrawn before
+                                           that edge is dropped.
 ``mbist_start`` held high through a test   no second test; a new one needs the level
                                            to be sampled low first
 Reset during a job or a test               both are abandoned; see section 3
@@ -311,8 +327,10 @@ Revision  ``ID``       Bits 219:198  Builds
 ========  ===========  ============  ================================================
 0x01      0x4B42_0104  0             releases 1.0 and 1.1, from the sources as frozen,
                                      and the derivatives on release 1.0's RTL
-                                     (compact, lp, lp_spare, lp_metal)
-0x02      0x4B42_0204  child counts  release 1.2 on, the ECO in ``eco/counts/``
+                                     (compact, lp, lp_spare, lp_metal, wide)
+0x02      0x4B42_0204  child counts  releases 1.2 and 1.2.1 (``kenitra_bvh_counts``,
+                                     ``kenitra_bvh_1g2_counts``), the ECO in
+                                     ``eco/counts/``
 ========  ===========  ============  ================================================
 
 A child reference is 21 bits. Bit 20 set marks a leaf, and bits 19:0 then
@@ -373,11 +391,12 @@ record's primitive ID and box.
 9.1 Operation
 -------------
 
-A test runs March C- over all 22 memories at the core clock. It starts when
-``mbist_start`` is sampled high while the test logic is armed and no job is
-busy. It is armed after reset and after ``mbist_start`` has been sampled low
-following the start of a test. While a job is busy, the start is held pending
-and the test starts in the cycle after the job's last node.
+A test runs March C- over all 22 memories at the core clock. ``mbist_start``
+sampled high at edge S, while the test logic is armed, acts at S+1. The test
+starts there unless a job is busy after S+1, a START that takes effect at S+1
+included, in which case it is held pending (section 5.3). The test logic is
+armed after reset and after ``mbist_start`` has been sampled low following
+the start of a test.
 
 ``mbist_done`` is low from the start of a test until its end, then high until
 the next test starts or a reset. ``mbist_fail`` is high with ``mbist_done``

@@ -47,8 +47,11 @@ Setup                             closed at SS with 5% OCV in func and mbist
 Hold                              closed at SS and FF in every mode
 Port budgets                      377 ps north, 470 ps south, from the mean
                                   clock arrival
-Job time                          at most 4,600 cycles, 2,048 uniform keys,
-                                  eight lanes, output always ready
+Job time                          at most 4,600 cycles, 2,048 uniformly
+                                  distributed keys, each record's box around
+                                  the point that its key encodes (most under
+                                  64 units a side), eight lanes, output always
+                                  ready
 Split decision                    at most 40 cycles (section 5.1)
 Memory test                       March C- over 22 macros within 6,000 cycles
 Scan                              16 chains within 5% of each other in length
@@ -166,11 +169,11 @@ Total (40 allowed)                                 33
 5.2 Job time
 ------------
 
-The job time for 2,048 uniformly distributed keys at eight lanes, with the
-output always ready, is planned in the following table. SAH splits on 16 bins
-are not exact halves, so about 45 tasks are binned and about 45 ranges go to
-the emitter. The emitter sets the pace once the first range of 64 or fewer is
-reached, and the binned path works beside it.
+The job time for the workload of the job time target (section 2) is planned
+in the following table. SAH splits on 16 bins are not exact halves, so about
+45 tasks are binned and about 45 ranges go to the emitter. The emitter sets
+the pace once the first range of 64 or fewer is reached, and the binned path
+works beside it.
 
 ==========================================================  ======
 Phase                                                       Cycles

@@ -395,8 +395,8 @@ A test runs March C- over all 22 memories at the core clock. ``mbist_start``
 sampled high at edge S, while the test logic is armed, acts at S+1. The test
 starts there unless a job is busy after S+1, a START that takes effect at S+1
 included, in which case it is held pending (section 5.3). The test logic is
-armed after reset and after ``mbist_start`` has been sampled low following
-the start of a test.
+armed after reset, and after ``mbist_start`` has been sampled low at any edge
+after S, also while the test is pending or running.
 
 ``mbist_done`` is low from the start of a test until its end, then high until
 the next test starts or a reset. ``mbist_fail`` is high with ``mbist_done``
